@@ -1,0 +1,462 @@
+Specification
+=============
+
+flit_dll is the data link layer of the emulated PCIe 6.0 endpoint in the x4 exerciser. It
+packs scripted TLPs into 256-byte flits, adds the data link bytes, the CRC and the FEC,
+injects programmed faults, keeps 128 flits for replay, and checks, corrects and traces
+every received flit. It is one flat block with two functional clock domains: the core
+domain (``core_clk``, 1.125 GHz), which takes configuration from the host stream and runs
+the script engine, and the line domain (``pclk``, 1.0 GHz), which transmits, receives and
+replays flits. The ports, packets and registers are in :doc:`interface`.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   replay_model
+   design_review
+   integration
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``cfg_decoder``
+     - core
+     - Parses host packets, holds the core registers, writes the template store and
+       command list, sends line-space accesses through ``cfg_bridge``, returns responses
+       and event records.
+   * - ``script_engine``
+     - core
+     - Steps the command list, runs four traffic sources with their own pacing, and packs
+       their TLPs into flit payloads (``flit_packer``) written to ``tx_fifo``. Owns the
+       template store and the command list.
+   * - ``cfg_bridge``
+     - both
+     - Request and acknowledge crossing for line registers and fault slots, with held
+       data and toggle synchronizers.
+   * - ``tx_fifo``
+     - both
+     - Eight-flit crossing on four 64x64 two-clock macros with Gray flit pointers.
+   * - ``link_reset``
+     - both
+     - Resets ``tx_fifo`` and ``cfg_bridge`` as one unit, see `Resets`_.
+   * - ``replay_seq``
+     - line
+     - Sequence window, store slots, Ack/Nak handling, selective and full replay, replay
+       timer and the next-flit choice.
+   * - ``replay_store``
+     - line
+     - 128 flits of eight beats in four 256x256 macros.
+   * - ``tx_line``
+     - line
+     - Source select, data link bytes, CRC, FEC, fault injection (``fault_inject``) and
+       the PIPE output register.
+   * - ``rx_line``
+     - line
+     - Input register, FEC syndromes and correction, CRC check with the correction folded
+       in, sequence check, Ack/Nak decode, the Ack/Nak to send back, and the trace.
+   * - ``line_regs``
+     - line
+     - Line control, status, counters and access to the fault slots.
+   * - ``occ``
+     - each
+     - On-chip clock controller at each fast clock root.
+
+Flit format
+-----------
+
+A flit is 256 bytes sent as eight 256-bit beats. Beat k holds bytes 32k to 32k+31, and
+byte 32k+i is in bits 8i+7 to 8i of the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bytes
+     - Content
+   * - 0 to 235
+     - TLP payload, 59 dwords. Dword d is bytes 4d to 4d+3, byte 4d in its bits 7 to 0.
+   * - 236
+     - Flit type: 0x00 idle, 0x01 payload.
+   * - 237, 238
+     - Sequence number: byte 237 holds bits 7 to 0, byte 238 bits 1 to 0 hold bits 9 to 8.
+       Idle flits carry 0.
+   * - 239
+     - Ack/Nak type in bits 1 to 0: 0 none, 1 Ack, 2 NAK, 3 selective NAK.
+   * - 240, 241
+     - Ack/Nak sequence number, laid out as bytes 237 and 238.
+   * - 242 to 249
+     - CRC over bytes 0 to 241, most significant byte first.
+   * - 250 to 255
+     - FEC check symbols, two for each of three interleaves.
+
+Unused bits of bytes 238, 239 and 241 are sent as 0 and ignored on receive. An idle flit
+has a zero payload.
+
+CRC
+~~~
+
+The CRC is 64 bits with the generator 0x42F0_E1EB_A9EA_3693 (the x^64 term implied). The
+message is bytes 0 to 241 in order, each byte most significant bit first. The register
+starts at all ones, is shifted left one bit a message bit (the feedback bit is the
+register's bit 63 XOR the message bit, and the generator is XORed in when it is 1), and is
+neither reflected nor inverted at the end. Byte 242 holds CRC bits 63 to 56 and byte 249
+bits 7 to 0. Because the CRC is linear, the receive path adds the CRC of the corrected
+error pattern to the CRC of the received bytes instead of computing it again.
+
+FEC
+~~~
+
+The FEC is three interleaved codes over GF(2^8) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02. Interleave i (0, 1 or 2) takes the flit bytes
+j < 250 with j mod 3 = i in increasing order as symbols c_0 to c_(n-1), with n = 84 for
+interleave 0 and 83 for the others, and its check bytes p = byte 250 + 2i and q = byte
+251 + 2i as symbols c_n and c_(n+1). A codeword has both syndromes zero:
+
+* S0 = c_0 + c_1 + ... + c_(n+1)
+* S1 = c_0 + alpha c_1 + ... + alpha^(n+1) c_(n+1)
+
+The transmitter computes D0 and D1, the two sums over the data symbols, and then
+q = (D1 + alpha^n D0) / (alpha^n (1 + alpha)) and p = D0 + q.
+
+The receiver computes both syndromes of each interleave. Both zero means no error. Both
+non-zero with S1 / S0 = alpha^k for a position k within the codeword means one symbol
+error of value S0 at position k, which is corrected. Anything else is uncorrectable. The
+code corrects one symbol a interleave, so any burst of up to three bytes is corrected.
+
+The CRC generator and the FEC code are the project's own. The base specification's flit
+CRC and FEC were not available, so matching them is not verified: the block interoperates
+with the testbench's reference model, not yet with a real PCIe 6.0 link partner.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Payload flits are numbered 1 to 1023, and 0 is skipped: the number after 1023 is 1. A
+window distance is counted in this numbering, so the distance from a to b is b - a when
+b is not below a and b - a + 1023 otherwise. The transmitter and the receiver both start
+at 1 after a line reset. The Ack/Nak field follows the base specification's flit-mode
+rules only as far as :doc:`replay_model` states them.
+
+Transmit path
+-------------
+
+Next-flit choice
+~~~~~~~~~~~~~~~~
+
+``replay_seq`` chooses the next flit once per flit boundary, in one pclk cycle, window
+compare included:
+
+1. full replay, in progress or requested (by a NAK, the replay timer or
+   ``LINE_CONTROL.force_replay``)
+2. selective replay, requested by a selective NAK
+3. a scripted flit from the FIFO, if one is complete there and fewer than 128 flits are
+   outstanding
+4. an idle flit, if the receiver has an Ack or NAK waiting to be sent
+5. nothing: the transmitter is quiet and the choice is made again next cycle
+
+In the cycle of the choice the first read address is presented, to the FIFO for a
+scripted flit or to the replay store for a replay. The eight beats are then read in eight
+consecutive cycles. The replay rules (which flits a NAK releases and replays, the timer,
+what happens to a replay when another NAK arrives) are in :doc:`replay_model`.
+
+A scripted flit gets the next sequence number, the next store slot from a 7-bit slot
+counter, and the next scripted flit index. Its payload beats are written to the replay
+store in the cycle after the FIFO's output register holds them, without data link bytes,
+CRC and FEC, which are computed again on every transmission because the Ack/Nak field
+changes. Store bank b holds beats 2b and 2b + 1 (bank = beat[2:1]) at address
+{slot, beat[0]}. The write of a flit's beats 6 and 7 and the first reads of a replay
+chosen right after it therefore fall in banks 3 and 0, and never meet in one bank.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - choice
+     - Next-flit choice, first read address presented.
+   * - read
+     - Macro read (FIFO or replay store).
+   * - output
+     - FIFO or store output register. The replay store is written from the FIFO's output
+       register here.
+   * - T1
+     - Source select (FIFO, store or zero for idle). Beat 7 takes the flit type, sequence
+       number and the Ack/Nak field that the receiver offers (sampled here). Sequence
+       faults.
+   * - T2
+     - CRC accumulation over beats 0 to 7 (bytes 0 to 241).
+   * - T3
+     - CRC inserted into beat 7. CRC faults.
+   * - T4
+     - FEC accumulation.
+   * - T5
+     - FEC inserted into beat 7. FEC faults. PIPE output register.
+
+NAK to replay
+~~~~~~~~~~~~~
+
+The first replayed beat is at the PIPE output within 14 pclk cycles of the last input beat
+of a flit that carries the NAK, when the transmitter is quiet at that time. Counted in pclk
+edges from the cycle in which the last beat is at the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Edges
+   * - RX input register
+     - 1
+   * - FEC syndromes, correction, CRC with the correction folded in, sequence check, NAK
+       decode, to the replay sequencer
+     - 5
+   * - next-flit choice, with the replayed flit's first store address presented
+     - 1
+   * - store output register
+     - 1
+   * - T1 to T5
+     - 5
+   * - total, against 14
+     - 13
+
+When a flit is on the line, the replay starts at its end, up to seven cycles later. No
+stage is added on this path without taking it from another row.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The three fault classes act where :doc:`interface` (fault slots) says: a sequence fault
+before the CRC, so the partner sees a well-formed flit out of order; a CRC fault after the
+CRC and before the FEC, so FEC passes and CRC fails; an FEC fault after the FEC, which
+emulates line errors. These are the link-layer error classes that an exerciser must inject
+to test a partner's recovery, following "PCI Express Verification and Error Injection"
+(PCI-SIG Developers Conference 2007), slides "Need for Error Injection" and "Phy Layer and
+Link Layer Errors". A slot's fields are written to a shadow copy, and the arm write copies
+the whole shadow into the live slot at the next flit boundary, so a slot never fires with
+a mix of old and new fields. A slot matches the scripted flit index and the transmission
+number, so a fault on the first transmission of a flit does not repeat on its replay
+unless a second slot asks for it.
+
+Receive path
+------------
+
+Beats are registered at the input, and the syndromes and the CRC are accumulated beat by
+beat. After beat 7 the stages are: syndromes and CRC complete; error position and value
+for each interleave; the CRC of the error pattern and the corrected data link bytes; the
+CRC compare; the sequence check and the Ack/Nak decode, registered into ``replay_seq``.
+The beats wait in a delay line until their flit's status is known, and then go to the
+trace, corrected, eight in consecutive cycles.
+
+A flit is good when no interleave is uncorrectable and the CRC of the corrected bytes 0 to
+241 equals the corrected bytes 242 to 249. Only a good flit's Ack/Nak field is used. A
+good payload flit is accepted when its sequence number is the expected one, dropped as a
+duplicate when it is behind, and counted as a sequence error when it is ahead. The
+receiver's answer (Ack, NAK or selective NAK, and when each is sent) is in
+:doc:`replay_model`. The cost of such recovery on a real link, and why an exerciser must
+provoke it, is discussed in "The Impact of Bit Errors in PCI Express Links: The Painful
+Realities of Low-Probability Events", in its paragraphs on data link layer NAKs and replay.
+
+Script engine and flit packing
+------------------------------
+
+The script engine issues the commands of the range in order (see :doc:`interface`). Each
+of four traffic sources runs one burst at a time: it offers a TLP when it has TLPs left
+and its gap since its last TLP start has passed. The packer takes whole TLPs from the
+offering sources in round-robin order, starting after the source served last, and lays
+their dwords one after another into flit payloads of 59 dwords. A TLP may straddle two or
+more flits. A flit is started when at least one TLP is offered and the FIFO has room for a
+whole flit, and its eight beats are then written in eight consecutive core cycles. Payload
+dwords that no offered TLP fills in time are NOPs (zero); they only stand between TLPs.
+Bytes 236 to 255 are written as zero and filled by the line side.
+
+With all four sources saturated the packer writes one flit every 8 core cycles (7.11 ns)
+for every TLP length from 3 to 64 dwords, against one flit every 8 ns on the line. The
+11% margin covers the two clocks' tolerance, so a saturated stream carries no idle flits.
+Up to three short TLPs are merged into one 8-dword beat in a cycle, and each source keeps
+the start of its template in registers, because a single-port template store delivers only
+one line a cycle.
+
+A script ends after its last command once every source is idle, or on an end command, or
+when stopped. ``SCRIPT_STATUS.running`` is then 0, and an event record is sent if enabled.
+
+Resets
+------
+
+Each domain has its own reset pin and a two-flop reset synchronizer. Every register has a
+synchronous reset from its domain's synchronizer, because the kit's scan flops have none.
+In test mode the synchronized resets are taken from the reset pins directly.
+
+``tx_fifo`` and ``cfg_bridge`` span both domains and are reset as one unit by
+``link_reset``. A reset of either domain raises that side's flag. Each side synchronizes
+the other's flag and holds its half in reset while its own domain is in reset, while its
+own flag is up, or while it sees the other's flag up. A side drops its flag only after its
+domain reset has ended and it has seen the other side hold its half in reset, so both
+halves are in reset together and restart with equal Gray pointers, toggles and held data.
+The line side takes a flag from the core side only at a flit boundary, so a flit being
+read from the FIFO is never cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - core reset alone
+     - The script stops and the core registers reset. ``host_in_ready`` and
+       ``host_out_valid`` are low. A response on host out is cut. After the reset the
+       decoder discards host words until one with ``host_in_first``. The FIFO and the
+       bridge are reset as one unit, so the flits waiting in the FIFO are lost. The line
+       side keeps running: it completes the flit on the line, sends no scripted flits,
+       keeps acknowledging and replaying, and keeps its sequence window.
+   * - pclk reset alone
+     - The line side resets: sequence window, store slots, replay state, fault slots
+       (disarmed), line registers and counters. The transmitter stops at once and the
+       trace is quiet. The FIFO and the bridge are reset as one unit, so the flits waiting
+       in the FIFO are lost, and line-space host accesses are answered LINE_DOWN. The
+       script engine keeps running but sees no FIFO room. The packer drops the flit it is
+       writing and every TLP begun in it, counts them in ``DROP_COUNT``, and starts again
+       at beat 0 of a new flit with the next TLP of its sources. A TLP that began in a flit
+       already in the FIFO and continues in the dropped flit is dropped as well.
+
+No port accepts a transfer while the logic behind it is in reset: ``host_in_ready`` is low
+during a core reset, received PIPE beats are ignored during a pclk reset, and
+``pipe_tx_valid``, ``trace_valid`` and ``host_out_valid`` are low in their domain's reset.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - port, north
+     - 0.8889 ns
+     - 27 / 8 ps
+   * - ``pclk``
+     - port, south
+     - 1.000 ns
+     - 30 / 8 ps
+   * - ``scan_clk``
+     - port, west
+     - 10 ns, shift only
+     - 300 / 8 ps
+
+The three clocks are asynchronous. Each fast clock enters an OCC next to its pin. In
+functional mode (``test_mode`` 0) the OCC passes the fast clock through a mux input of its
+own, so no clock gate with a constant enable stands in the functional path. In test mode a
+second mux, selected by ``scan_en``, chooses ``scan_clk`` or the fast clock through an
+integrated clock gate. The falling edge of ``scan_en``, synchronized into the fast domain,
+is the capture request: the OCC opens the gate for exactly two fast cycles, and keeps it
+closed while the synchronized ``scan_en`` is high and after the pair. The OCC's own
+registers run on the ungated fast clock and are not in the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``pclk`` through the OCC bypass
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` through both OCCs
+   * - capture
+     - 1
+     - 0
+     - ``core_clk_occ`` and ``pclk_occ``, one launch and capture pulse pair each
+
+The test protocol makes the select change only while both mux inputs are low:
+
+* ``test_mode`` changes only while ``scan_en`` is 1 and ``scan_clk`` is low.
+* ``scan_clk`` is held low from at least 4 ns before to at least 4 ns after each edge of
+  ``scan_en`` (four cycles of the slower fast clock).
+* After ``scan_en`` falls it stays low for at least 16 ns, which covers the
+  synchronizer, the pulse pair and the margin, before it rises again.
+
+Scan is mux-D with the kit's scan flops in eight chains, each within one domain, split
+between the domains by flop count and stitched by location. No chain ends on a
+synchronizer's first stage.
+
+Timing targets
+--------------
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation,
+and hold at the slow and fast corners. The SRAM views are typical only and are derated by
+10%, so every figure that depends on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Interface
+     - Budget against the mean clock arrival at the port registers
+   * - PIPE, in and out (``pclk``)
+     - 400 ps
+   * - trace, out (``pclk``)
+     - 450 ps
+   * - host stream, in and out (``core_clk``)
+     - 440 ps
+   * - every port
+     - driven by BUFx2_ASAP7_75t_R, loaded with 4 fF
+
+Clock insertion delay, port to sink with the OCC included, is at most 350 ps, and skew at
+most 80 ps per domain, in func and capture modes. SLVT cells are at most 25% of all cells.
+
+Floorplan
+---------
+
+The block sits in a long, narrow slot between the PHY (south) and the trace and capture
+block (north), with an outline of aspect 3:1, long side east-west. Utilization is the area
+of standard cells (taps and tie cells included, fill and decap not) and macros over the
+core area, read on the placed database after scan insertion and before the clock tree,
+and the core is sized to 50% by that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Region, west to east
+     - Contents
+     - Pins
+   * - x 0 to about 85 um
+     - core domain: template store against the north-west, pins facing east; command list
+       east of its pin channel; ``cfg_decoder`` and ``script_engine``
+     - host stream and ``core_clk`` north; scan, test and reset on the lower west edge
+   * - x about 85 to 110 um
+     - the four FIFO macros in one column, pins facing east
+     -
+   * - x about 110 to 280 um
+     - replay store, four macros against the north edge in two facing pairs; TX path in the
+       band below them
+     - PIPE TX and ``pclk`` south
+   * - x about 280 to 300 um
+     - ``replay_seq``, between the RX tail and the TX head
+     -
+   * - x about 300 to 370 um
+     - RX path, south to north
+     - PIPE RX south, trace north
+
+Signals route on M1 to M7. M8 and M9 carry only the power grid, whose top straps are the
+block's supply pins. Static IR drop is at most 3% per rail.
