@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked
+from the requirements and the plan alone. Each row is a fault they showed with a concrete
+case, the fix now in the specification, and the test or run that covers it. Rows S1 to S4
+come from a second reading of the plan, after the RTL had started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Store banked by sequence[6:5]: a scripted flit written with the FIFO's read lag and
+       a replay chosen at the next boundary hit one bank in one cycle 29 times in 32 at a
+       full window, and a beat is lost under a good CRC.
+     - serious
+     - Banks interleaved by beat pair (bank = beat[2:1], address = slot and beat[0]), so
+       the overlap pairs bank 3 writes with bank 0 reads for any lag up to four cycles.
+     - bench run ``window`` (selective NAK for a flit in the slot group just sent, full
+       window); assertion in ``replay_store``; pipeline model in :doc:`replay_model`
+   * - R2
+     - The NAK-to-replay table left out the RX input register, so the plan had no
+       margin on the 14-cycle bound.
+     - moderate
+     - Counted pin to pin: 13 of 14. The choice presents the first store address in its
+       own cycle.
+     - bench run ``replay``: assertion of the 14-cycle bound on every NAK with the
+       transmitter quiet
+   * - R3
+     - A single-port template store gives one word a cycle, so 4-dword TLPs reach only
+       one flit every 13.1 pclk cycles.
+     - moderate
+     - Per-source template registers and a packer that merges up to three TLPs a cycle.
+     - bench run ``workload`` (shortest-TLP phase, ``FIGURE tx_pclk_per_flit``)
+   * - R4
+     - With slot = sequence[6:0] and 0 skipped, flits 960 and 64 are outstanding together
+       in slot 64, and a NAK for 960 replays the wrong payload.
+     - serious
+     - A separate 7-bit slot counter; the sequencer keeps the oldest flit's slot; window
+       distance in the 0-skipped numbering.
+     - bench run ``window`` (two wraps at a full window, NAKs near the wrap); message
+       model in :doc:`replay_model`
+   * - R5
+     - A glitch-free clock mux releases an input only on that input's edge. scan_clk is
+       held low after shift, so the capture pair is lost or cut, and the stopped fast
+       clock is never released on return to shift.
+     - serious
+     - A plain mux selected by scan_en, switched only while both inputs are low; the gate
+       stays closed while the synchronized scan_en is high and after the pair; the test
+       protocol is stated in :doc:`specification`.
+     - OCC netlist simulations (two full-width pulses per request, no runt on entering
+       or leaving shift)
+   * - R6
+     - The timer passes no rising edge through an ICG whose enable is held at 1, so with
+       a gate in the functional clock path every register is unclocked in the flow.
+     - serious
+     - The OCC bypasses its ICG through a functional mux input. The flow's shift
+       constraints leave scan_en free.
+     - CI placement run (fails on unclocked or unconstrained endpoints); shift mode in the
+       sign-off run
+   * - R7
+     - A core reset clears a Gray write pointer in one edge; the pclk side reads any mix,
+       sees a full FIFO and can splice a cut flit under a good CRC.
+     - serious
+     - ``link_reset`` resets ``tx_fifo`` as one unit by a two-way handshake; the read side
+       acts only at a flit boundary.
+     - bench runs ``core_reset`` and ``pclk_reset``; unit test of ``link_reset``
+   * - R8
+     - After a pclk reset the acknowledge toggle clears while the request toggle stays
+       set, so a held write (arming a fault slot) is done again.
+     - serious
+     - The same handshake resets both halves of ``cfg_bridge`` together.
+     - bench run ``pclk_reset`` with a line write pending and a read-back
+   * - R9
+     - A slot is wider than a host word, so a new match can meet an old class and
+       pattern, and a fault fires that was never programmed.
+     - moderate
+     - Writes go to a shadow; one arm write copies it into the live slot at a flit
+       boundary.
+     - bench run ``faults`` (armed slot reprogrammed across its match point)
+   * - R10
+     - Two columns of FIFO macros need 16.7 um with no pin channel and overlap the
+       replay row.
+     - serious
+     - One column of four, pins facing east, in a slot of about 25 um.
+     - floorplan check in CI; sign-off ``macros``
+   * - R11
+     - Template store and command list stacked on the west edge need 126 um of a 124 um
+       core and leave no room for the scan, test and reset pins.
+     - serious
+     - Template store in the north-west, command list east of its pin channel, pins on
+       the free part of the west edge.
+     - floorplan check in CI (pin sides, macro places)
+   * - R12
+     - pclk's far sinks lie about 235 um from its pin; an RVT tree measures about 378 ps
+       before the OCC.
+     - serious
+     - LVT tree and OCC cells, clock wires estimated on M5, a stage budget of OCC 70,
+       trunk 130 and leaves 100 ps.
+     - insertion delay and skew script, per domain, in func and capture
+   * - R13
+     - Utilization depends on where it is read (taps, routing growth).
+     - minor
+     - Read on the placed database after scan insertion and before the clock tree, taps
+       included; the routed figure reported beside it.
+     - floorplan check in CI; utilization script
+   * - S1
+     - A pclk reset while beats 0 to 3 of a flit are in the FIFO also resets the FIFO's
+       core half. If the packer went on with beat 4, every later flit would be shifted by
+       four beats and still carry a good CRC.
+     - serious
+     - The packer drops the flit it is writing and every TLP begun in it when the FIFO's
+       core half is reset, counts them in ``DROP_COUNT``, and restarts at beat 0 with the
+       next TLP.
+     - bench run ``pclk_reset`` (reset during a FIFO write; every later TLP complete and
+       in order)
+   * - S2
+     - Nine core cycles are exactly one flit time, so the packer had no margin over the
+       line, and the throughput figure could not show a shortfall.
+     - moderate
+     - The packer's budget is one flit in 8 core cycles (7.11 ns). The figure counts
+       scripted flits only, from after the FIFO's initial contents have drained, and the
+       run fails on any idle flit while the sources are saturated.
+     - bench run ``workload``; packer unit test over every TLP length
+   * - S3
+     - After a core reset the host, which was not reset, holds the next word of a
+       template write valid; the decoder took it as a header and could decode data as a
+       register write.
+     - serious
+     - A first-word flag on each host stream direction. After reset the decoder discards
+       words until a flagged one; the host drops a response that a new first word cuts.
+     - bench run ``core_reset`` (host holds its word through the reset)
+   * - S4
+     - The flit count that a fault slot matches was undefined: counting idle flits makes
+       it depend on host timing, and the rule for replays was open.
+     - moderate
+     - The slot matches the scripted flit index (restarting at 0 after a line reset or
+       ``index_clear``) and the transmission number (0 first, then replays), and fires
+       once per arm.
+     - bench run ``faults`` (a fault on the first transmission does not repeat on the
+       replay; a fault on the first replay)
