@@ -1,0 +1,100 @@
+# times in ps, loads in fF
+
+# core_clk
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# pclk
+create_clock -name pclk -period 1000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# scan_clk, idle while the OCCs pulse the fast clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# capture mode: each OCC lets two fast pulses through its gate and both muxes
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# capture clocks at the mode mux outputs, one pulse pair per fast clock edge pair
+create_generated_clock -name core_clk_occ -source [get_ports core_clk] -master_clock core_clk -divide_by 1 [get_pins u_occ_core.u_mode_mux.u_cell/Y]
+create_generated_clock -name pclk_occ -source [get_ports pclk] -master_clock pclk -divide_by 1 [get_pins u_occ_pclk.u_mode_mux.u_cell/Y]
+set_clock_uncertainty -setup 27 [get_clocks core_clk_occ]
+set_clock_uncertainty -hold 8 [get_clocks core_clk_occ]
+set_clock_uncertainty -setup 30 [get_clocks pclk_occ]
+set_clock_uncertainty -hold 8 [get_clocks pclk_occ]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so their delays get 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PIPE receive and transmit
+set line_outside [at_mean_arrival pclk_occ]
+set_input_delay {*}$line_outside -max 400 [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_flit_start pipe_phy_ready}]
+set_input_delay {*}$line_outside -min 0 [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_flit_start pipe_phy_ready}]
+set_output_delay {*}$line_outside -max 400 [get_ports pipe_tx_*]
+set_output_delay {*}$line_outside -min 0 [get_ports pipe_tx_*]
+
+# receive trace
+set_output_delay {*}$line_outside -max 450 [get_ports trace_*]
+set_output_delay {*}$line_outside -min 0 [get_ports trace_*]
+
+# host streams
+set core_outside [at_mean_arrival core_clk_occ]
+set_input_delay {*}$core_outside -max 440 [get_ports {host_in_data* host_in_valid host_in_first host_out_ready}]
+set_input_delay {*}$core_outside -min 0 [get_ports {host_in_data* host_in_valid host_in_first host_out_ready}]
+set_output_delay {*}$core_outside -max 440 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
+set_output_delay {*}$core_outside -min 0 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
+
+# scan ports, held by the tester during capture
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 1000 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# resets
+# in test mode the reset pins reach the registers directly, held by the tester through the
+# capture pulses, so they keep a bound of one fast period and no hold check
+set_input_delay 0 -clock core_clk_occ [get_ports core_rst_n]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay 0 -clock pclk_occ [get_ports pclk_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pclk_rst_n]
+set_false_path -hold -from [get_ports pclk_rst_n]
+
+# crossings between core_clk_occ and pclk_occ
+# tx_fifo: the Gray flit pointers reach the other side through sync_2ff, so every bit must land
+# within one period of the faster clock; the macro words are read only under a synchronized pointer
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk_occ] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk_occ]
+set_false_path -hold -from [get_clocks core_clk_occ] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk_occ]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk_occ] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk_occ]
+set_false_path -hold -from [get_clocks pclk_occ] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk_occ]
+
+# cfg_bridge: request and acknowledge toggles pass sync_2ff, and the data beside them is held
+# until the toggle has been seen, so one period of the faster clock is ample
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk_occ] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk_occ]
+set_false_path -hold -from [get_clocks core_clk_occ] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk_occ]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk_occ] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk_occ]
+set_false_path -hold -from [get_clocks pclk_occ] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk_occ]
+
+# link_reset: the reset flags cross through sync_2ff and are held for many cycles
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk_occ] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk_occ]
+set_false_path -hold -from [get_clocks core_clk_occ] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk_occ]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk_occ] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk_occ]
+set_false_path -hold -from [get_clocks pclk_occ] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk_occ]

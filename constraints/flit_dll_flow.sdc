@@ -1,0 +1,105 @@
+# times in ps, loads in fF
+# test_mode and scan_en stay free here, so that synthesis and layout time and repair the
+# functional and the shift paths together; the sign-off modes hold them by case analysis
+
+# core_clk
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# pclk
+create_clock -name pclk -period 1000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# scan_clk and the fast clocks meet only at the OCC muxes, which pass one of them at a time
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk pclk}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so their delays get 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PIPE receive and transmit
+set line_outside [at_mean_arrival pclk]
+set_input_delay {*}$line_outside -max 400 [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_flit_start pipe_phy_ready}]
+set_input_delay {*}$line_outside -min 0 [get_ports {pipe_rx_data* pipe_rx_valid pipe_rx_flit_start pipe_phy_ready}]
+set_output_delay {*}$line_outside -max 400 [get_ports pipe_tx_*]
+set_output_delay {*}$line_outside -min 0 [get_ports pipe_tx_*]
+
+# receive trace
+set_output_delay {*}$line_outside -max 450 [get_ports trace_*]
+set_output_delay {*}$line_outside -min 0 [get_ports trace_*]
+
+# host streams
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 440 [get_ports {host_in_data* host_in_valid host_in_first host_out_ready}]
+set_input_delay {*}$core_outside -min 0 [get_ports {host_in_data* host_in_valid host_in_first host_out_ready}]
+set_output_delay {*}$core_outside -max 440 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
+set_output_delay {*}$core_outside -min 0 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
+
+# scan ports and scan enable
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_outside -min 1000 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# test controls
+# scan_en settles through the OCC synchronizers for several fast cycles before a capture
+# pulse, so no fast clock times it
+set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk pclk}]
+# test_mode is set before the clocks start and never moves while they run
+set_false_path -from [get_ports test_mode]
+# the tester moves scan_en only while both inputs of the test mux are low; synthesis infers no
+# gating checks and lacks the command
+if {[info commands set_disable_inferred_clock_gating] ne ""} {
+    set_disable_inferred_clock_gating [get_cells {u_occ_core.u_test_mux.u_cell u_occ_pclk.u_test_mux.u_cell}]
+}
+
+# resets
+# both resets are asynchronous and enter 2-flop synchronizers, so they get a bound of one
+# period of their clock instead of a budget, and no hold check
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay 0 -clock pclk [get_ports pclk_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pclk_rst_n]
+set_false_path -hold -from [get_ports pclk_rst_n]
+
+# crossings between core_clk and pclk
+# tx_fifo: the Gray flit pointers reach the other side through sync_2ff, so every bit must land
+# within one period of the faster clock; the macro words are read only under a synchronized pointer
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk]
+
+# cfg_bridge: request and acknowledge toggles pass sync_2ff, and the data beside them is held
+# until the toggle has been seen, so one period of the faster clock is ample
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk]
+
+# link_reset: the reset flags cross through sync_2ff and are held for many cycles
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk]
