@@ -1,0 +1,19 @@
+# tools of this site; the rest of the project names only the variables below
+
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+# synthesis
+SYNTHESIS = TMPDIR=/tmp gatesyn tools/synth.tcl
+SYNTHESIS_LOG_ERRORS = 'Error:|SDC-002'
+
+# layout
+LAYOUT = TMPDIR=/tmp laypnr -no_init -no_splash -exit
+LAYOUT_HOOKS = tools/hooks
+LAYOUT_LOG_ERRORS = '^Error|\[ERROR|STA-03(49|51|63|66)|STA-0472'
+
+# equivalence
+EQUIVALENCE = tools/equiv.sh
+
+# pictures of a layout
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
