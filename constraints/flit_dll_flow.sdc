@@ -68,8 +68,8 @@ set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk pclk}]
 # test_mode is set before the clocks start and never moves while they run
 set_false_path -from [get_ports test_mode]
 # the tester moves scan_en only while both inputs of the test mux are low; synthesis infers no
-# gating checks and lacks the command
-if {[info commands set_disable_inferred_clock_gating] ne ""} {
+# gating checks and does not read the command
+if {![info exists flow_stage] || $flow_stage ne "synthesis"} {
     set_disable_inferred_clock_gating [get_cells {u_occ_core.u_test_mux.u_cell u_occ_pclk.u_test_mux.u_cell}]
 }
 
