@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+global_placement -density $place_density -routability_driven
+
+write_db $stage_output

@@ -1,0 +1,48 @@
+# kit
+set kit $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DH* DL* DFFASRHQN*}
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64}
+
+# floorplan
+set utilization 0.50
+set aspect_ratio 3.0
+set repair_allowance 0.04
+set core_margin 1.08
+set signal_layers M2-M7
+
+# macro columns, as shares of the core width from the west
+set fifo_column_share 0.228
+set replay_share 0.295
+
+# pin channels, from the signal pins on each macro edge
+set channel_tracks_per_um 51.0
+set macro_halo 1.0
+
+# pin sides: edge, then the share of the edge width where the group starts and ends
+set pin_groups {
+    core_clk_side {top 0.00 0.228 {host_in_* host_out_*}}
+    tx_side {bottom 0.295 0.751 {pipe_tx_*}}
+    rx_side {bottom 0.804 1.00 {pipe_rx_* pipe_phy_ready}}
+    trace_side {top 0.804 1.00 {trace_*}}
+    test_side {left 0.00 0.45 {scan_in* scan_out* scan_en test_mode core_rst_n pclk_rst_n scan_clk}}
+}
+set clock_pins {core_clk {top 0.00 0.228} pclk {bottom 0.295 0.751}}
+set pin_layers {M4 M5}
+
+# power grid
+set rail_width 0.018
+set strap_pitch 10.8
+set top_strap_width 1.6
+set top_strap_pitch 21.6
+
+# global placement
+set place_density 0.62
+
+# scan
+set scan_chains 8
+set scan_exclude {*u_occ_*.pulse_state* *u_occ_*.scan_en_last* *.stage1* *.stage2*}
