@@ -1,0 +1,2 @@
+run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+standin-1,2026-12-20,96a744e,detailed placement,-416.1,-115594.3,43.9,0.0989,not routed,19221.6
