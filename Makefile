@@ -5,6 +5,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := flow
 
 FLOW = build/flow
 FLOW_SDC = constraints/flit_dll_flow.sdc
