@@ -6,8 +6,6 @@ package flit_codec_pkg;
 
   // fec
   localparam logic [7:0] GF_POLY_LOW = 8'h1D;
-  localparam int FEC_INTERLEAVES = 3;
-  localparam int FEC_DATA_BYTES = 250;
   localparam int FEC_CHECK_BYTE = 250;
 
   typedef logic [2:0][7:0] fec_triple_t;
@@ -111,35 +109,42 @@ package flit_codec_pkg;
     return product;
   endfunction
 
-  // constant exponents only, any integer, taken mod 255
-  function automatic logic [7:0] gf_alpha_power(input int exponent);
-    logic [7:0] value;
-    int reduced;
-    value = 8'h01;
-    reduced = ((exponent % 255) + 255) % 255;
-    for (int step = 0; step < 254; step++) begin
-      if (step < reduced) begin
-        value = gf_mul_alpha(value);
-      end
+  function automatic logic [254:0][7:0] gf_power_table();
+    logic [254:0][7:0] table_value;
+    logic [7:0] power;
+    power = 8'h01;
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      table_value[exponent] = power;
+      power = gf_mul_alpha(power);
     end
-    return value;
+    return table_value;
+  endfunction
+
+  localparam logic [254:0][7:0] GF_POWER = gf_power_table();
+
+  // log of every non-zero value plus a constant offset, mod 255; entry 0 is 0
+  function automatic logic [255:0][7:0] gf_log_table(input int offset);
+    logic [255:0][7:0] table_value;
+    table_value = '0;
+    for (int exponent = 0; exponent < 255; exponent++) begin
+      table_value[GF_POWER[exponent]] = 8'((exponent + offset) % 255);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][7:0] GF_LOG = gf_log_table(0);
+
+  // any integer exponent, taken mod 255
+  function automatic logic [7:0] gf_alpha_power(input int exponent);
+    return GF_POWER[((exponent % 255) + 255) % 255];
   endfunction
 
   function automatic logic [7:0] gf_scale(input logic [7:0] value, input int exponent);
     return gf_mul(value, gf_alpha_power(exponent));
   endfunction
 
-  // log table, 0 for a zero input
   function automatic logic [7:0] gf_log(input logic [7:0] value);
-    logic [7:0] power;
-    logic [7:0] result;
-    power = 8'h01;
-    result = '0;
-    for (int exponent = 0; exponent < 255; exponent++) begin
-      result = result | ({8{value == power}} & exponent[7:0]);
-      power = gf_mul_alpha(power);
-    end
-    return result;
+    return GF_LOG[value];
   endfunction
 
   // fec interleave geometry
