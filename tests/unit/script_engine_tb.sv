@@ -1,0 +1,598 @@
+`timescale 1ns / 1ps
+
+module script_engine_tb;
+
+  localparam int FIFO_FLITS = 8;
+  localparam int MEASURED_FLITS = 256;
+
+  typedef enum int {
+    DRAIN_ALWAYS,
+    DRAIN_LINE,
+    DRAIN_RANDOM
+  } drain_t;
+
+  logic          clk = 1'b0;
+  logic          rst;
+  logic          fifo_rst;
+  logic          script_start;
+  logic          script_stop;
+  logic          script_loop;
+  logic [7:0]    script_first;
+  logic [7:0]    script_last;
+  logic          script_running;
+  logic [7:0]    script_pointer;
+  logic          script_done;
+  logic [127:0]  tlp_counts;
+  logic [31:0]   flit_count;
+  logic [31:0]   drop_count;
+  logic          mem_request;
+  logic          mem_write;
+  logic          mem_space;
+  logic [7:0]    mem_address;
+  logic [255:0]  mem_write_data;
+  logic [255:0]  mem_read_data;
+  logic          mem_done;
+  logic          fifo_write;
+  logic [255:0]  fifo_write_data;
+  logic          fifo_room;
+
+  // commands of the running script, by template area
+  int            area_source [32];
+  int            area_length [32];
+  int            area_count [32];
+  int            area_order [4][$];
+  int            command_total;
+
+  // FIFO model
+  drain_t        drain_mode;
+  int            occupancy;
+  int            drain_timer;
+  int            beat_expected;
+  int            last_write_cycle;
+  longint        cycle;
+
+  // payload parser
+  int            tlp_area;
+  int            tlp_dword;
+  int            parsed [4];
+  int            order_index [4];
+  int            order_seen [4];
+  bit            strict_order;
+  int            nop_dwords;
+  int            flits_seen;
+  logic [31:0]   flit_payload [59];
+  longint        flit_start_cycle [$];
+  int            nops_in_flit [$];
+  longint        header_cycle [4][$];
+  int            served [$];
+  int            errors;
+  int            checks;
+
+  script_engine dut (
+    .clk(clk),
+    .rst(rst),
+    .fifo_rst(fifo_rst),
+    .script_start(script_start),
+    .script_stop(script_stop),
+    .script_loop(script_loop),
+    .script_first(script_first),
+    .script_last(script_last),
+    .script_running(script_running),
+    .script_pointer(script_pointer),
+    .script_done(script_done),
+    .tlp_counts(tlp_counts),
+    .flit_count(flit_count),
+    .drop_count(drop_count),
+    .mem_request(mem_request),
+    .mem_write(mem_write),
+    .mem_space(mem_space),
+    .mem_address(mem_address),
+    .mem_write_data(mem_write_data),
+    .mem_read_data(mem_read_data),
+    .mem_done(mem_done),
+    .fifo_write(fifo_write),
+    .fifo_write_data(fifo_write_data),
+    .fifo_room(fifo_room)
+  );
+
+  always #0.5 clk = ~clk;
+
+  function automatic logic [31:0] template_dword(input int area, input int dword);
+    return {8'hA5, 8'(area), 8'(dword), 8'h3C};
+  endfunction
+
+  function automatic logic [63:0] burst_command(input int source, input int area, input int length, input int count, input int gap);
+    return {2'd0, 2'(source), 8'(8 * area), 7'(length), 16'(count), 12'(gap), 17'd0};
+  endfunction
+
+  function automatic logic [63:0] plain_command(input int opcode);
+    return {2'(opcode), 62'd0};
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // FIFO: room counts whole flits, and the line side drains them
+  assign fifo_room = (occupancy < FIFO_FLITS) && !fifo_rst;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst || fifo_rst) begin
+      occupancy <= 0;
+      beat_expected <= 0;
+    end else begin
+      if (fifo_write) begin
+        if (beat_expected == 0 && !fifo_room) begin
+          fail("beat 0 written without room");
+        end
+        if (beat_expected != 0 && longint'(last_write_cycle) != cycle - 1) begin
+          fail("beats of a flit not consecutive");
+        end
+        last_write_cycle <= int'(cycle);
+        beat_expected <= (beat_expected + 1) % 8;
+      end else if (beat_expected != 0) begin
+        fail("flit interrupted");
+      end
+      case (drain_mode)
+        DRAIN_ALWAYS: begin
+          drain_timer <= 0;
+        end
+        DRAIN_LINE: begin
+          drain_timer <= (drain_timer + 1) % 9;
+        end
+        default: begin
+          drain_timer <= $urandom_range(0, 15);
+        end
+      endcase
+      occupancy <= occupancy + ((fifo_write && beat_expected == 7) ? 1 : 0) - (((drain_mode == DRAIN_ALWAYS || drain_timer == 0) && occupancy > 0) ? 1 : 0);
+    end
+  end
+
+  // payload parser: every TLP dword checked against its template
+  task automatic parse_dword(input logic [31:0] value, input longint beat_cycle);
+    int area;
+    int source;
+    if (tlp_area < 0) begin
+      if (value == 32'd0) begin
+        nop_dwords++;
+        return;
+      end
+      area = int'(value[23:16]);
+      if (value[31:24] != 8'hA5 || value[7:0] != 8'h3C || value[15:8] != 8'd0 || area >= 32 || area_length[area] == 0) begin
+        fail($sformatf("bad TLP header %08x", value));
+        return;
+      end
+      tlp_area = area;
+      tlp_dword = 1;
+      header_cycle[area_source[area]].push_back(beat_cycle);
+      served.push_back(area_source[area]);
+    end else begin
+      checks++;
+      if (value != template_dword(tlp_area, tlp_dword)) begin
+        fail($sformatf("area %0d dword %0d is %08x", tlp_area, tlp_dword, value));
+      end
+      tlp_dword++;
+    end
+    if (tlp_dword == area_length[tlp_area]) begin
+      source = area_source[tlp_area];
+      parsed[source]++;
+      if (strict_order) begin
+        if (order_index[source] >= area_order[source].size() || area_order[source][order_index[source]] != tlp_area) begin
+          fail($sformatf("source %0d sent area %0d out of order", source, tlp_area));
+        end else begin
+          order_seen[source]++;
+          if (order_seen[source] == area_count[tlp_area]) begin
+            order_index[source]++;
+            order_seen[source] = 0;
+          end
+        end
+      end
+      tlp_area = -1;
+    end
+  endtask
+
+  // flit collector
+  always @(posedge clk) begin
+    if (!rst && !fifo_rst && fifo_write) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (beat_expected == 7 && lane >= 3) begin
+          if (fifo_write_data[32*lane +: 32] != 32'd0) begin
+            fail("bytes 236 to 255 not zero");
+          end
+        end else begin
+          flit_payload[8*beat_expected + lane] = fifo_write_data[32*lane +: 32];
+        end
+      end
+      if (beat_expected == 0) begin
+        flit_start_cycle.push_back(cycle);
+      end
+      if (beat_expected == 7) begin
+        int nops_before;
+        nops_before = nop_dwords;
+        for (int dword = 0; dword < 59; dword++) begin
+          parse_dword(flit_payload[dword], flit_start_cycle[flit_start_cycle.size() - 1] + longint'(dword) / 8);
+        end
+        nops_in_flit.push_back(nop_dwords - nops_before);
+        flits_seen++;
+      end
+    end
+    if (fifo_rst && beat_expected != 0) begin
+      flit_start_cycle.pop_back();
+    end
+    if (fifo_rst) begin
+      tlp_area = -1;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic host_access(input bit write, input bit space, input int address, input logic [255:0] data, output logic [255:0] read_data);
+    @(posedge clk);
+    mem_request <= 1'b1;
+    mem_write <= write;
+    mem_space <= space;
+    mem_address <= 8'(address);
+    mem_write_data <= data;
+    @(posedge clk);
+    mem_request <= 1'b0;
+    while (!mem_done) @(posedge clk);
+    read_data = mem_read_data;
+  endtask
+
+  task automatic write_area(input int area);
+    logic [255:0] line;
+    logic [255:0] unused;
+    for (int row = 0; row < 8; row++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        line[32*lane +: 32] = template_dword(area, 8 * row + lane);
+      end
+      host_access(1'b1, 1'b0, 8 * area + row, line, unused);
+    end
+  endtask
+
+  task automatic write_command(input int address, input logic [63:0] command);
+    logic [255:0] unused;
+    host_access(1'b1, 1'b1, address, {192'd0, command}, unused);
+  endtask
+
+  task automatic clear_script();
+    for (int area = 0; area < 32; area++) begin
+      area_source[area] = 0;
+      area_length[area] = 0;
+      area_count[area] = 0;
+    end
+    for (int source = 0; source < 4; source++) begin
+      area_order[source].delete();
+      parsed[source] = 0;
+      order_index[source] = 0;
+      order_seen[source] = 0;
+      header_cycle[source].delete();
+    end
+    command_total = 0;
+    tlp_area = -1;
+    nop_dwords = 0;
+    flits_seen = 0;
+    flit_start_cycle.delete();
+    nops_in_flit.delete();
+    served.delete();
+    strict_order = 1'b1;
+  endtask
+
+  // one burst command in the list, its template area written once
+  task automatic add_burst(input int address, input int source, input int area, input int length, input int count, input int gap);
+    area_source[area] = source;
+    area_length[area] = (length < 3) ? 3 : (length > 64) ? 64 : length;
+    area_count[area] = count;
+    area_order[source].push_back(area);
+    command_total += count;
+    write_area(area);
+    write_command(address, burst_command(source, area, length, count, gap));
+  endtask
+
+  task automatic run_script(input int first, input int last, input int timeout);
+    int waited;
+    script_first <= 8'(first);
+    script_last <= 8'(last);
+    @(posedge clk);
+    script_start <= 1'b1;
+    @(posedge clk);
+    script_start <= 1'b0;
+    waited = 0;
+    while (!script_done && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!script_done) begin
+      fail("script did not end");
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic check_counts(input string name, input int expected_drops);
+    int written;
+    written = 0;
+    for (int source = 0; source < 4; source++) begin
+      written += int'(tlp_counts[32*source +: 32]);
+      if (int'(tlp_counts[32*source +: 32]) != parsed[source]) begin
+        fail($sformatf("%s: TLP_COUNT%0d %0d, parsed %0d", name, source, tlp_counts[32*source +: 32], parsed[source]));
+      end
+    end
+    if (int'(flit_count) != flits_seen) begin
+      fail($sformatf("%s: FLIT_COUNT %0d, seen %0d", name, flit_count, flits_seen));
+    end
+    if (expected_drops >= 0 && int'(drop_count) != expected_drops) begin
+      fail($sformatf("%s: DROP_COUNT %0d, expected %0d", name, drop_count, expected_drops));
+    end
+    if (expected_drops >= 0 && written + int'(drop_count) != command_total) begin
+      fail($sformatf("%s: %0d written and %0d dropped of %0d", name, written, drop_count, command_total));
+    end
+    $display("%-12s %0d flits, %0d TLPs written, %0d dropped, %0d NOP dwords", name, flits_seen, written, drop_count, nop_dwords);
+    if (tlp_area >= 0) begin
+      fail($sformatf("%s: stream ends inside a TLP", name));
+    end
+    if (script_running) begin
+      fail($sformatf("%s: still running", name));
+    end
+  endtask
+
+  // cycles per flit over a window in which every source is saturated
+  task automatic check_rate(input string name);
+    longint span;
+    int first;
+    int nops;
+    int slow;
+    first = 16;
+    if (flit_start_cycle.size() < first + MEASURED_FLITS + 1) begin
+      fail($sformatf("%s: only %0d flits", name, flit_start_cycle.size()));
+      return;
+    end
+    span = flit_start_cycle[first + MEASURED_FLITS] - flit_start_cycle[first];
+    nops = 0;
+    slow = 0;
+    for (int flit = first; flit < first + MEASURED_FLITS; flit++) begin
+      nops += nops_in_flit[flit];
+      if (flit_start_cycle[flit + 1] - flit_start_cycle[flit] != 8) begin
+        slow++;
+      end
+    end
+    $display("%-12s %0d flits in %0d cycles, %0.3f cycles per flit, %0d NOP dwords, %0d gaps", name, MEASURED_FLITS, span, real'(span) / MEASURED_FLITS, nops, slow);
+    if (span != 8 * MEASURED_FLITS || nops != 0) begin
+      fail($sformatf("%s: rate below one flit every 8 cycles", name));
+    end
+  endtask
+
+  task automatic saturated(input string name, input int length0, input int length1, input int length2, input int length3);
+    int lengths [4];
+    int count;
+    lengths = '{length0, length1, length2, length3};
+    clear_script();
+    drain_mode = DRAIN_ALWAYS;
+    for (int source = 0; source < 4; source++) begin
+      // enough TLPs for every source to stay busy past the measured flits
+      count = (MEASURED_FLITS + 64) * 59 / (lengths[0] + lengths[1] + lengths[2] + lengths[3]) + 1;
+      add_burst(source, source, source, lengths[source], count, 0);
+    end
+    run_script(0, 3, 100000);
+    check_rate(name);
+
+    // round robin: once all four offer, the sources take turns
+    for (int tlp = 64; tlp < served.size() - 64; tlp++) begin
+      if (served[tlp] != (served[tlp - 1] + 1) % 4) begin
+        fail($sformatf("%s: TLP %0d from source %0d after source %0d", name, tlp, served[tlp], served[tlp - 1]));
+        break;
+      end
+    end
+    check_counts(name, 0);
+  endtask
+
+  initial begin
+    logic [255:0] read_data;
+    int lengths [11];
+    longint spacing;
+    lengths = '{3, 4, 5, 7, 8, 9, 16, 17, 33, 63, 64};
+
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    drain_mode = DRAIN_ALWAYS;
+    drain_timer = 0;
+    last_write_cycle = 0;
+    rst = 1'b1;
+    fifo_rst = 1'b0;
+    script_start = 1'b0;
+    script_stop = 1'b0;
+    script_loop = 1'b0;
+    script_first = 8'd0;
+    script_last = 8'd0;
+    mem_request = 1'b0;
+    mem_write = 1'b0;
+    mem_space = 1'b0;
+    mem_address = 8'd0;
+    mem_write_data = '0;
+    clear_script();
+    wait_cycles(5);
+    rst <= 1'b0;
+    wait_cycles(2);
+
+    // rate with every source saturated
+    for (int index = 0; index < 11; index++) begin
+      saturated($sformatf("length %0d", lengths[index]), lengths[index], lengths[index], lengths[index], lengths[index]);
+    end
+    saturated("mix 3/9/17/64", 3, 9, 17, 64);
+    saturated("mix 5/7/33/63", 5, 7, 33, 63);
+    saturated("mix 4/3/8/16", 4, 3, 8, 16);
+
+    // host read-back
+    host_access(1'b0, 1'b0, 8 * 2 + 1, '0, read_data);
+    if (read_data[31:0] != template_dword(2, 8)) begin
+      fail("template read-back");
+    end
+    host_access(1'b0, 1'b1, 1, '0, read_data);
+    if (read_data != {192'd0, burst_command(1, 1, 3, (MEASURED_FLITS + 64) * 59 / 31 + 1, 0)}) begin
+      fail("command read-back");
+    end
+
+    // several bursts a source, lengths changing, clamped lengths, a zero count, barrier and end
+    clear_script();
+    add_burst(0, 0, 0, 3, 40, 0);
+    add_burst(1, 1, 1, 64, 12, 0);
+    add_burst(2, 0, 2, 70, 9, 0);
+    add_burst(3, 2, 3, 1, 30, 0);
+    add_burst(4, 3, 4, 17, 25, 0);
+    add_burst(5, 1, 5, 9, 33, 0);
+    add_burst(6, 2, 6, 41, 7, 0);
+    write_command(7, burst_command(3, 7, 5, 0, 0));
+    write_command(8, plain_command(1));
+    add_burst(9, 3, 8, 8, 50, 3);
+    add_burst(10, 0, 9, 23, 10, 0);
+    write_command(11, plain_command(2));
+    write_command(12, burst_command(1, 10, 4, 100, 0));
+    run_script(0, 12, 20000);
+    check_counts("bursts", 0);
+
+    // wrap of the command address from 255 to 0
+    clear_script();
+    add_burst(254, 0, 11, 6, 30, 0);
+    add_burst(255, 1, 12, 10, 30, 0);
+    add_burst(0, 2, 13, 3, 30, 0);
+    run_script(254, 0, 20000);
+    check_counts("wrap", 0);
+
+    // FIFO drained at the line rate and at random
+    for (int mode = 1; mode < 3; mode++) begin
+      clear_script();
+      drain_mode = drain_t'(mode);
+      add_burst(0, 0, 14, 3, 300, 0);
+      add_burst(1, 1, 15, 13, 120, 0);
+      add_burst(2, 2, 16, 64, 40, 0);
+      add_burst(3, 3, 17, 5, 200, 0);
+      run_script(0, 3, 100000);
+      check_counts((mode == 1) ? "line drain" : "random drain", 0);
+      drain_mode = DRAIN_ALWAYS;
+    end
+
+    // pacing: a lone source with a gap starts its TLPs exactly that far apart
+    for (int trial = 0; trial < 3; trial++) begin
+      clear_script();
+      add_burst(0, 2, 18, 3, 20, 5 + 7 * trial);
+      run_script(0, 0, 20000);
+      check_counts("gap", 0);
+      for (int tlp = 1; tlp < header_cycle[2].size(); tlp++) begin
+        spacing = header_cycle[2][tlp] - header_cycle[2][tlp - 1];
+        if (spacing != 5 + 7 * trial) begin
+          fail($sformatf("gap %0d: TLPs %0d cycles apart", 5 + 7 * trial, spacing));
+        end
+      end
+    end
+
+    // stop: the TLPs begun are finished and the counts agree
+    clear_script();
+    drain_mode = DRAIN_LINE;
+    add_burst(0, 0, 19, 21, 5000, 0);
+    add_burst(1, 1, 20, 3, 5000, 0);
+    script_first <= 8'd0;
+    script_last <= 8'd1;
+    @(posedge clk);
+    script_start <= 1'b1;
+    @(posedge clk);
+    script_start <= 1'b0;
+    wait_cycles(700);
+    script_stop <= 1'b1;
+    @(posedge clk);
+    script_stop <= 1'b0;
+    while (!script_done) @(posedge clk);
+    wait_cycles(4);
+    check_counts("stop", -1);
+    drain_mode = DRAIN_ALWAYS;
+
+    // loop until the loop bit is cleared
+    clear_script();
+    strict_order = 1'b0;
+    add_burst(0, 0, 21, 11, 7, 0);
+    add_burst(1, 3, 22, 4, 9, 0);
+    script_loop <= 1'b1;
+    script_first <= 8'd0;
+    script_last <= 8'd1;
+    @(posedge clk);
+    script_start <= 1'b1;
+    @(posedge clk);
+    script_start <= 1'b0;
+    wait_cycles(400);
+    script_loop <= 1'b0;
+    while (!script_done) @(posedge clk);
+    wait_cycles(4);
+    check_counts("loop", -1);
+    if (parsed[0] % 7 != 0 || parsed[3] % 9 != 0 || parsed[0] / 7 != parsed[3] / 9 || parsed[0] < 14) begin
+      fail($sformatf("loop: %0d and %0d TLPs", parsed[0], parsed[3]));
+    end
+
+    // FIFO resets in the middle of flits: partial flits and the TLPs begun in them are dropped
+    for (int trial = 0; trial < 6; trial++) begin
+      clear_script();
+      strict_order = 1'b0;
+      drain_mode = (trial % 2 == 0) ? DRAIN_LINE : DRAIN_RANDOM;
+      add_burst(0, 0, 23, 3 + 13 * trial, 200, 0);
+      add_burst(1, 1, 24, 64 - 9 * trial, 60, 0);
+      add_burst(2, 2, 25, 7, 150, trial);
+      add_burst(3, 3, 26, 30, 60, 0);
+      script_first <= 8'd0;
+      script_last <= 8'd3;
+      @(posedge clk);
+      script_start <= 1'b1;
+      @(posedge clk);
+      script_start <= 1'b0;
+      for (int hit = 0; hit < 3; hit++) begin
+        wait_cycles(150 + 37 * trial + 11 * hit);
+        fifo_rst <= 1'b1;
+        wait_cycles(1 + hit * 4);
+        fifo_rst <= 1'b0;
+      end
+      while (!script_done) @(posedge clk);
+      wait_cycles(4);
+      check_counts($sformatf("reset %0d", trial), int'(drop_count));
+      if (drop_count == 0) begin
+        fail("reset dropped nothing");
+      end
+      drain_mode = DRAIN_ALWAYS;
+    end
+
+    // a core reset in the middle of a script
+    clear_script();
+    add_burst(0, 0, 27, 9, 1000, 0);
+    script_first <= 8'd0;
+    script_last <= 8'd0;
+    @(posedge clk);
+    script_start <= 1'b1;
+    @(posedge clk);
+    script_start <= 1'b0;
+    wait_cycles(100);
+    rst <= 1'b1;
+    wait_cycles(2);
+    rst <= 1'b0;
+    wait_cycles(20);
+    if (script_running || fifo_write || tlp_counts != 128'd0 || flit_count != 32'd0) begin
+      fail("core reset");
+    end
+
+    $display("%0d dwords checked, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $fatal(1, "FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #5000000;
+    $fatal(1, "time-out");
+    $finish;
+  end
+
+endmodule
