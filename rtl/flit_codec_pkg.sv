@@ -24,17 +24,44 @@ package flit_codec_pkg;
     return state;
   endfunction
 
-  // on the last beat only bytes 0 to 17 (flit bytes 224 to 241) are covered
+  // masks of the beat bits that feed each CRC bit, from a zero register over the first
+  // length_bytes bytes of a beat; a single 1 at serial bit p leaves the generator
+  // advanced by the bits that follow it
+  function automatic logic [63:0][255:0] crc_masks(input int length_bytes);
+    logic [63:0][255:0] masks;
+    logic [63:0] column;
+    int serial;
+    for (int output_bit = 0; output_bit < 64; output_bit++) begin
+      masks[output_bit] = '0;
+    end
+    column = CRC_POLY;
+    for (serial = 255; serial >= 0; serial--) begin
+      if (serial < 8 * length_bytes) begin
+        for (int output_bit = 0; output_bit < 64; output_bit++) begin
+          masks[output_bit][8 * (serial / 8) + 7 - serial % 8] = column[output_bit];
+        end
+        column = {column[62:0], 1'b0} ^ (column[63] ? CRC_POLY : 64'd0);
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [63:0][255:0] CRC_MASKS_FULL = crc_masks(32);
+  localparam logic [63:0][255:0] CRC_MASKS_SHORT = crc_masks(18);
+
+  // on the last beat only bytes 0 to 17 (flit bytes 224 to 241) are covered; the register
+  // enters as if XORed into the first eight bytes, so each CRC bit is one balanced XOR tree
   function automatic logic [63:0] crc_next(input logic [63:0] crc, input logic [255:0] beat, input logic last_beat);
+    logic [255:0] seeded;
     logic [63:0] short_state;
     logic [63:0] full_state;
-    short_state = crc;
-    for (int byte_index = 0; byte_index < 18; byte_index++) begin
-      short_state = crc_byte(short_state, beat[8*byte_index +: 8]);
+    seeded = beat;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      seeded[8*byte_index +: 8] = beat[8*byte_index +: 8] ^ crc[63 - 8*byte_index -: 8];
     end
-    full_state = short_state;
-    for (int byte_index = 18; byte_index < 32; byte_index++) begin
-      full_state = crc_byte(full_state, beat[8*byte_index +: 8]);
+    for (int output_bit = 0; output_bit < 64; output_bit++) begin
+      short_state[output_bit] = ^(seeded & CRC_MASKS_SHORT[output_bit]);
+      full_state[output_bit] = ^(seeded & CRC_MASKS_FULL[output_bit]);
     end
     return last_beat ? short_state : full_state;
   endfunction
