@@ -156,7 +156,8 @@ counted on ``pipe_rx_valid``. A ``pipe_rx_flit_start`` before beat 7 of the curr
 drops the partial flit, which then appears nowhere (neither on the trace nor in a
 counter), and starts a new one. Beats received without a preceding flit start are
 ignored. While ``pipe_phy_ready`` is low or the line domain is in reset, received beats
-are ignored.
+are ignored, and a flit that ``pipe_phy_ready`` interrupts is dropped. A flit type other
+than payload (0x01) is handled as an idle flit.
 
 Receive trace
 -------------
@@ -189,7 +190,8 @@ Trace tag
      - The FEC corrected at least one symbol.
    * - 15
      - uncorrectable
-     - At least one interleave had an uncorrectable error.
+     - At least one interleave had an uncorrectable error. The other interleaves are still
+       corrected, so bits 14 and 15 can both be set.
    * - 16
      - crc_error
      - The CRC check failed after correction, or the flit was uncorrectable.

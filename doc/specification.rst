@@ -140,7 +140,8 @@ Sequence numbers
 
 Payload flits are numbered 1 to 1023, and 0 is skipped: the number after 1023 is 1. A
 window distance is counted in this numbering, so the distance from a to b is b - a when
-b is not below a and b - a + 1023 otherwise. The transmitter and the receiver both start
+b is not below a and b - a + 1023 otherwise. The number before 1 is 1023, so a NAK sent
+before any flit has been accepted names 1023. The transmitter and the receiver both start
 at 1 after a line reset. The Ack/Nak field follows the base specification's flit-mode
 rules only as far as :doc:`replay_model` states them.
 
@@ -293,8 +294,11 @@ when stopped. ``SCRIPT_STATUS.running`` is then 0, and an event record is sent i
 Resets
 ------
 
-Each domain has its own reset pin and a two-flop reset synchronizer. Every register has a
-synchronous reset from its domain's synchronizer, because the kit's scan flops have none.
+Each domain has its own reset pin and a two-flop reset synchronizer. Every control
+register has a synchronous reset from its domain's synchronizer, because the kit's scan
+flops have none. Data registers that a reset valid bit qualifies (pipeline beats, CRC and
+FEC accumulators, the trace delay line) have no reset, and no output reads them before
+their valid bit is set.
 In test mode the synchronized resets are taken from the reset pins directly.
 
 ``tx_fifo`` and ``cfg_bridge`` span both domains and are reset as one unit by
