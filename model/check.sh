@@ -1,23 +1,32 @@
 #!/bin/sh
-# check.sh MODEL.m OUTPUT_DIR [SWITCH EXPECTED_ERROR]
-# Without a switch the model must finish with no error. With one, the
-# switch is turned off and the verifier must stop with the expected error.
 set -u
 model=$1
 out=$2
-switch=${3:-}
+setting=${3:-}
 expected=${4:-}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 name=$(basename "$model" .m)
-[ -n "$switch" ] && name="$name-without-$switch"
 mkdir -p "$out"
 
+# a bare name turns a rule switch off, NAME=VALUE sets a constant
+case $setting in
+  "")
+    value= ;;
+  *=*)
+    value=${setting#*=}
+    setting=${setting%%=*}
+    name="$name-$setting-$value" ;;
+  *)
+    value=false
+    name="$name-without-$setting" ;;
+esac
+
 source_file="$out/$name.m"
-if [ -n "$switch" ]; then
-  sed "s/^\(  $switch:\) true;/\1 false;/" "$model" > "$source_file"
-  if ! grep -q "^  $switch: false;" "$source_file"; then
-    echo "$name: switch $switch not found in $model"
+if [ -n "$setting" ]; then
+  sed "s/^\(  $setting:\) [^;]*;/\1 $value;/" "$model" > "$source_file"
+  if ! grep -q "^  $setting: $value;" "$source_file"; then
+    echo "$name: constant $setting not found in $model"
     exit 1
   fi
 else
@@ -38,7 +47,7 @@ if [ $status -eq 124 ]; then
   echo "$name: FAIL, ran past $limit s"
   exit 1
 fi
-if [ -z "$switch" ]; then
+if [ -z "$expected" ]; then
   if [ $status -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
     echo "$name: pass, $states in $seconds s"
     exit 0

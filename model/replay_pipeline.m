@@ -1,5 +1,3 @@
--- flit_dll replay sequencer, one pclk cycle per step
-
 const
   SEQ_LAST: 7;
   WINDOW: 3;
@@ -9,6 +7,8 @@ const
 
   -- decided rules, each switched off by a counterexample run in model.mk
   SELECTIVE_NEEDS_OUTSTANDING: true;
+  SKIP_AFTER_ADVANCE: true;
+  BANK_BY_BEAT_PAIR: true;
 
 type
   seq_t: 1..SEQ_LAST;
@@ -16,7 +16,7 @@ type
   slot_t: 0..WINDOW-1;
   count_t: 0..WINDOW;
   beat_t: 0..FLIT_BEATS-1;
-  bank_t: 0..FLIT_BEATS/2-1;
+  bank_t: 0..3;
   written_t: 0..FLIT_BEATS;
   transmission_t: 0..3;
   source_t: enum { REPLAY, SCRIPT, IDLE };
@@ -90,6 +90,14 @@ begin
     return count - 1;
   end;
   return count;
+end;
+
+function bank(slot: slot_t; beat: beat_t): bank_t;
+begin
+  if BANK_BY_BEAT_PAIR then
+    return beat / 2;
+  end;
+  return slot % 4;
 end;
 
 procedure cancel_replay();
@@ -210,17 +218,29 @@ procedure clock(kind: ack_kind_t; s: seq_t; script_ready: boolean;
 var read_valid: boolean;
 var read_bank: bank_t;
 var write: beat_write_t;
+var advanced: boolean;
+var advanced_seq: seq_t;
+var advanced_slot: slot_t;
+var selective_outstanding: boolean;
 begin
+  selective_outstanding := ring_distance(oldest_seq, s) < count;
+
   -- flit boundary
+  advanced := false;
   if !line.active then
     choose(script_ready, idle_wanted);
+    advanced := line.active & line.source = REPLAY & replaying;
+    if advanced then
+      advanced_seq := replay_seq;
+      advanced_slot := replay_slot;
+    end;
   end;
 
   -- store read for a replayed beat
   read_valid := false;
   if line.active & line.source = REPLAY then
     read_valid := true;
-    read_bank := phase / 2;
+    read_bank := bank(line.slot, phase);
     assert owner[line.slot] = line.seq "replay reads a reused slot";
     assert written[line.slot] > phase "replay reads a beat before it is written";
   end;
@@ -232,7 +252,8 @@ begin
     assert written[write.slot] = write.beat "beats written out of order";
     written[write.slot] := written[write.slot] + 1;
     if read_valid then
-      assert read_bank != write.beat / 2 "bank read and written in one cycle";
+      assert read_bank != bank(write.slot, write.beat)
+        "bank read and written in one cycle";
     end;
   end;
 
@@ -270,9 +291,18 @@ begin
   case SELECTIVE_NAK:
     release(predecessor(s));
     ack_quiet := 0;
-    cancel_replay();
-    pending := SELECTIVE_REPLAY;
-    selective_seq := s;
+    if selective_outstanding | !SELECTIVE_NEEDS_OUTSTANDING then
+      cancel_replay();
+      pending := SELECTIVE_REPLAY;
+      selective_seq := s;
+    end;
+  end;
+
+  -- Without the rule, the choice's pointer advance overrides the skip
+  -- that a release of the same cycle makes.
+  if !SKIP_AFTER_ADVANCE & advanced & kind = ACK & replaying then
+    replay_seq := advanced_seq;
+    replay_slot := advanced_slot;
   end;
 
   if timer_expiry & count > 0 then

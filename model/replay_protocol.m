@@ -1,5 +1,3 @@
--- flit_dll replay protocol, one data direction at flit granularity
-
 const
   SEQ_LAST: 7;
   WINDOW: 3;
@@ -215,9 +213,11 @@ begin
       clear_pending();
     end;
   case SELECTIVE_NAK:
-    cancel_replay();
-    pending := SELECTIVE_REPLAY;
-    selective_seq := a.seq;
+    if outstanding(a.seq) | !SELECTIVE_NEEDS_OUTSTANDING then
+      cancel_replay();
+      pending := SELECTIVE_REPLAY;
+      selective_seq := a.seq;
+    end;
   else
     error "ack field NONE sent on the reverse channel";
   end;
