@@ -195,8 +195,10 @@ Counterexamples
 
 Each decided rule above that a check depends on is a switch in its model, and
 ``make -f model/model.mk model-counterexamples`` turns each one off and requires the
-counterexample below. All seven are the shortest traces found by the checker. M7 is the
-bank layout that R1 replaced, kept as a switch to show that the bank check fails on it.
+counterexample below. On several threads the checker can report a different trace of
+the same fault from run to run. The traces below are short ones that it reported. M7 is
+the bank layout that R1 replaced, kept as a switch to show that the bank check fails on
+it.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +243,10 @@ bank layout that R1 replaced, kept as a switch to show that the bank check fails
        and the next boundary replays it.
      - The release is applied to the pointer after the choice's advance.
    * - M7
-     - Pipeline model with banks by slot. Flit 1 is sent and SELECTIVE_NAK(1) arrives
-       while it is on the line. The selective replay chosen at the next boundary reads
-       beat 0 of slot 0 in the cycle that beat 6 of the same flit is written.
+     - Pipeline model with banks by slot. Flit 1 is sent, and SELECTIVE_NAK(1) arrives
+       or the timer expires while it is on the line. The replay chosen at the next
+       boundary reads beat 0 of slot 0 in the cycle that beat 6 of the same flit is
+       written.
      - Banks by beat pair (R1).
 
 No counterexample was found for R1 or R4 with the rules above. With the banks
