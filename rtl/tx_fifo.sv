@@ -54,10 +54,12 @@ module tx_fifo (
     end
   end
 
+  // A gap inside a flit means that the writer dropped it, as the script engine does in
+  // a core reset before link_reset holds this half, so the partial flit is discarded.
   always_ff @(posedge core_clk) begin
-    if (core_link_rst) begin
+    if (core_link_rst || !write_accept) begin
       write_beat <= 3'd0;
-    end else if (write_accept) begin
+    end else begin
       write_beat <= write_beat + 3'd1;
     end
   end
@@ -69,6 +71,12 @@ module tx_fifo (
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_link_rst && write && write_beat == 3'd0) begin
+      assert (room_q) else $error("tx_fifo: flit started without room");
     end
   end
 
@@ -170,6 +178,12 @@ module tx_fifo (
   assign write_pointer_seen[2] = write_pointer_seen[3] ^ write_gray_seen[2];
   assign write_pointer_seen[1] = write_pointer_seen[2] ^ write_gray_seen[1];
   assign write_pointer_seen[0] = write_pointer_seen[1] ^ write_gray_seen[0];
+
+  always_ff @(posedge line_clk) begin
+    if (!line_link_rst && read_start) begin
+      assert (flit_available) else $error("tx_fifo: read started with no flit available");
+    end
+  end
 
   // read sequence: beat 0 is addressed while idle, so a start needs no set-up
   assign read_last = reading & (read_beat == 3'd7);

@@ -106,6 +106,7 @@ module tx_fifo_tb;
 
   task automatic read_flit(bit back_to_back);
     if (!back_to_back) begin
+      @(negedge line_clk);
       while (!flit_available) begin
         @(negedge line_clk);
       end
@@ -145,22 +146,17 @@ module tx_fifo_tb;
     line_link_rst = 1'b0;
     repeat (10) @(negedge core_clk);
 
-    // a flit is available only after its eighth beat
+    // a flit cut short by its writer is dropped, and only a whole flit becomes available
     check(room, "no room after reset");
     for (int beat = 0; beat < 7; beat++) begin
       write = 1'b1;
-      write_data = beat_pattern(next_tag, beat);
+      write_data = beat_pattern(99, beat);
       @(negedge core_clk);
     end
     write = 1'b0;
     repeat (12) @(negedge line_clk);
     check(!flit_available, "flit available after seven beats");
-    @(negedge core_clk);
-    write = 1'b1;
-    write_data = beat_pattern(next_tag, 7);
-    @(negedge core_clk);
-    write = 1'b0;
-    next_tag++;
+    write_flit();
     repeat (6) @(negedge line_clk);
     check(flit_available, "flit not available after its eighth beat");
 
