@@ -64,6 +64,12 @@ module cfg_bridge (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_link_rst && request) begin
+      assert (!busy) else $error("cfg_bridge: request while busy");
+    end
+  end
+
   // response
   always_ff @(posedge core_clk) begin
     if (core_link_rst) begin

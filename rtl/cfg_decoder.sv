@@ -72,6 +72,7 @@ module cfg_decoder
   state_t state;
 
   // pin registers and queues
+  logic link_reset_seen;
   logic [63:0] in_data_q;
   logic in_valid_q;
   logic in_first_q;
@@ -164,6 +165,17 @@ module cfg_decoder
     .count(in_count)
   );
 
+  // After a reset the host waits until the FIFO and the bridge have entered their joint
+  // reset, which trails a short core reset by up to a flit. A script started earlier
+  // could write flits that the joint reset then discards.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_reset_seen <= 1'b0;
+    end else if (line_down) begin
+      link_reset_seen <= 1'b1;
+    end
+  end
+
   // ready counts the word that may arrive while it is high
   assign in_count_next = in_count + {2'd0, in_valid_q} - {2'd0, in_pop};
 
@@ -171,7 +183,7 @@ module cfg_decoder
     if (rst) begin
       host_in_ready <= 1'b0;
     end else begin
-      host_in_ready <= (in_count_next + {2'd0, host_in_ready}) < 3'(QUEUE_DEPTH);
+      host_in_ready <= link_reset_seen && (in_count_next + {2'd0, host_in_ready}) < 3'(QUEUE_DEPTH);
     end
   end
 
@@ -323,6 +335,13 @@ module cfg_decoder
       S_WRITE: in_pop = in_not_empty & ~head_first & (bridge_ready | line_down | ~space_bridge);
       default: in_pop = 1'b0;
     endcase
+  end
+
+  // the script engine relies on this to read its stores undisturbed
+  always_ff @(posedge clk) begin
+    if (!rst && mem_request) begin
+      assert (!script_running) else $error("cfg_decoder: memory request while the script runs");
+    end
   end
 
   // decoder
