@@ -48,9 +48,20 @@ set_input_delay {*}$core_outside -min 0 [get_ports {host_in_data* host_in_valid 
 set_output_delay {*}$core_outside -max 440 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
 set_output_delay {*}$core_outside -min 0 [get_ports {host_in_ready host_out_data* host_out_valid host_out_first}]
 
+# scan ports
+# The scan ports are idle in this mode. scan_in reaches only SI pins, which a low SE
+# ignores, and scan_out follows the last flop of a chain, which nothing samples. They get a
+# bound of one core_clk period and no hold check.
+set_input_delay 0 -clock core_clk [get_ports scan_in*]
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
+set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # resets
-# both resets are asynchronous and enter 2-flop synchronizers, so they get a bound of one
-# period of their clock instead of a budget, and no hold check
+# Both resets are asynchronous and enter 2-flop synchronizers, so they get a bound of one
+# period of their clock instead of a budget, and no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
@@ -59,22 +70,43 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports pclk_rst_n]
 set_false_path -hold -from [get_ports pclk_rst_n]
 
 # crossings between core_clk and pclk
-# tx_fifo: the Gray flit pointers reach the other side through sync_2ff, so every bit must land
-# within one period of the faster clock; the macro words are read only under a synchronized pointer
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks pclk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pclk] -through [get_pins u_tx_fifo.*/D] -to [get_clocks core_clk]
+# Every crossing bit gets a bound of one core_clk period, the shorter one, and no hold
+# check. The bits of a Gray pointer then land less than one receiving period apart, so a
+# synchronized pointer is at most one step behind. Held data is captured two receiving
+# periods after its toggle reaches the synchronizer at the earliest.
 
-# cfg_bridge: request and acknowledge toggles pass sync_2ff, and the data beside them is held
-# until the toggle has been seen, so one period of the faster clock is ample
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks pclk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pclk] -through [get_pins u_cfg_bridge.*/D] -to [get_clocks core_clk]
+# tx_fifo write pointer
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_tx_fifo.g_write_gray_sync*.u_sync.stage1*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tx_fifo.g_write_gray_sync*.u_sync.stage1*/D]
 
-# link_reset: the reset flags cross through sync_2ff and are held for many cycles
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_link_reset.*/D] -to [get_clocks pclk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks pclk] -through [get_pins u_link_reset.*/D] -to [get_clocks core_clk]
+# tx_fifo read pointer
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_tx_fifo.g_read_gray_sync*.u_sync.stage1*/D]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins u_tx_fifo.g_read_gray_sync*.u_sync.stage1*/D]
+
+# The FIFO words need no exception. The macro view has no arc from wclk to rdata_out, so
+# the timer sees no path from a write to the read data. pclk reads a word only after the
+# write pointer that covers it has passed the synchronizer.
+
+# cfg_bridge request toggle
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_cfg_bridge.u_request_sync.stage1*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_cfg_bridge.u_request_sync.stage1*/D]
+
+# cfg_bridge request fields, held from the toggle until the acknowledge returns
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_cfg_bridge.lreg_write*/D u_cfg_bridge.lreg_space*/D u_cfg_bridge.lreg_address*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_cfg_bridge.lreg_write*/D u_cfg_bridge.lreg_space*/D u_cfg_bridge.lreg_address*/D}]
+
+# cfg_bridge acknowledge toggle
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_cfg_bridge.u_acknowledge_sync.stage1*/D]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins u_cfg_bridge.u_acknowledge_sync.stage1*/D]
+
+# cfg_bridge read data, held with the acknowledge
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_cfg_bridge.read_data*/D]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins u_cfg_bridge.read_data*/D]
+
+# link_reset flag and acknowledge of the core side
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_link_reset.u_core_*_sync.stage1*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_link_reset.u_core_*_sync.stage1*/D]
+
+# link_reset hold, flag and acknowledge of the line side
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins u_link_reset.u_line_*_sync.stage1*/D]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins u_link_reset.u_line_*_sync.stage1*/D]

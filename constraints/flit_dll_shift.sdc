@@ -42,18 +42,13 @@ set_input_delay {*}$scan_outside -min 1000 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
-# functional ports, held or ignored by the tester while it shifts
-set_input_delay {*}$scan_outside -max 4000 [get_ports {pipe_rx_* pipe_phy_ready host_in_data* host_in_valid host_in_first host_out_ready}]
-set_input_delay {*}$scan_outside -min 1000 [get_ports {pipe_rx_* pipe_phy_ready host_in_data* host_in_valid host_in_first host_out_ready}]
-set_output_delay {*}$scan_outside -max 4000 [get_ports {pipe_tx_* trace_* host_in_ready host_out_data* host_out_valid host_out_first}]
-set_output_delay {*}$scan_outside -min 0 [get_ports {pipe_tx_* trace_* host_in_ready host_out_data* host_out_valid host_out_first}]
-
-# resets
-# the reset pins still feed the synchronizers, which stay out of the chains, so they keep a
-# bound of one fast period and no hold check, as in the functional mode
-set_input_delay 0 -clock scan_clk [get_ports core_rst_n]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay 0 -clock scan_clk [get_ports pclk_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports pclk_rst_n]
-set_false_path -hold -from [get_ports pclk_rst_n]
+# functional ports and resets
+# The tester holds the functional inputs and both resets steady while it shifts and does
+# not strobe the functional outputs. They get a bound of 6 ns, the window that a scan port
+# has, and no hold check.
+set_input_delay 0 -clock scan_clk [get_ports {pipe_rx_* pipe_phy_ready host_in_data* host_in_valid host_in_first host_out_ready core_rst_n pclk_rst_n}]
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {pipe_rx_* pipe_phy_ready host_in_data* host_in_valid host_in_first host_out_ready core_rst_n pclk_rst_n}]
+set_false_path -hold -from [get_ports {pipe_rx_* pipe_phy_ready host_in_data* host_in_valid host_in_first host_out_ready core_rst_n pclk_rst_n}]
+set_output_delay 0 -clock scan_clk [get_ports {pipe_tx_* trace_* host_in_ready host_out_data* host_out_valid host_out_first}]
+set_max_delay 6000 -ignore_clock_latency -to [get_ports {pipe_tx_* trace_* host_in_ready host_out_data* host_out_valid host_out_first}]
+set_false_path -hold -to [get_ports {pipe_tx_* trace_* host_in_ready host_out_data* host_out_valid host_out_first}]
