@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR SDC FILE_LIST
-lassign $argv out_dir sdc file_list
+# gatesyn script: gatesyn tools/synth.tcl OUT_DIR SDC FILE_LIST [units]
+lassign $argv out_dir sdc file_list count_units
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set_thread_count $::env(FLOW_THREADS)
@@ -25,6 +25,11 @@ foreach line [split [read $handle] "\n"] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
 close $handle
+
+# the cell count by unit comes from a second run that keeps the modules as groups of cells
+if {$count_units eq "units"} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top flit_dll {*}$sources
 
 # registers keep their names and are neither joined nor dropped, for the register checks
@@ -35,8 +40,13 @@ set_keep_registers
 set flow_stage synthesis
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/1_stages
-report_results > $out_dir/1_synth_results.txt
-report_estimate > $out_dir/1_synth_estimate.txt
-report_cell_usage > $out_dir/1_synth_cells.txt
-write_netlist $out_dir/1_synth.v
+if {$count_units eq "units"} {
+    synthesize
+    report_cell_usage > $out_dir/1_synth_units.txt
+} else {
+    synthesize -stages $out_dir/1_stages
+    report_results > $out_dir/1_synth_results.txt
+    report_estimate > $out_dir/1_synth_estimate.txt
+    report_cell_usage > $out_dir/1_synth_cells.txt
+    write_netlist $out_dir/1_synth.v
+}
