@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -40,6 +40,12 @@ $(FLOW)/1_synth.v: $(FLOW)/1_synth.hash
 	cp $@ $(FLOW)/synth/flit_dll.v
 
 synth: $(FLOW)/1_synth.v
+
+# cells by unit, from a second synthesis that keeps the modules apart
+unit-cells: $(FLOW)/1_synth.files
+	$(SYNTHESIS) $(FLOW) $(FLOW_SDC) $(FLOW)/1_synth.files units > $(FLOW)/1_synth_units.log 2>&1 || { tail -20 $(FLOW)/1_synth_units.log; exit 1; }
+	@! grep -E $(SYNTHESIS_LOG_ERRORS) $(FLOW)/1_synth_units.log
+	python3 scripts/unit_cells.py $(FLOW)/1_synth_units.txt | tee $(FLOW)/1_synth_units.table
 
 # layout stages: name, script, input
 define layout_stage
@@ -69,6 +75,17 @@ $(FLOW)/6_placed.def $(FLOW)/6_placed.v: $(FLOW)/6_placed.odb
 
 floorplan: $(FLOW)/2_floorplan.odb
 place: $(FLOW)/6_placed.def
+
+# placed timing in each sign-off mode
+MODES = func shift capture
+
+$(FLOW)/6_placed_%.timing: $(FLOW)/6_placed.odb FORCE
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/flit_dll_$*.sdc FLOW_HOOKS=$(LAYOUT_HOOKS) \
+		$(LAYOUT) flow/mode_timing.tcl > $(FLOW)/6_placed_$*.log 2>&1 || { tail -20 $(FLOW)/6_placed_$*.log; rm -f $@; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(FLOW)/6_placed_$*.log
+	@cat $@
+
+timing: $(foreach mode,$(MODES),$(FLOW)/6_placed_$(mode).timing)
 
 # equivalence of the placed netlist with the RTL
 equiv: $(FLOW)/6_placed.v $(FLOW)/1_synth.v

@@ -70,10 +70,6 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / double($micron * $micron)}]
 set summary [open $reports/6_placed_summary.txt w]
-foreach clock {core_clk pclk scan_clk} {
-    puts $summary "setup_wns_$clock [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-    break
-}
 puts $summary "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $summary "hold_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"

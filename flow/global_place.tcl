@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-global_placement -density $place_density -routability_driven
+global_placement -density $place_density -routability_driven -timing_driven
 
 write_db $stage_output

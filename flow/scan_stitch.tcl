@@ -45,11 +45,18 @@ foreach {name spec} $clock_pins {
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 0.096
 
-# chains: split by flop count, each within its domain, ordered in a snake across the domain
-set total [expr {[llength $flops(core)] + [llength $flops(pclk)]}]
-set core_chains [expr {max(1, min($scan_chains - 1, round(double($scan_chains) * [llength $flops(core)] / $total)))}]
-set chain_count(core) $core_chains
-set chain_count(pclk) [expr {$scan_chains - $core_chains}]
+# chains: split between the domains so that the longest is shortest, each ordered in a snake
+# across its domain
+set longest Inf
+for {set core_chains 1} {$core_chains < $scan_chains} {incr core_chains} {
+    set length [expr {max(ceil([llength $flops(core)] / double($core_chains)),
+                          ceil([llength $flops(pclk)] / double($scan_chains - $core_chains)))}]
+    if {$length < $longest} {
+        set longest $length
+        set chain_count(core) $core_chains
+        set chain_count(pclk) [expr {$scan_chains - $core_chains}]
+    }
+}
 
 proc snake_order {insts columns} {
     set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
