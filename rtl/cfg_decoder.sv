@@ -64,6 +64,7 @@ module cfg_decoder
     S_WRITE_WAIT,
     S_WRITE_RESPOND,
     S_READ_HEADER,
+    S_READ_PUSH,
     S_READ_WORD,
     S_READ_WAIT,
     S_DISCARD
@@ -113,6 +114,7 @@ module cfg_decoder
   logic space_command;
   logic space_bridge;
   logic [16:0] space_words;
+  logic [16:0] space_limit;
 
   // word checks
   logic word_bad;
@@ -120,6 +122,8 @@ module cfg_decoder
   logic word_down;
   logic word_partial;
   logic [7:0] word_fail;
+  logic [7:0] word_fail_q;
+  logic word_check_fresh;
   logic [7:0] read_status;
   logic [7:0] final_status;
 
@@ -243,8 +247,9 @@ module cfg_decoder
 
   assign last_word = word_index == length;
 
-  // checks of the word at word_address, first failure wins
-  assign word_bad = word_address >= space_words;
+  // checks of the word at word_address, first failure wins; they take a cycle of their
+  // own and are fresh one cycle after word_address or the request changes
+  assign word_bad = word_address >= space_limit;
   assign word_busy = (space_template | space_command) & script_running;
   assign word_down = space_bridge & line_down;
   assign word_partial = space_template
@@ -268,13 +273,13 @@ module cfg_decoder
   // a read's status is known before its header goes out, from the range and from
   // BUSY or LINE_DOWN at the first word
   always_comb begin
-    if (word_address >= space_words) begin
+    if (word_bad) begin
       read_status = STATUS_BAD_ADDRESS;
     end else if (word_busy) begin
       read_status = STATUS_BUSY;
     end else if (word_down) begin
       read_status = STATUS_LINE_DOWN;
-    end else if (end_address >= space_words) begin
+    end else if (end_address >= space_limit) begin
       read_status = STATUS_BAD_ADDRESS;
     end else begin
       read_status = STATUS_OK;
@@ -332,7 +337,8 @@ module cfg_decoder
     case (state)
       S_IDLE: in_pop = in_not_empty & ~(event_pending & can_push);
       S_DISCARD: in_pop = in_not_empty & ~head_first;
-      S_WRITE: in_pop = in_not_empty & ~head_first & (bridge_ready | line_down | ~space_bridge);
+      S_WRITE: in_pop = in_not_empty & ~head_first & word_check_fresh
+          & (bridge_ready | line_down | ~space_bridge);
       default: in_pop = 1'b0;
     endcase
   end
@@ -353,6 +359,9 @@ module cfg_decoder
       length <= 8'd0;
       address <= 16'd0;
       end_address <= 17'd0;
+      space_limit <= 17'd0;
+      word_fail_q <= STATUS_OK;
+      word_check_fresh <= 1'b0;
       word_address <= 17'd0;
       word_index <= 8'd0;
       status <= STATUS_OK;
@@ -391,6 +400,8 @@ module cfg_decoder
       bridge_request <= 1'b0;
       script_start <= 1'b0;
       script_stop <= 1'b0;
+      word_fail_q <= word_fail;
+      word_check_fresh <= 1'b1;
 
       if (script_done && event_enable) begin
         event_pending <= 1'b1;
@@ -416,12 +427,15 @@ module cfg_decoder
             line_ok <= 3'd0;
             cache_valid <= 1'b0;
             word_fetched <= 1'b0;
+            word_check_fresh <= 1'b0;
             state <= S_CHECK;
           end
         end
 
         S_CHECK: begin
           end_address <= {1'b0, address} + {9'd0, length};
+          space_limit <= space_words;
+          word_check_fresh <= 1'b0;
           if (opcode == OP_WRITE) begin
             state <= S_WRITE;
           end else if (opcode == OP_READ) begin
@@ -447,19 +461,20 @@ module cfg_decoder
           end else if (in_pop) begin
             word_index <= word_index + 8'd1;
             word_address <= word_address + 17'd1;
+            word_check_fresh <= 1'b0;
             wait_last <= last_word;
             if (last_word) begin
               state <= S_WRITE_RESPOND;
             end
 
-            if (word_fail != STATUS_OK && status == STATUS_OK) begin
-              status <= word_fail;
+            if (word_fail_q != STATUS_OK && status == STATUS_OK) begin
+              status <= word_fail_q;
               status_late <= word_address[1:0] != 2'd0 && word_index != 8'd0;
             end else if (word_address[1:0] == 2'd0) begin
               status_late <= 1'b0;
             end
 
-            if (space_core && word_fail == STATUS_OK) begin
+            if (space_core && word_fail_q == STATUS_OK) begin
               case (word_address[3:0])
                 4'd1: begin
                   script_start <= head_data[0] & ~script_running;
@@ -487,7 +502,7 @@ module cfg_decoder
               endcase
               if (word_address[1:0] == 2'd3) begin
                 line_ok <= 3'd0;
-                if (word_fail == STATUS_OK && line_ok == 3'b111) begin
+                if (word_fail_q == STATUS_OK && line_ok == 3'b111) begin
                   mem_request <= 1'b1;
                   mem_write <= 1'b1;
                   mem_space <= 1'b0;
@@ -496,11 +511,11 @@ module cfg_decoder
                   state <= S_WRITE_WAIT;
                 end
               end else begin
-                line_ok[word_address[1:0]] <= word_fail == STATUS_OK;
+                line_ok[word_address[1:0]] <= word_fail_q == STATUS_OK;
               end
             end
 
-            if (space_command && word_fail == STATUS_OK) begin
+            if (space_command && word_fail_q == STATUS_OK) begin
               mem_request <= 1'b1;
               mem_write <= 1'b1;
               mem_space <= 1'b1;
@@ -509,7 +524,7 @@ module cfg_decoder
               state <= S_WRITE_WAIT;
             end
 
-            if (space_bridge && word_fail == STATUS_OK) begin
+            if (space_bridge && word_fail_q == STATUS_OK) begin
               bridge_request <= 1'b1;
               bridge_write <= 1'b1;
               bridge_space <= space == SPACE_FAULT;
@@ -543,10 +558,14 @@ module cfg_decoder
 
         // read response
         S_READ_HEADER: begin
+          status <= read_status;
+          state <= S_READ_PUSH;
+        end
+
+        S_READ_PUSH: begin
           if (can_push) begin
-            status <= read_status;
             out_push <= 1'b1;
-            out_word <= {1'b1, OP_READ_RESPONSE, space, length, read_status, 24'd0, address};
+            out_word <= {1'b1, OP_READ_RESPONSE, space, length, status, 24'd0, address};
             state <= S_READ_WORD;
           end
         end
