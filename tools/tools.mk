@@ -6,6 +6,8 @@ export FLOW_THREADS
 # synthesis
 SYNTHESIS = TMPDIR=/tmp gatesyn tools/synth.tcl
 SYNTHESIS_LOG_ERRORS = 'Error:|SDC-002'
+# the count by unit keeps the modules, where the flat names of the exceptions match nothing
+SYNTHESIS_UNITS_LOG_ERRORS = 'Error:'
 
 # layout
 LAYOUT = TMPDIR=/tmp laypnr -no_init -no_splash -exit
