@@ -44,7 +44,7 @@ synth: $(FLOW)/1_synth.v
 # cells by unit, from a second synthesis that keeps the modules apart
 unit-cells: $(FLOW)/1_synth.files
 	$(SYNTHESIS) $(FLOW) $(FLOW_SDC) $(FLOW)/1_synth.files units > $(FLOW)/1_synth_units.log 2>&1 || { tail -20 $(FLOW)/1_synth_units.log; exit 1; }
-	@! grep -E $(SYNTHESIS_LOG_ERRORS) $(FLOW)/1_synth_units.log
+	@! grep -E $(SYNTHESIS_UNITS_LOG_ERRORS) $(FLOW)/1_synth_units.log
 	python3 scripts/unit_cells.py $(FLOW)/1_synth_units.txt | tee $(FLOW)/1_synth_units.table
 
 # layout stages: name, script, input
