@@ -20,7 +20,7 @@ module cfg_bridge (
   input  logic [63:0] lreg_read_data
 );
 
-  // The line half goes quiet at once in its link reset and clears its toggle and read
+  // the line half goes quiet at once in its link reset and clears its toggle and read
   // data four cycles later, when link_reset has held the core half too. The core half
   // is held only after the line half. A toggle therefore never changes under a half
   // that is running, and a held write is never repeated.

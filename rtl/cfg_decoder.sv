@@ -169,7 +169,7 @@ module cfg_decoder
     .count(in_count)
   );
 
-  // After a reset the host waits until the FIFO and the bridge have entered their joint
+  // after a reset the host waits until the FIFO and the bridge have entered their joint
   // reset, which trails a short core reset by up to a flit. A script started earlier
   // could write flits that the joint reset then discards.
   always_ff @(posedge clk) begin
@@ -247,8 +247,8 @@ module cfg_decoder
 
   assign last_word = word_index == length;
 
-  // checks of the word at word_address, first failure wins; they take a cycle of their
-  // own and are fresh one cycle after word_address or the request changes
+  // checks of the word at word_address, first failure first. They take a cycle of
+  // their own and are fresh one cycle after word_address or the request changes.
   assign word_bad = word_address >= space_limit;
   assign word_busy = (space_template | space_command) & script_running;
   assign word_down = space_bridge & line_down;
@@ -286,7 +286,7 @@ module cfg_decoder
     end
   end
 
-  // The words of a template line cut short by a new header fail as PARTIAL_LINE, and
+  // the words of a template line cut short by a new header fail as PARTIAL_LINE, and
   // they come before any later failure in that line.
   always_comb begin
     final_status = status;

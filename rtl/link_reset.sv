@@ -9,7 +9,7 @@ module link_reset (
 );
 
   // the line halves clear their crossing registers four cycles into a hold and the core
-  // halves at once; a side reports its halves cleared after six cycles of hold
+  // halves at once, so a side counts its halves cleared after six cycles of hold
   localparam int CLEARED_CYCLES = 6;
 
   logic core_flag;
@@ -65,7 +65,7 @@ module link_reset (
     core_pending <= core_request & ~core_flag & line_ack_seen;
   end
 
-  // The core half is held only while it sees the line half held, even in a core reset.
+  // the core half is held only while it sees the line half held, even in a core reset.
   // The line half takes a core flag only between flits, and a core half cleared before
   // that would show the running line half a pointer jump. These flops take no reset,
   // which would enter or leave the hold out of order, and they settle within a few

@@ -12,7 +12,7 @@ module tx_fifo (
   output logic         read_idle
 );
 
-  // The read half goes quiet as soon as its link reset rises, but clears the pointer
+  // the read half goes quiet as soon as its link reset rises, but clears the pointer
   // that the core sees only four cycles later. link_reset holds the core half within
   // that time, and holds it only after the read half, so neither half ever sees a
   // pointer jump while it runs.
@@ -54,7 +54,7 @@ module tx_fifo (
     end
   end
 
-  // A gap inside a flit means that the writer dropped it, as the script engine does in
+  // a gap inside a flit means that the writer dropped it, as the script engine does in
   // a core reset before link_reset holds this half, so the partial flit is discarded.
   always_ff @(posedge core_clk) begin
     if (core_link_rst || !write_accept) begin
