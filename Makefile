@@ -102,4 +102,4 @@ check-floorplan-cases:
 signoff-early: $(FLOW)/6_placed.def
 	signoff run signoff/flit_dll.toml --early $(FLOW)/6_placed.def --out $(FLOW)/signoff_early
 
-ci-flow: place check-floorplan-cases check-floorplan equiv signoff-early
+ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
