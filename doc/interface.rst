@@ -275,9 +275,12 @@ Response header and event record
 
 A write response is the header alone and is sent after the last word has been written. A
 read response always has length + 1 data words; when the status is not OK they are zero.
+For a line or fault space read the header leaves before the words are fetched, so if the
+line side goes down part way through, the header says OK and the remaining words are zero.
 The status of a packet is that of its first failing word, and a failing word is not
-written. A BAD_OPCODE response has length 0 and no data, and the rest of the packet is
-discarded.
+written. A BAD_OPCODE response is a write response (opcode 8) with length 0 and no data,
+and the rest of the packet is discarded. Where one word fails several ways, BAD_ADDRESS
+wins over BUSY, then LINE_DOWN, then PARTIAL_LINE.
 
 Spaces and their rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +305,7 @@ Spaces and their rules
      - 0 to 255
      - One 64-bit command a word, see `Commands`_. BUSY while the script runs.
    * - line registers
-     - 0 to 20
+     - 0 to 20 (7 reads 0)
      - `Line registers`_, reached through the clock-domain bridge. LINE_DOWN while the
        line side is in reset. Other addresses: BAD_ADDRESS.
    * - fault slots

@@ -302,13 +302,18 @@ their valid bit is set.
 In test mode the synchronized resets are taken from the reset pins directly.
 
 ``tx_fifo`` and ``cfg_bridge`` span both domains and are reset as one unit by
-``link_reset``. A reset of either domain raises that side's flag. Each side synchronizes
-the other's flag and holds its half in reset while its own domain is in reset, while its
-own flag is up, or while it sees the other's flag up. A side drops its flag only after its
-domain reset has ended and it has seen the other side hold its half in reset, so both
-halves are in reset together and restart with equal Gray pointers, toggles and held data.
-The line side takes a flag from the core side only at a flit boundary, so a flit being
-read from the FIFO is never cut.
+``link_reset``. A reset of either domain raises that side's flag, and each side
+synchronizes the other's flag. The line half goes into its hold first: at once on its own
+reset, or at the next flit boundary when it takes the core side's flag, so a flit being
+read from the FIFO is never cut. The core half is held only while it sees the line half
+held, and the line half clears its Gray pointer and toggles four line cycles into its
+hold, after the core half is held. Both flags follow a four-phase handshake, so a stale
+acknowledge cannot release either half, and both halves restart with equal Gray pointers,
+toggles and held data. A held write is therefore never repeated (design review R8).
+After a core reset the decoder keeps ``host_in_ready`` low until it has seen the line
+half held, so a script restarted at once cannot lose its first flits. This relies on a
+running ``pclk``: with ``pclk`` stopped, a core reset leaves the host stream closed until
+``pclk`` runs.
 
 .. list-table::
    :header-rows: 1

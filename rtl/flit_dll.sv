@@ -210,7 +210,9 @@ module flit_dll
   );
 
   // core domain
-  cfg_decoder u_cfg_decoder (
+  cfg_decoder #(
+    .FAULT_SLOTS(FAULT_SLOTS)
+  ) u_cfg_decoder (
     .clk(core_clk_root),
     .rst(core_rst),
     .host_in_data(host_in_data),
