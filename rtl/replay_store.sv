@@ -17,7 +17,7 @@ module replay_store (
   logic [7:0]   write_address;
   logic [7:0]   bank_address [4];
   logic [255:0] bank_data [4];
-  logic [1:0]   data_bank;
+  logic [3:0]   lane_bank [4];
 
   // bank and address decode
   assign read_address = {read_slot, read_beat[0]};
@@ -70,16 +70,24 @@ module replay_store (
   );
 
   // output register
-  // The bank select and the output register hold data only, so they have no reset: tx_line
-  // uses read_data only for beats that the descriptor marks as replayed.
+  // The one-hot bank of the last read is held once for each 64-bit lane, because a single
+  // select reached all 256 output multiplexers only through a long buffer tree. These
+  // registers hold data for beats that the descriptor qualifies, so they have no reset.
   always_ff @(posedge clk) begin
     if (read) begin
-      data_bank <= read_beat[2:1];
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bank[lane] <= 4'b0001 << read_beat[2:1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_data <= bank_data[data_bank];
+    for (int lane = 0; lane < 4; lane++) begin
+      read_data[64*lane +: 64] <= ({64{lane_bank[lane][0]}} & bank_data[0][64*lane +: 64])
+                                | ({64{lane_bank[lane][1]}} & bank_data[1][64*lane +: 64])
+                                | ({64{lane_bank[lane][2]}} & bank_data[2][64*lane +: 64])
+                                | ({64{lane_bank[lane][3]}} & bank_data[3][64*lane +: 64]);
+    end
   end
 
   // A read that meets a write in one bank loses to the write, so the stored flit stays whole.
