@@ -319,8 +319,9 @@ A host access meets traffic only on the template store and command list, which t
 script engine reads while it runs, and on the line registers, which the line side updates
 every cycle. The store and the list refuse host access with BUSY while
 ``SCRIPT_STATUS.running`` is 1, so a script never sees a half-written template. A write to
-a line register takes effect in one line cycle; a counter that counts in the same cycle
-as a host write takes the written value. Fault slot writes go to a shadow copy and change
+a line register takes effect in one line cycle; a write clears a counter even when the
+counter counts in the same cycle. Counters show an event about three line cycles after
+it. Fault slot writes go to a shadow copy and change
 nothing on the line until the slot is armed.
 
 Core registers
@@ -467,14 +468,17 @@ Line registers
      - ``FAULT_DISARM``
      - WO
      - Bit s disarms slot s at once. Reads 0.
-   * - 8 to 20
+   * - 8 to 19
      - counters
      - RW
      - 32-bit event counters, cleared by any write: 8 ``TX_FLITS``, 9 ``TX_SCRIPTED``,
        10 ``TX_REPLAYED``, 11 ``TX_IDLE``, 12 ``RX_FLITS``, 13 ``RX_CORRECTED``,
        14 ``RX_UNCORRECTABLE``, 15 ``RX_CRC_ERRORS``, 16 ``RX_SEQ_ERRORS``, 17 ``RX_NAKS``
-       (NAKs of either kind received), 18 ``REPLAY_TIMEOUTS``, 19 ``RX_DUPLICATES``,
-       20 ``FLIT_INDEX`` (RO: index of the last scripted flit sent).
+       (NAKs of either kind received), 18 ``REPLAY_TIMEOUTS``, 19 ``RX_DUPLICATES``.
+   * - 20
+     - ``FLIT_INDEX``
+     - RO
+     - [15:0] index of the last flit sent. Writes are ignored.
 
 Arm and disarm written in one word, or arm of a slot that is already armed: disarm wins
 for a bit set in ``FAULT_DISARM``; re-arming reloads the live slot from the shadow at the
@@ -514,7 +518,10 @@ at addresses 2s and 2s + 1. Both are shadow registers: reading returns the shado
 
 A scripted flit gets its index when it is first sent: the index counts scripted flits
 from 0 after a line reset or ``LINE_CONTROL.index_clear``, and wraps at 65536. A replay
-keeps the flit's index and counts its transmission number up. Idle flits have no index
+keeps the flit's index and counts its transmission number up. An index clear does not
+change the index of flits already outstanding; with two clears while flits sent before
+the first are still outstanding, those older flits are replayed with wrong indices, so
+clear the index only with the window drained or once per window. Idle flits have no index
 and never match. A live, armed slot fires on the first flit whose index and transmission
 number match; it then disarms itself and sets its ``FAULT_FIRED`` bit, so a slot fires
 once per arm.
