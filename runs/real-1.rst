@@ -2,9 +2,10 @@ real-1: first placement of the real RTL
 =======================================
 
 This run took the real RTL through synthesis, floorplan, scan swap, global placement,
-stitching and detailed placement at commit a85e1a1. Three units were not yet committed
-and were taken from the working tree as they stood at 06:27: ``replay_seq``, ``tx_line``
-and ``fault_inject``. The figures will move as those land.
+stitching and detailed placement. It first ran at commit a85e1a1 with ``replay_seq``,
+``tx_line`` and ``fault_inject`` taken from the working tree before they were committed.
+The same flow on the RTL of commit 4356e04, where all units are committed, gave a
+byte-identical netlist and placed DEF, so every figure below holds for that commit.
 
 Synthesis gave 78,350 cells, 14,710 of them registers, and 26,660 um2 with the macros.
 That is 60% more cells than the 49,000 of the plan, so the floorplan stage sized the core
@@ -249,12 +250,12 @@ shortest (three and five, 1,980 flops at most on the netlist of that time).
 Checks
 ------
 
-``make equiv`` proved the placed netlist equal to the RTL (exit 0, mode settled,
-``scan_en`` held at 0) in 70 s. ``make check-floorplan`` passed 180 items. Early
+``make equiv`` proved the placed netlist equal to the RTL of 4356e04 (exit 0, mode
+settled, ``scan_en`` held at 0) in 40 s. ``make check-floorplan`` passed 180 items. Early
 sign-off on the placed DEF passed the constrained and exceptions checks with 58
 exceptions, and failed sdc only on the scan ports in shift, which need a port limit in
 the sign-off configuration. With that entry added in a copy, the early run passed every
-check it runs (SIGNOFF PARTIAL) in 725 s.
+check it runs (SIGNOFF PARTIAL) in 709 s, and ``-j 8`` did not shorten it.
 
 .. list-table:: Run times at 8 threads
    :header-rows: 1
@@ -273,11 +274,11 @@ check it runs (SIGNOFF PARTIAL) in 725 s.
    * - timing in three modes
      - 10
    * - equivalence
-     - 70
+     - 40 to 70
    * - floorplan check
      - 7
    * - early sign-off
-     - 725 to 764
+     - 709 to 764
 
 Not checked: the clock tree, hold after repair, routing, IR drop, and the committed
 versions of the three units above.
