@@ -19,6 +19,13 @@ sdc = ["constraints/flit_dll_shift.sdc"]
 name = "capture"
 sdc = ["constraints/flit_dll_capture.sdc"]
 
+# shift budgets of the scan ports, from the tester timing derived in flow/README.rst
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
