@@ -60,7 +60,7 @@ bench-xcheck-case: $(BENCH_BUILD)/reset_xcheck_tb.files
 	python3 tests/cases/xcheck/unreset_output.py $(BENCH_BUILD)/reset_xcheck_tb.files $(BENCH_BUILD)/xcheck_case
 	@test -n "$(SIMULATE)" || { echo 'SIMULATE is not set: tools/tools.mk binds the simulator'; exit 1; }
 	! $(SIMULATE) reset_xcheck_tb $(BENCH_BUILD)/xcheck_case/files > $(BENCH_BUILD)/xcheck_case.log 2>&1
-	grep -q 'output unknown' $(BENCH_BUILD)/xcheck_case.log
+	grep -q 'tx_valid x' $(BENCH_BUILD)/xcheck_case.log
 
 $(BENCH_BUILD)/verilator/flit_dll_tb: $(BENCH_BUILD)/flit_dll_tb.files FORCE
 	@mkdir -p $(BENCH_BUILD)/verilator
