@@ -19,3 +19,6 @@ EQUIVALENCE = tools/equiv.sh
 
 # pictures of a layout
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# simulation
+SIMULATE = tools/simulate.sh
