@@ -59,9 +59,10 @@ module reset_xcheck_tb;
   bit checking = 0;
   int unknown_cycles = 0;
 
-  // every output but the data buses and the scan outputs
+  // every output but the data buses and the scan outputs; trace_tag is qualified by trace_valid
   always @(posedge pclk) begin
-    if (checking && $isunknown({pipe_tx_valid, pipe_tx_flit_start, trace_valid, trace_tag})) begin
+    if (checking && ($isunknown({pipe_tx_valid, pipe_tx_flit_start, trace_valid})
+                     || (trace_valid === 1'b1 && $isunknown(trace_tag)))) begin
       unknown_cycles++;
       if (unknown_cycles <= 4)
         $display("[%0t] line output unknown: tx_valid %b, tx_flit_start %b, trace_valid %b, trace_tag %h",
