@@ -129,7 +129,9 @@ q = (D1 + alpha^n D0) / (alpha^n (1 + alpha)) and p = D0 + q.
 The receiver computes both syndromes of each interleave. Both zero means no error. Both
 non-zero with S1 / S0 = alpha^k for a position k within the codeword means one symbol
 error of value S0 at position k, which is corrected. Anything else is uncorrectable. The
-code corrects one symbol a interleave, so any burst of up to three bytes is corrected.
+code corrects one symbol an interleave, so a burst of up to three consecutive bytes within
+bytes 0 to 249 is corrected. The two check bytes of an interleave stand side by side in
+bytes 250 to 255, so a burst that reaches them can hit one interleave twice.
 
 The CRC generator and the FEC code are the project's own. The base specification's flit
 CRC and FEC were not available, so matching them is not verified: the block interoperates
@@ -159,8 +161,12 @@ compare included:
 2. selective replay, requested by a selective NAK
 3. a scripted flit from the FIFO, if one is complete there and fewer than 128 flits are
    outstanding
-4. an idle flit, if the receiver has an Ack or NAK waiting to be sent
+4. an idle flit, if the receiver has a new Ack or a NAK waiting to be sent
 5. nothing: the transmitter is quiet and the choice is made again next cycle
+
+Every flit carries the receiver's current Ack/Nak field, so a payload flit repeats the
+standing Ack until the field changes. An idle flit is sent only for a field that has not
+been sent yet, and a NAK is sent in one flit only.
 
 In the cycle of the choice the first read address is presented, to the FIFO for a
 scripted flit or to the replay store for a replay. The eight beats are then read in eight
