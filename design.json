@@ -71,7 +71,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay",
+      "+test=faults",
+      "+test=config",
+      "+test=core_reset",
+      "+test=pclk_reset",
+      "+test=window",
+      "+test=rx_errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
