@@ -168,6 +168,8 @@ module tx_line
   end
 
   // T2 crc over bytes 0 to 241
+  // The tail taken from T2 is zero at beat 0 without a select, because T2 then holds either
+  // a beat 7, whose bytes 242 to 255 T1 clears, or an empty beat.
   tx_crc u_crc (
     .first_beat(beat_t1 == 3'd0),
     .head(data_t1[CRC_BIT-1:0]),
@@ -263,8 +265,8 @@ module tx_line
   end
 
   // descriptor order
-  // The crc, fec and fault state follow a flit by its beat numbers, so a gap or a skipped
-  // beat would send a broken flit under a good crc.
+  // The crc, fec and fault state follow a flit by its beat numbers, so a gap, a skipped beat
+  // or a cut flit just before a new one would send a broken flit under a good crc.
   always_ff @(posedge clk) begin
     if (!rst && tx_beat_valid && tx_beat_index != 3'd0) begin
       beat_follows: assert (valid_t1 && beat_t1 == tx_beat_index - 3'd1)
@@ -273,6 +275,10 @@ module tx_line
     if (!rst && valid_t1 && beat_t1 != LAST_BEAT) begin
       flit_whole: assert (tx_beat_valid)
         else $error("tx_line: flit cut after beat %0d", beat_t1);
+    end
+    if (!rst && valid_t1 && beat_t1 == 3'd0) begin
+      tail_clear: assert (data_t2[BEAT_BITS-1:CRC_BIT] == '0)
+        else $error("tx_line: beat 0 follows a beat with bytes 18 to 31 set");
     end
   end
 

@@ -239,6 +239,8 @@ module tx_line_tb;
   int resets_in_flit = 0;
 
   logic [25:0] last_fields = '0;
+  logic        reset_before = 1'b1;
+  int          hold_off = 0;
 
   int arm_queue [$];
   longint arm_due [$];
@@ -308,21 +310,26 @@ module tx_line_tb;
     fault_disarm = '0;
 
     // reset now and then, sometimes in the middle of a flit
+    reset_before = rst;
     if (cycle > 200 && below(4000) == 0) begin
       rst = 1'b1;
     end else if (rst && cycle > 20 && below(4) == 0) begin
       rst = 1'b0;
     end
 
-    // flits
-    if (rst) begin
-      if (beat_next > 0) begin
+    // flits; in the first reset cycle the descriptor still runs, as the sequencer's
+    // registers do, and after reset the first flit comes no sooner than its read latency
+    if (reset_before) begin
+      if (beat_next > 0 && beat_next < 8) begin
         resets_in_flit++;
       end
       beat_next = -1;
+      hold_off = 3;
     end else begin
       start_flit = 1'b0;
-      if (beat_next < 0) begin
+      if (beat_next < 0 && hold_off > 0) begin
+        hold_off--;
+      end else if (beat_next < 0) begin
         start_flit = below(3) != 0;
       end
       if (beat_next == 8) begin
