@@ -487,7 +487,7 @@ next flit boundary and clears its fired bit.
 Fault slots
 -----------
 
-There are FAULT_SLOTS slots (16 in this build). Slot s has two words in the fault space,
+There are FAULT_SLOTS slots (8 in this build). Slot s has two words in the fault space,
 at addresses 2s and 2s + 1. Both are shadow registers: reading returns the shadow.
 
 .. list-table::

@@ -1,7 +1,7 @@
 module flit_dll
   import flit_dll_pkg::*;
 #(
-  parameter int FAULT_SLOTS = 16
+  parameter int FAULT_SLOTS = 8
 ) (
   // clocks
   input  logic         core_clk,
