@@ -144,8 +144,8 @@ scripted flit or an acknowledgment. Otherwise it is quiet, with ``pipe_tx_valid`
 and the next flit may start in any cycle. A flit is never cut: once beat 0 is sent, beats
 1 to 7 follow in the next seven cycles, whatever happens on the receive side or the host
 stream. A pclk reset stops the transmitter at once, so a flit that is on the line when
-``pclk_rst_n`` is asserted is cut, and ``pipe_tx_valid`` is low from the first cycle of the
-synchronized reset until the reset ends. No flit starts while ``pipe_phy_ready`` is low or
+``pclk_rst_n`` is asserted is cut, and ``pipe_tx_valid`` is low from the cycle after the
+synchronized reset rises until the reset ends. No flit starts while ``pipe_phy_ready`` is low or
 ``LINE_CONTROL.tx_enable`` is 0; a flit already started is completed.
 
 PIPE receive
@@ -480,9 +480,12 @@ Line registers
      - RO
      - [15:0] index of the last flit sent. Writes are ignored.
 
-Arm and disarm written in one word, or arm of a slot that is already armed: disarm wins
-for a bit set in ``FAULT_DISARM``; re-arming reloads the live slot from the shadow at the
-next flit boundary and clears its fired bit.
+Arm and disarm in one packet: disarm wins for a bit set in ``FAULT_DISARM``. Re-arming
+reloads the live slot from the shadow at the next flit boundary and clears its fired bit
+then, so on a quiet line ``FAULT_FIRED`` keeps the old bit until the next flit starts. A
+re-arm of a slot whose last match is still in the transmit pipeline waits one more flit
+boundary, so a flit's pattern never changes while it is being applied. ``FAULT_ARM``
+reads a slot as armed from the arm write on.
 
 Fault slots
 -----------
