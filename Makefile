@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+include ci.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
