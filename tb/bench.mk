@@ -28,7 +28,7 @@ define bench_simulate
 	$(call bench_check,$(BENCH_BUILD)/$(3).log)
 endef
 
-.PHONY: bench bench-model bench-xcheck bench-verilator $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-model bench-xcheck bench-xcheck-case bench-fault-space-case bench-verilator $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_BUILD)/flit_dll_tb.files: FORCE
 	@mkdir -p $(BENCH_BUILD)
@@ -61,6 +61,15 @@ bench-xcheck-case: $(BENCH_BUILD)/reset_xcheck_tb.files
 	@test -n "$(SIMULATE)" || { echo 'SIMULATE is not set: tools/tools.mk binds the simulator'; exit 1; }
 	! $(SIMULATE) reset_xcheck_tb $(BENCH_BUILD)/xcheck_case/files > $(BENCH_BUILD)/xcheck_case.log 2>&1
 	grep -q 'tx_valid x' $(BENCH_BUILD)/xcheck_case.log
+
+# the bad input for the fault space bound: the decoder takes twice the fault words
+bench-fault-space-case: $(BENCH_BUILD)/flit_dll_tb.files
+	@mkdir -p $(BENCH_BUILD)/fault_space_case
+	python3 tests/cases/fault_space/wide_fault_space.py $(BENCH_BUILD)/flit_dll_tb.files $(BENCH_BUILD)/fault_space_case
+	@test -n "$(SIMULATE)" || { echo 'SIMULATE is not set: tools/tools.mk binds the simulator'; exit 1; }
+	! $(SIMULATE) flit_dll_tb $(BENCH_BUILD)/fault_space_case/files $(call bench_plusargs,config) +keep_going \
+		> $(BENCH_BUILD)/fault_space_case.log 2>&1
+	grep -q 'fault space read at 16 answered status 0' $(BENCH_BUILD)/fault_space_case.log
 
 $(BENCH_BUILD)/verilator/flit_dll_tb: $(BENCH_BUILD)/flit_dll_tb.files FORCE
 	@mkdir -p $(BENCH_BUILD)/verilator
