@@ -66,6 +66,16 @@ package flit_codec_pkg;
     return last_beat ? short_state : full_state;
   endfunction
 
+  // crc_next(crc, beat, 0) split in its two linear parts, so that a pipeline can form a
+  // beat's term from a zero register in one stage and fold it in the next
+  function automatic logic [63:0] crc_skip_beat(input logic [63:0] crc);
+    return crc_next(crc, 256'd0, 1'b0);
+  endfunction
+
+  function automatic logic [63:0] crc_beat_term(input logic [255:0] beat);
+    return crc_next(64'd0, beat, 1'b0);
+  endfunction
+
   // weights of flit bytes 0 to 249, built from the end of the flit in one pass
   function automatic logic [249:0][63:0] crc_position_weights();
     logic [249:0][63:0] table_value;
@@ -292,6 +302,31 @@ package flit_codec_pkg;
     end
     for (int interleave = 0; interleave < 3; interleave++) begin
       result[interleave] = scaled[interleave] ^ routed[interleave];
+    end
+    return result;
+  endfunction
+
+  // lane form: lane g holds the sum of the interleave in group g of the latest beat. Each
+  // beat moves every interleave up one lane, so the lanes rotate by wiring and need no
+  // select on the beat index. After beat 7, fec_rotate(lanes, 3'd7) gives the interleaves.
+  function automatic fec_triple_t fec_lane_plain(input fec_triple_t lanes, input fec_triple_t plain);
+    fec_triple_t result;
+    for (int lane = 0; lane < 3; lane++) begin
+      result[lane] = lanes[(lane + 2) % 3] ^ plain[lane];
+    end
+    return result;
+  endfunction
+
+  // the Horner step of fec_horner_step in lane form, where the scale of a lane is the same
+  // for every beat (alpha^-10 into lane 0, alpha^-11 into lanes 1 and 2)
+  function automatic fec_triple_t fec_lane_weighted(input fec_triple_t lanes, input fec_triple_t weighted);
+    fec_triple_t result;
+    int interleave;
+    for (int lane = 0; lane < 3; lane++) begin
+      interleave = fec_group_interleave(1, lane);
+      result[lane] = gf_scale(lanes[(lane + 2) % 3],
+                              fec_interleave_position(0, interleave) - fec_interleave_position(1, interleave))
+                     ^ weighted[lane];
     end
     return result;
   endfunction

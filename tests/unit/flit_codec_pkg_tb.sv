@@ -95,6 +95,8 @@ module flit_codec_pkg_tb;
     fec_triple_t plain;
     fec_triple_t weighted;
     fec_triple_t horner;
+    fec_triple_t lane_plain;
+    fec_triple_t lane_weighted;
     fec_triple_t syndrome_plain;
     fec_triple_t syndrome_weighted;
     logic [63:0] crc;
@@ -140,7 +142,9 @@ module flit_codec_pkg_tb;
       // crc over bytes 0 to 241
       crc = CRC_INIT;
       for (int beat_index = 0; beat_index < 8; beat_index++) begin
-        crc = crc_next(crc, beat_of(beat_index), beat_index == 7);
+        beat = beat_of(beat_index);
+        check(crc_next(crc, beat, 1'b0) == (crc_skip_beat(crc) ^ crc_beat_term(beat)), "crc term and skip");
+        crc = crc_next(crc, beat, beat_index == 7);
       end
       check(crc == serial_crc(241), $sformatf("crc_next against serial, flit %0d", flit_index));
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
@@ -151,11 +155,17 @@ module flit_codec_pkg_tb;
       plain = '0;
       weighted = '0;
       horner = '0;
+      lane_plain = '0;
+      lane_weighted = '0;
       for (int beat_index = 0; beat_index < 8; beat_index++) begin
         beat = beat_of(beat_index);
         plain = fec_accumulate_plain(plain, fec_plain_sums(beat, beat_index == 7), 3'(beat_index));
         weighted = fec_accumulate_weighted(weighted, fec_weighted_sums(beat, beat_index == 7), 3'(beat_index));
         horner = fec_horner_step(horner, fec_weighted_sums(beat, beat_index == 7), 3'(beat_index));
+        lane_plain = fec_lane_plain(lane_plain, fec_plain_sums(beat, beat_index == 7));
+        lane_weighted = fec_lane_weighted(lane_weighted, fec_weighted_sums(beat, beat_index == 7));
+        check(fec_rotate(lane_plain, 3'(beat_index)) == plain, "lane form, plain");
+        check(fec_rotate(lane_weighted, 3'(beat_index)) == horner, "lane form, weighted");
       end
       for (int interleave = 0; interleave < 3; interleave++) begin
         check(gf_scale(horner[interleave], fec_interleave_position(7, interleave)) == weighted[interleave],
