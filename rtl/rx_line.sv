@@ -102,30 +102,40 @@ module rx_line
     end
   end
 
-  // per-beat CRC and syndromes
+  // per-beat CRC term and FEC lanes
   // The CRC runs over the whole flit with the six check bytes forced to zero. Because the
   // CRC sits at the end of bytes 0 to 249, a good flit leaves zero in the register, and
   // the trailing zero bytes keep it zero.
   logic [255:0]  masked_data;
-  logic [63:0]   crc_sum;
+  logic          first_index;
+  logic [63:0]   crc_term;
+  logic          term_valid;
+  logic          term_first;
   fec_triple_t   plain_sum;
   fec_triple_t   weighted_sum;
+  fec_triple_t   plain_carry;
+  fec_triple_t   weighted_carry;
   fec_triple_t   check_plain;
   fec_triple_t   check_weighted;
 
   assign masked_data = last_index ? {48'd0, input_data[CHECK_LOW-1:0]} : input_data;
+  assign first_index = (beat_index == 3'd0);
+  assign plain_carry = first_index ? '0 : plain_sum;
+  assign weighted_carry = first_index ? '0 : weighted_sum;
 
-  // the check bytes enter the Horner sums scaled down by alpha^(position of beat 7)
+  // the check bytes enter the lanes of beat 7 scaled down by alpha^(position of beat 7)
   always_comb begin
     logic [7:0] parity;
     logic [7:0] last;
     int length;
+    int lane;
     for (int interleave = 0; interleave < 3; interleave++) begin
       length = fec_data_symbols(interleave);
+      lane = fec_interleave_group(7, interleave);
       parity = input_data[CHECK_LOW + 16*interleave +: 8];
       last = input_data[CHECK_LOW + 16*interleave + 8 +: 8];
-      check_plain[interleave] = last_index ? (parity ^ last) : 8'h00;
-      check_weighted[interleave] = last_index
+      check_plain[lane] = last_index ? (parity ^ last) : 8'h00;
+      check_weighted[lane] = last_index
         ? (gf_scale(parity, length - fec_interleave_position(7, interleave))
            ^ gf_scale(last, length + 1 - fec_interleave_position(7, interleave)))
         : 8'h00;
@@ -134,9 +144,27 @@ module rx_line
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      crc_sum <= crc_next((beat_index == 3'd0) ? CRC_INIT : crc_sum, masked_data, 1'b0);
-      plain_sum <= fec_accumulate_plain(plain_sum, fec_plain_sums(input_data, last_index), beat_index) ^ check_plain;
-      weighted_sum <= fec_horner_step(weighted_sum, fec_weighted_sums(input_data, last_index), beat_index) ^ check_weighted;
+      crc_term <= crc_beat_term(masked_data);
+      term_first <= first_index;
+      plain_sum <= fec_lane_plain(plain_carry, fec_plain_sums(input_data, last_index)) ^ check_plain;
+      weighted_sum <= fec_lane_weighted(weighted_carry, fec_weighted_sums(input_data, last_index)) ^ check_weighted;
+    end
+  end
+
+  // CRC fold, one cycle behind the term
+  logic [63:0] crc_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      crc_sum <= crc_skip_beat(term_first ? CRC_INIT : crc_sum) ^ crc_term;
     end
   end
 
@@ -160,31 +188,19 @@ module rx_line
                input_data[LINK_LOW +: 8]};
   end
 
-  // stage b: error location per interleave from the two logarithms
+  // stage b: logarithms of the syndromes, CRC complete
   logic              b_valid;
-  logic [2:0][7:0]   b_location;
+  logic [2:0][7:0]   b_log_plain;
+  logic [2:0][7:0]   b_log_weighted;
   fec_triple_t       b_value;
   logic [2:0]        b_plain_zero;
   logic [2:0]        b_weighted_zero;
-  logic [63:0]       b_crc;
   logic [29:0]       b_link;
-  logic [2:0][7:0]   location_next;
+  fec_triple_t       syndrome_plain;
+  fec_triple_t       syndrome_weighted;
 
-  always_comb begin
-    logic [7:0] log_plain;
-    logic [7:0] log_weighted;
-    logic [8:0] difference;
-    for (int interleave = 0; interleave < 3; interleave++) begin
-      log_plain = gf_log(plain_sum[interleave]);
-      case (interleave)
-        0: log_weighted = LOG_SHIFTED_0[weighted_sum[interleave]];
-        1: log_weighted = LOG_SHIFTED_1[weighted_sum[interleave]];
-        default: log_weighted = LOG_SHIFTED_2[weighted_sum[interleave]];
-      endcase
-      difference = {1'b0, log_weighted} - {1'b0, log_plain};
-      location_next[interleave] = difference[8] ? (difference[7:0] - 8'd1) : difference[7:0];
-    end
-  end
+  assign syndrome_plain = fec_rotate(plain_sum, 3'd7);
+  assign syndrome_weighted = fec_rotate(weighted_sum, 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,63 +211,52 @@ module rx_line
   end
 
   always_ff @(posedge clk) begin
-    b_location <= location_next;
-    b_value <= plain_sum;
+    b_log_plain[0] <= gf_log(syndrome_plain[0]);
+    b_log_plain[1] <= gf_log(syndrome_plain[1]);
+    b_log_plain[2] <= gf_log(syndrome_plain[2]);
+    b_log_weighted[0] <= LOG_SHIFTED_0[syndrome_weighted[0]];
+    b_log_weighted[1] <= LOG_SHIFTED_1[syndrome_weighted[1]];
+    b_log_weighted[2] <= LOG_SHIFTED_2[syndrome_weighted[2]];
+    b_value <= syndrome_plain;
     for (int interleave = 0; interleave < 3; interleave++) begin
-      b_plain_zero[interleave] <= (plain_sum[interleave] == 8'h00);
-      b_weighted_zero[interleave] <= (weighted_sum[interleave] == 8'h00);
+      b_plain_zero[interleave] <= (syndrome_plain[interleave] == 8'h00);
+      b_weighted_zero[interleave] <= (syndrome_weighted[interleave] == 8'h00);
     end
-    b_crc <= crc_sum;
     b_link <= a_link;
   end
 
-  // stage c: correction decision, CRC of the error pattern, corrected data link bytes
+  // stage c: error location, corrected data link bytes
+  // The location leaves as its binary value for the trace and decoded to one bit per data
+  // symbol for the CRC of the error pattern, so that stage d starts at its OR trees.
   logic            c_valid;
-  logic [2:0]      c_fix;
-  logic            c_uncorrectable;
+  logic [2:0]      c_plain_zero;
+  logic [2:0]      c_weighted_zero;
   logic [2:0][7:0] c_location;
+  logic [2:0][82:0] c_hit;
+  logic            c_hit_byte_249;
   fec_triple_t     c_value;
-  logic [70:0]     c_remainder;
+  logic [63:0]     c_crc;
   logic [29:0]     c_link;
 
-  logic [2:0] has_error;
-  logic [2:0] fix_next;
-  logic       uncorrectable_next;
-  logic [70:0] remainder_next;
-  logic [29:0] link_next;
+  logic [2:0][7:0] location_next;
+  logic [2:0]      has_error;
+  logic [29:0]     link_next;
 
   always_comb begin
-    logic [63:0] weight;
-    uncorrectable_next = 1'b0;
-    remainder_next = {7'd0, b_crc};
+    logic [8:0] difference;
     for (int interleave = 0; interleave < 3; interleave++) begin
-      has_error[interleave] = !b_plain_zero[interleave] & !b_weighted_zero[interleave];
-      fix_next[interleave] = has_error[interleave]
-        & (b_location[interleave] <= 8'(fec_data_symbols(interleave) + 1));
-      uncorrectable_next = uncorrectable_next
-        | (b_plain_zero[interleave] ^ b_weighted_zero[interleave])
-        | (has_error[interleave] & !fix_next[interleave]);
-
-      // only data bytes are covered by the CRC
-      weight = '0;
-      for (int symbol = 0; symbol < 84; symbol++) begin
-        if (symbol < fec_data_symbols(interleave) && b_location[interleave] == 8'(symbol)) begin
-          weight = weight | CRC_WEIGHTS[3*symbol + interleave];
-        end
-      end
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        if (b_value[interleave][bit_index]) begin
-          remainder_next = remainder_next ^ ({7'd0, weight} << bit_index);
-        end
-      end
+      difference = {1'b0, b_log_weighted[interleave]} - {1'b0, b_log_plain[interleave]};
+      location_next[interleave] = difference[8] ? (difference[7:0] - 8'd1) : difference[7:0];
     end
   end
+
+  assign has_error = ~b_plain_zero & ~b_weighted_zero;
 
   // bytes 236 to 241 are symbols 78 to 80 of their interleaves
   always_comb begin
     logic [7:0] fix [6];
     for (int byte_index = 0; byte_index < 6; byte_index++) begin
-      fix[byte_index] = (has_error[(236 + byte_index) % 3] && b_location[(236 + byte_index) % 3] == 8'((236 + byte_index) / 3))
+      fix[byte_index] = (has_error[(236 + byte_index) % 3] && location_next[(236 + byte_index) % 3] == 8'((236 + byte_index) / 3))
         ? b_value[(236 + byte_index) % 3] : 8'h00;
     end
     link_next = b_link ^ {fix[5][1:0], fix[4], fix[3][1:0], fix[2][1:0], fix[1], fix[0]};
@@ -266,17 +271,24 @@ module rx_line
   end
 
   always_ff @(posedge clk) begin
-    c_fix <= fix_next;
-    c_uncorrectable <= uncorrectable_next;
-    c_location <= b_location;
+    c_plain_zero <= b_plain_zero;
+    c_weighted_zero <= b_weighted_zero;
+    c_location <= location_next;
+    for (int interleave = 0; interleave < 3; interleave++) begin
+      for (int symbol = 0; symbol < 83; symbol++) begin
+        c_hit[interleave][symbol] <= (location_next[interleave] == 8'(symbol));
+      end
+    end
+    c_hit_byte_249 <= (location_next[0] == 8'd83);
     c_value <= b_value;
-    c_remainder <= remainder_next;
+    c_crc <= crc_sum;
     c_link <= link_next;
   end
 
-  // stage d: CRC verdict, sequence compare, byte positions of the corrections
+  // stage d: correction decision, CRC of the error pattern, sequence compare, byte
+  // positions of the corrections
   logic            d_valid;
-  logic            d_good;
+  logic [70:0]     d_remainder;
   logic            d_uncorrectable;
   logic [2:0]      d_fix;
   logic [2:0][7:0] d_position;
@@ -293,6 +305,43 @@ module rx_line
   logic [9:0] link_seq;
   logic       behind_next;
   logic [2:0][7:0] position_next;
+  logic [70:0] remainder_next;
+  logic [2:0]  fix_next;
+  logic        uncorrectable_next;
+
+  always_comb begin
+    logic error;
+    uncorrectable_next = 1'b0;
+    for (int interleave = 0; interleave < 3; interleave++) begin
+      error = !c_plain_zero[interleave] & !c_weighted_zero[interleave];
+      fix_next[interleave] = error & (c_location[interleave] <= 8'(fec_data_symbols(interleave) + 1));
+      uncorrectable_next = uncorrectable_next
+        | (c_plain_zero[interleave] ^ c_weighted_zero[interleave])
+        | (error & !fix_next[interleave]);
+    end
+  end
+
+  // only data bytes are covered by the CRC
+  always_comb begin
+    logic [63:0] weight;
+    remainder_next = {7'd0, c_crc};
+    for (int interleave = 0; interleave < 3; interleave++) begin
+      weight = '0;
+      for (int symbol = 0; symbol < 83; symbol++) begin
+        if (c_hit[interleave][symbol]) begin
+          weight = weight | CRC_WEIGHTS[3*symbol + interleave];
+        end
+      end
+      if (interleave == 0 && c_hit_byte_249) begin
+        weight = weight | CRC_WEIGHTS[249];
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (c_value[interleave][bit_index]) begin
+          remainder_next = remainder_next ^ ({7'd0, weight} << bit_index);
+        end
+      end
+    end
+  end
 
   assign link_seq = c_link[17:8];
 
@@ -328,9 +377,9 @@ module rx_line
   end
 
   always_ff @(posedge clk) begin
-    d_good <= (crc_reduce(c_remainder) == 64'd0) & !c_uncorrectable;
-    d_uncorrectable <= c_uncorrectable;
-    d_fix <= c_fix;
+    d_remainder <= remainder_next;
+    d_uncorrectable <= uncorrectable_next;
+    d_fix <= fix_next;
     d_position <= position_next;
     d_value <= c_value;
     d_payload <= (c_link[7:0] == FLIT_TYPE_PAYLOAD);
@@ -341,12 +390,14 @@ module rx_line
     d_seq_behind <= behind_next;
   end
 
-  // stage e: receiver decisions
+  // stage e: CRC verdict and receiver decisions
+  logic d_good;
   logic accepted;
   logic duplicate;
   logic seq_error;
   logic nak_request;
 
+  assign d_good = (crc_reduce(d_remainder) == 64'd0) & !d_uncorrectable;
   assign accepted = d_valid & d_good & d_payload & d_seq_expected;
   assign duplicate = d_valid & d_good & d_payload & !d_seq_expected & d_seq_behind;
   assign seq_error = d_valid & d_good & d_payload & !d_seq_expected & !d_seq_behind;
