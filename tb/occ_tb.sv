@@ -1,0 +1,239 @@
+`timescale 1ns/1ps
+
+module occ_tb;
+
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real CORE_PERIOD = 0.8889;
+  localparam real PCLK_PERIOD = 1.0;
+  localparam int REQUESTS = 6;
+  localparam real SCAN_QUIET = 4.0;
+  localparam real CAPTURE_LOW = 20.0;
+
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  bit fast_running = 1'b1;
+
+  wire host_in_ready;
+  wire host_out_first;
+  wire host_out_valid;
+  wire pipe_tx_flit_start;
+  wire pipe_tx_valid;
+  wire trace_valid;
+  wire [63:0] host_out_data;
+  wire [255:0] pipe_tx_data;
+  wire [255:0] trace_data;
+  wire [18:0] trace_tag;
+  wire [7:0] scan_out;
+
+  flit_dll dut (
+    .core_clk(core_clk),
+    .core_rst_n(1'b0),
+    .host_in_first(1'b0),
+    .host_in_ready(host_in_ready),
+    .host_in_valid(1'b0),
+    .host_out_first(host_out_first),
+    .host_out_ready(1'b0),
+    .host_out_valid(host_out_valid),
+    .pclk(pclk),
+    .pclk_rst_n(1'b0),
+    .pipe_phy_ready(1'b0),
+    .pipe_rx_flit_start(1'b0),
+    .pipe_rx_valid(1'b0),
+    .pipe_tx_flit_start(pipe_tx_flit_start),
+    .pipe_tx_valid(pipe_tx_valid),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .trace_valid(trace_valid),
+    .host_in_data(64'd0),
+    .host_out_data(host_out_data),
+    .pipe_rx_data(256'd0),
+    .pipe_tx_data(pipe_tx_data),
+    .scan_in(8'd0),
+    .scan_out(scan_out),
+    .trace_data(trace_data),
+    .trace_tag(trace_tag)
+  );
+
+  // the tester stops a fast clock only after a whole pulse, and starts it with one
+  always begin
+    if (fast_running) begin
+      core_clk = 1'b1;
+      #(CORE_PERIOD / 2);
+      core_clk = 1'b0;
+      #(CORE_PERIOD / 2);
+    end else begin
+      @(fast_running);
+    end
+  end
+
+  always begin
+    if (fast_running) begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2);
+    end else begin
+      @(fast_running);
+    end
+  end
+
+  // the OCC output, at the mode mux cell
+  wire core_occ_out = dut.\u_occ_core.u_mode_mux.u_cell .Y;
+  wire pclk_occ_out = dut.\u_occ_pclk.u_mode_mux.u_cell .Y;
+
+  bit use_pclk;
+  real fast_period;
+  real shortest;
+  wire occ_out = use_pclk ? pclk_occ_out : core_occ_out;
+
+  string phase = "functional";
+
+  int failures = 0;
+  int occ_rises = 0;
+  int scan_rises = 0;
+  realtime last_rise = 0;
+  realtime last_fall = 0;
+  realtime narrowest_high = 1.0e9;
+  realtime narrowest_low = 1.0e9;
+  bit settled = 1'b0;
+
+  task automatic fail(string message);
+    if (failures < 20) begin
+      $display("OCC FAIL at %0.3f ns in %s: %s", $realtime, phase, message);
+    end
+    failures++;
+  endtask
+
+  // every edge of the OCC output: no high or low time under 40% of the fast period, anywhere
+  always @(occ_out) begin
+    if (settled && occ_out !== 1'b0 && occ_out !== 1'b1) begin
+      fail($sformatf("output is %b", occ_out));
+    end else if (occ_out === 1'b1) begin
+      if (settled && $realtime - last_fall < shortest) begin
+        fail($sformatf("low for %0.3f ns only", $realtime - last_fall));
+      end
+      if (settled && $realtime - last_fall < narrowest_low) narrowest_low = $realtime - last_fall;
+      if (phase == "shift" && scan_clk !== 1'b1) begin
+        fail("output rises in shift while scan_clk is low");
+      end
+      last_rise = $realtime;
+      occ_rises++;
+    end else if (occ_out === 1'b0) begin
+      if (settled && $realtime - last_rise < shortest) begin
+        fail($sformatf("high for %0.3f ns only", $realtime - last_rise));
+      end
+      if (settled && $realtime - last_rise < narrowest_high) narrowest_high = $realtime - last_rise;
+      last_fall = $realtime;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    scan_rises++;
+  end
+
+  task automatic scan_pulses(int count);
+    repeat (count) begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2);
+    end
+  endtask
+
+  // shift passes scan_clk and nothing else
+  task automatic shift(int count);
+    int occ_before;
+    int scan_before;
+    phase = "shift";
+    occ_before = occ_rises;
+    scan_before = scan_rises;
+    #(SCAN_QUIET);
+    scan_pulses(count);
+    #(SCAN_QUIET);
+    if (occ_rises - occ_before != count || scan_rises - scan_before != count) begin
+      fail($sformatf("%0d output pulses for %0d scan_clk pulses", occ_rises - occ_before, count));
+    end
+  endtask
+
+  // a capture request: scan_en falls and rises again with scan_clk held low around both edges
+  task automatic capture(int request, real phase_offset);
+    int occ_before;
+    realtime start;
+    #(phase_offset);
+    phase = "capture";
+    occ_before = occ_rises;
+    start = $realtime;
+    scan_en = 1'b0;
+    #(CAPTURE_LOW);
+    scan_en = 1'b1;
+    #(SCAN_QUIET);
+    if (occ_rises - occ_before != 2) begin
+      fail($sformatf("request %0d gave %0d pulses", request, occ_rises - occ_before));
+    end else begin
+      $display("OCC request %0d at %0.3f ns: 2 pulses", request, start);
+    end
+  endtask
+
+  // test_mode changes with scan_en high, scan_clk low and the fast clocks stopped low
+  task automatic set_test_mode(bit value);
+    #(SCAN_QUIET);
+    fast_running = 1'b0;
+    #(SCAN_QUIET);
+    test_mode = value;
+    #(SCAN_QUIET);
+    fast_running = 1'b1;
+  endtask
+
+  initial begin
+    string occ;
+    if (!$value$plusargs("occ=%s", occ) || !(occ == "core" || occ == "pclk")) begin
+      $display("OCC FAIL +occ=core or +occ=pclk is needed");
+      $fatal(1);
+    end
+    use_pclk = (occ == "pclk");
+    fast_period = use_pclk ? PCLK_PERIOD : CORE_PERIOD;
+    shortest = 0.4 * fast_period;
+    $display("OCC u_occ_%s, fast period %0.4f ns, shortest high or low %0.4f ns", occ, fast_period, shortest);
+
+    // functional
+    #5;
+    settled = 1'b1;
+    #20;
+
+    for (int round = 0; round < 2; round++) begin
+      phase = "entering shift";
+      #(SCAN_QUIET);
+      scan_en = 1'b1;
+      set_test_mode(1'b1);
+      shift(4);
+
+      // the requests fall at different phases of the fast clocks
+      for (int request = 0; request < REQUESTS; request++) begin
+        capture(round * REQUESTS + request, 0.137 * request);
+        shift(3);
+      end
+
+      phase = "leaving shift";
+      set_test_mode(1'b0);
+      #(SCAN_QUIET);
+      scan_en = 1'b0;
+      phase = "functional";
+      #20;
+    end
+
+    $display("OCC narrowest high %0.3f ns, narrowest low %0.3f ns, %0d requests", narrowest_high,
+             narrowest_low, 2 * REQUESTS);
+    if (failures == 0) begin
+      $display("OCC PASS u_occ_%s", occ);
+    end else begin
+      $display("OCC FAIL u_occ_%s, %0d failures", occ, failures);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
