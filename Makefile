@@ -104,3 +104,4 @@ signoff-early: $(FLOW)/6_placed.def
 	signoff run signoff/flit_dll.toml --early $(FLOW)/6_placed.def --out $(FLOW)/signoff_early
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
+include dft.mk
