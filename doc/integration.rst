@@ -40,7 +40,8 @@ clock arrival at the port registers, as the timing models state.
 ``core_rst_n`` and ``pclk_rst_n`` are asynchronous and may be asserted in any order; each
 is synchronized inside the block. A reset of either domain alone leaves the other
 domain running, as the specification states. ``test_mode`` is static in each mode and is
-changed only while ``scan_en`` is high, with ``scan_clk`` low.
+changed only while ``scan_en`` is high, with ``scan_clk`` low and both fast clocks
+stopped low.
 
 Test
 ----

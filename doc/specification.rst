@@ -404,7 +404,10 @@ registers run on the ungated fast clock and are not in the scan chains.
 
 The test protocol makes the select change only while both mux inputs are low:
 
-* ``test_mode`` changes only while ``scan_en`` is 1 and ``scan_clk`` is low.
+* ``test_mode`` changes only while ``scan_en`` is 1, ``scan_clk`` is low and both fast
+  clocks are stopped low after a whole pulse. The mode mux is a plain mux, so a change
+  while a fast clock is high cuts a pulse short (seen in the OCC netlist simulations as
+  pulses of 26 to 361 ps).
 * ``scan_clk`` is held low from at least 4 ns before to at least 4 ns after each edge of
   ``scan_en`` (four cycles of the slower fast clock).
 * After ``scan_en`` falls it stays low for at least 16 ns, which covers the
