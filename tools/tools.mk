@@ -20,5 +20,8 @@ EQUIVALENCE = tools/equiv.sh
 # pictures of a layout
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# the GDS merge
+STREAM = klayout -zz
+
 # simulation
 SIMULATE = tools/simulate.sh
