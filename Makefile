@@ -9,12 +9,13 @@ SHELL = /bin/bash
 .DEFAULT_GOAL := flow
 
 FLOW = build/flow
+MODES = func shift capture
 FLOW_SDC = constraints/flit_dll_flow.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place route gds views checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -54,8 +55,10 @@ $(FLOW)/$(1).hash: $(3) FORCE
 	$$(call fingerprint,$(3) flow/$(2).tcl flow/setup.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).hash
+	@date +%s > $(FLOW)/$(1).seconds
 	FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 		$(LAYOUT) flow/$(2).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; rm -f $$@; exit 1; }
+	@echo $$$$(( $$$$(date +%s) - $$$$(cat $(FLOW)/$(1).seconds) )) > $(FLOW)/$(1).seconds
 
 redo-$(2):
 	rm -f $(FLOW)/$(1).hash
@@ -68,6 +71,12 @@ $(eval $(call layout_stage,3_scan,scan_swap,$(FLOW)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(FLOW)/3_scan.odb))
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(FLOW)/4_global.odb))
 $(eval $(call layout_stage,6_placed,detail_place,$(FLOW)/5_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(FLOW)/6_placed.odb))
+$(eval $(call layout_stage,8_repaired,tree_repair,$(FLOW)/7_clock_tree.odb))
+$(eval $(call layout_stage,9_global_route,global_route,$(FLOW)/8_repaired.odb))
+$(eval $(call layout_stage,10_routed,detail_route,$(FLOW)/9_global_route.odb))
+$(eval $(call layout_stage,11_eco,eco,$(FLOW)/10_routed.odb))
+$(eval $(call layout_stage,final/flit_dll,final,$(FLOW)/11_eco.odb))
 
 # the placed stage must leave no constraint that names nothing
 $(FLOW)/6_placed.def $(FLOW)/6_placed.v: $(FLOW)/6_placed.odb
@@ -76,9 +85,48 @@ $(FLOW)/6_placed.def $(FLOW)/6_placed.v: $(FLOW)/6_placed.odb
 
 floorplan: $(FLOW)/2_floorplan.odb
 place: $(FLOW)/6_placed.def
+route: $(FLOW)/final/flit_dll.odb
+
+# the layout merged with the cells' drawn views; the macros have none and stay black boxes
+KIT = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+STREAM_CELLS = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(FLOW)/final/flit_dll.gds: $(FLOW)/final/flit_dll.odb flow/stream.py
+	$(STREAM) -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd layout_def=$(FLOW)/final/flit_dll.def \
+		-rd cells="$(STREAM_CELLS)" -rd empty='fake.*' -rd out=$@ -r flow/stream.py > $(FLOW)/final/stream.log 2>&1 \
+		|| { tail -20 $(FLOW)/final/stream.log; exit 1; }
+
+gds: $(FLOW)/final/flit_dll.gds
+
+# hand-off views: LEF and pin order, a timing model per mode and corner from an SDC without
+# the input drivers, and the final netlist, parasitics and constraints
+VIEWS = $(FLOW)/views
+FINAL = $(FLOW)/final/flit_dll
+CORNERS = slow fast
+
+$(VIEWS)/flit_dll.lef: $(FINAL).odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SDC=$(FLOW_SDC) $(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/%.sdc.in: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+define view
+$(VIEWS)/flit_dll_$(1)_$(2).lib: $(FINAL).odb $(VIEWS)/flit_dll_$(1).sdc.in flow/views.tcl
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$$@ FLOW_SDC=$(VIEWS)/flit_dll_$(1).sdc.in FLOW_SPEF=$(FINAL).spef VIEW_CORNER=$(2) \
+		$(LAYOUT) flow/views.tcl > $(VIEWS)/flit_dll_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/flit_dll_$(1)_$(2).log; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(VIEWS)/flit_dll_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call view,$(mode),$(corner)))))
+
+views: $(VIEWS)/flit_dll.lef $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/flit_dll_$(mode)_$(corner).lib))
+	cp $(FINAL).v $(FINAL).spef $(VIEWS)/
 
 # placed timing in each sign-off mode
-MODES = func shift capture
 
 $(FLOW)/6_placed_%.timing: $(FLOW)/6_placed.odb FORCE
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_SDC=constraints/flit_dll_$*.sdc FLOW_HOOKS=$(LAYOUT_HOOKS) \
@@ -102,6 +150,36 @@ check-floorplan-cases:
 # constraints and taps on the placed layout, before routing
 signoff-early: $(FLOW)/6_placed.def
 	signoff run signoff/flit_dll.toml --early $(FLOW)/6_placed.def --out $(FLOW)/signoff_early
+
+# the project's own checks of the final layout
+CHECKS = $(FLOW)/checks
+
+$(CHECKS)/clocks_%.tsv: $(FINAL).odb scripts/clock_latency.tcl
+	@mkdir -p $(CHECKS)
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SDC=constraints/flit_dll_$*.sdc FLOW_SPEF=$(FINAL).spef \
+		$(LAYOUT) scripts/clock_latency.tcl > $(CHECKS)/clocks_$*.log 2>&1 || { tail -20 $(CHECKS)/clocks_$*.log; rm -f $@; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(CHECKS)/clocks_$*.log
+
+check-clocks: $(CHECKS)/clocks_func.tsv $(CHECKS)/clocks_capture.tsv
+	python3 scripts/check_clocks.py $^
+
+check-clocks-cases:
+	python3 scripts/check_clocks.py --selftest tests/cases/clocks
+
+check-cells: $(FINAL).odb
+	python3 scripts/check_cells.py --def $(FINAL).def --earlier $(FLOW)/6_placed.def
+
+check-cells-cases:
+	python3 scripts/check_cells.py --selftest tests/cases/cells
+
+checks: check-floorplan check-clocks check-cells check-floorplan-cases check-clocks-cases check-cells-cases
+
+# sign-off: the whole run on the final layout, or slack and electrical alone between layouts
+signoff-quick: gds
+	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --only slack,electrical --out build/signoff/quick
+
+signoff: gds views checks
+	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --out build/signoff/full
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
 include dft.mk

@@ -3,6 +3,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# a buffer at every port, clocks included, which the port buffering leaves out
+foreach clock {core_clk pclk scan_clk} {
+    insert_buffer -net [get_nets $clock] -buffer_cell $port_clock_buffer \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_buffered
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

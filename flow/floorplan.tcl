@@ -123,7 +123,7 @@ foreach {name spec} $clock_pins {
     lassign $spec edge start end
     set x [snap [expr {($start + $end) / 2 * $die_width}] 0.048]
     set y [expr {$edge eq "top" ? $die_height : 0}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.048 0.4}
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4}
 }
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 0.096
@@ -136,11 +136,15 @@ set_voltage_domain -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
-add_pdn_connect -grid core -layers {M1 M5}
+# The rails are doubled on M2 and the via stacks start there, so that every V1 of the grid has
+# an M2 end-cap. Stacks from M1 left bare V1 cuts, which signal vias beside them broke V1.S.3 with.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # via arrays between the upper straps are spaced out to meet the cut spacing rules
 add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}

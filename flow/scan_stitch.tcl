@@ -33,7 +33,7 @@ foreach {name spec} $clock_pins {
     set die [$block getDieArea]
     set x [expr {round($centroid($clock) / 0.048) * 0.048}]
     set y [expr {$edge eq "top" ? [$die yMax] / double($micron) : 0}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.048 0.4} -force_to_die_boundary
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
     set inside [expr {$edge eq "top" ? $y - 4.0 : $y + 4.0}]
     foreach inst [$block getInsts] {
         if {[string match $occ.* [$inst getName]]} {

@@ -43,6 +43,28 @@ set top_strap_pitch 21.6
 # global placement
 set place_density 0.62
 
+# detailed placement
+set port_buffer BUFx4_ASAP7_75t_R
+set port_clock_buffer BUFx16f_ASAP7_75t_L
+
 # scan
 set scan_chains 8
 set scan_exclude {*u_occ_*.pulse_state* *u_occ_*.scan_en_last* *.stage1* *.stage2*}
+
+# clock tree
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_roots {core_clk u_occ_core pclk u_occ_pclk}
+set insertion_limit 350
+set skew_limit 80
+
+# repair after the tree, at both corners
+set setup_margin 10
+set hold_margin 5
+set slvt_share_limit 0.25
+
+# routing
+set routing_adjustment 0.25
+set clock_layers M4-M7
+set route_end_iteration 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,15 +9,23 @@ read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro $macro_masters {
     read_lef $kit/lef/$macro.lef
 }
-foreach group {AO INVBUF OA SIMPLE} {
-    foreach vt {RVT LVT} {
-        read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
-    }
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach macro $macro_masters {
-    read_liberty $kit/lib/NLDM/$macro.lib
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
+    foreach group {AO INVBUF OA SIMPLE} {
+        foreach vt {RVT LVT} {
+            read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+        }
+    }
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+    # the macro views are typical only and serve both corners, derated in the SDC
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+    }
 }
 
 # design
@@ -28,17 +36,30 @@ if {[file extension $stage_input] eq ".v"} {
 } else {
     read_db $stage_input
 }
-read_sdc $::env(FLOW_SDC)
 
 # parasitics
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
+# behind a built tree the port budgets count from the mean clock arrival, so the clock wires
+# are estimated before the SDC is read
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+}
+read_sdc $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 set stage_output $::env(FLOW_OUTPUT)
 set reports [file dirname $stage_output]/reports
 file mkdir $reports
 
-if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/setup.tcl]} {
-    source $::env(FLOW_HOOKS)/setup.tcl
+# the router's own commands, where a step has them, come from the hook folder
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
 }
+hook setup

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+write_abstract_lef -bloat_occupied_layers $stage_output
+
+# pin order: edge, layer and place of every pin, along each edge
+set die [$block getDieArea]
+set pins {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set edge [expr {$y <= [$die yMin] + $micron ? "south" : $y >= [$die yMax] - $micron ? "north" : $x <= [$die xMin] + $micron ? "west" : "east"}]
+            set along [expr {$edge in {south north} ? $x : $y}]
+            lappend pins [list $edge $along [$term getName] [[$box getTechLayer] getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+        }
+    }
+}
+set listing [open [file rootname $stage_output].pins w]
+puts $listing "pin\tedge\tlayer\tx_um\ty_um"
+foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $pin edge along name layer x y
+    puts $listing [format "%s\t%s\t%s\t%.3f\t%.3f" $name $edge $layer $x $y]
+}
+close $listing

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# OCC clock cells in LVT at twice the drive, which keeps the capture branch (gate, test mux and
+# mode mux) near 80 ps, and kept as they are by later repair
+foreach {clock occ} $clock_roots {
+    foreach inst [$block getInsts] {
+        if {![regexp "^$occ\\.(u_capture_gate\\.u_cell|u_\\w+_mux\\.u_cell|u_\\w+_mux\\.u_select_inv)\$" [$inst getName]]} continue
+        set master [regsub {x1_ASAP7_75t_R$} [[$inst getMaster] getName] x2_ASAP7_75t_L]
+        $inst swapMaster [$db findMaster $master]
+        $inst setDoNotTouch 1
+    }
+}
+
+# roots: the OCC outputs, and scan_clk from its port buffer to both OCCs
+set scan_clock_buffer [[lindex [[$block findNet scan_clk] getITerms] 0] getInst]
+set roots [[[$scan_clock_buffer findITerm Y] getNet] getName]
+foreach {clock occ} $clock_roots {
+    set root_net($clock) [[[$block findInst $occ.u_mode_mux.u_cell] findITerm Y] getNet]
+    lappend roots [$root_net($clock) getName]
+}
+
+# The SRAM clock pins come off before the tree and go onto its leaves after it. Left on, they
+# end on a tree of their own that clocks them far ahead of the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] ni {clk wclk rclk}} continue
+        set clock ""
+        foreach {name occ} $clock_roots {
+            if {[$term getNet] eq $root_net($name)} { set clock $name }
+        }
+        if {$clock eq ""} { error "[$inst getName]/[[$term getMTerm] getName] is not on an OCC output" }
+        lappend macro_clocks $term $clock
+        $term disconnect
+    }
+}
+
+# trees
+set tree_options {}
+hook clock_tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $roots \
+    -sink_clustering_enable {*}$tree_options
+
+# the drivers of the nets at the end of a tree, those that reach registers
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] && [$term getSigType] ne "CLOCK"} continue
+            set master [[$term getInst] getMaster]
+            if {[$master isSequential]} {
+                incr registers
+            } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                set output [[$term getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+        if {$registers} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { lappend leaves [$term getInst] $net }
+            }
+        }
+    }
+    return $leaves
+}
+
+# each SRAM clock pin gets a leaf buffer of its own beside it, fed from the net above the
+# nearest leaf of its domain's tree, so that it is clocked with the registers
+foreach {clock occ} $clock_roots {
+    set leaves($clock) [tree_leaves $root_net($clock)]
+    if {![llength $leaves($clock)]} { error "no tree under $clock" }
+}
+set leaf_master [$db findMaster [lindex $clock_buffers end]]
+foreach {term clock} $macro_clocks {
+    set pin [$term getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    set best Inf
+    foreach {driver net} $leaves($clock) {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $driver
+        }
+    }
+    set macro [$term getInst]
+    set name [regsub -all {[.\[\]]} "[$macro getName]_[[$term getMTerm] getName]" _]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$name]
+    set leaf_net [odb::dbNet_create $block clknet_macro_$name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    $term connect $leaf_net
+    set box [$macro getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + 2 * $micron : [$box xMin] - 2 * $micron - [$leaf_master getWidth]}]
+    $buffer setLocation $side $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$macro getName]/[[$term getMTerm] getName] under [$nearest getName]"
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# tree reports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/7_clock_tree_skew.txt
+report_clock_latency > $reports/7_clock_tree_latency.txt
+report_checks -path_delay max -group_path_count 5 > $reports/7_clock_tree_setup.txt
+report_wns
+report_tns
+report_worst_slack -min
+
+write_db $stage_output
+write_def [file rootname $stage_output].def
