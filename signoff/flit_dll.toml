@@ -26,6 +26,61 @@ modes = ["shift"]
 input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# crossings between the domains, each ending in a sync_2ff or on held data
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset into its 2-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pclk_rst_n"]
+to = ["u_line_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset into its 2-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "pclk_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset pins reach the registers directly; the tester sets them while it shifts and holds them through the capture pulses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "Gray flit pointers of the transmit FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_toggle", "u_cfg_bridge.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.core_flag", "u_link_reset.core_ack", "u_link_reset.line_flag", "u_link_reset.line_ack", "u_link_reset.line_hold"]
+reason = "reset flags and acknowledges of the link reset handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_write", "u_cfg_bridge.held_space", "u_cfg_bridge.held_address", "u_cfg_bridge.held_write_data"]
+to = ["u_cfg_bridge.lreg_write", "u_cfg_bridge.lreg_space", "u_cfg_bridge.lreg_address", "u_cfg_bridge.lreg_write_data"]
+reason = "request fields held from the request toggle until the acknowledge returns, taken under the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_read_data"]
+to = ["u_cfg_bridge.read_data"]
+reason = "read data held with the acknowledge toggle, taken under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx_line.c_crc", "u_rx_line.u_trace.stage_data", "u_tx_line.u_fault_inject.shadow"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "scan_out follows the last flop of a chain and is strobed only while the tester shifts"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
