@@ -258,11 +258,14 @@ unless a second slot asks for it.
 Receive path
 ------------
 
-Beats are registered at the input, and the syndromes and the CRC are accumulated beat by
-beat. After beat 7 the stages are: syndromes and CRC complete; error position and value
-for each interleave; the CRC of the error pattern and the corrected data link bytes; the
-CRC compare; the sequence check and the Ack/Nak decode, registered into ``replay_seq``.
-The beats wait in a delay line until their flit's status is known, and then go to the
+Beats are registered at the input. Each beat's CRC term (its contribution from a zero
+register) and its FEC sums are formed in one stage and folded into the running values in
+the next, so no stage holds more than about ten gates. After beat 7 the five stages are:
+the CRC term of beat 7 and the complete syndromes; the logarithms of the syndromes and
+the complete CRC; the error position of each interleave decoded to one bit per symbol,
+and the corrected data link bytes; the correction decision and the CRC of the error
+pattern; the CRC verdict, the sequence check and the Ack/Nak decode, registered into
+``replay_seq``. The beats wait in a delay line until their flit's status is known, and then go to the
 trace, corrected, eight in consecutive cycles.
 
 A flit is good when no interleave is uncorrectable and the CRC of the corrected bytes 0 to
