@@ -73,11 +73,17 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# each SRAM clock pin gets a leaf buffer of its own beside it, fed from the net above the
-# nearest leaf of its domain's tree, so that it is clocked with the registers
+# Each SRAM clock pin gets a leaf buffer of its own beside it, fed from the nearest net one
+# level above the leaves of its domain's tree, so that it is clocked with the registers. The
+# nearest such net, not the one above the nearest leaf, keeps the wire on that net short.
 foreach {clock occ} $clock_roots {
-    set leaves($clock) [tree_leaves $root_net($clock)]
-    if {![llength $leaves($clock)]} { error "no tree under $clock" }
+    set leaves [tree_leaves $root_net($clock)]
+    if {![llength $leaves]} { error "no tree under $clock" }
+    set feeds($clock) {}
+    foreach {driver net} $leaves {
+        set feed [[$driver findITerm A] getNet]
+        if {$feed ni $feeds($clock)} { lappend feeds($clock) $feed }
+    }
 }
 set leaf_master [$db findMaster [lindex $clock_buffers end]]
 foreach {term clock} $macro_clocks {
@@ -86,12 +92,15 @@ foreach {term clock} $macro_clocks {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set nearest ""
     set best Inf
-    foreach {driver net} $leaves($clock) {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $driver
+    foreach feed $feeds($clock) {
+        foreach driver_term [$feed getITerms] {
+            if {![$driver_term isOutputSignal]} continue
+            lassign [[$driver_term getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $feed
+            }
         }
     }
     set macro [$term getInst]
@@ -99,14 +108,14 @@ foreach {term clock} $macro_clocks {
     set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$name]
     set leaf_net [odb::dbNet_create $block clknet_macro_$name]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $leaf_net
     $term connect $leaf_net
     set box [$macro getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + 2 * $micron : [$box xMin] - 2 * $micron - [$leaf_master getWidth]}]
     $buffer setLocation $side $pin_y
     $buffer setPlacementStatus PLACED
-    puts "clock tree: [$macro getName]/[[$term getMTerm] getName] under [$nearest getName]"
+    puts "clock tree: [$macro getName]/[[$term getMTerm] getName] fed from [$nearest getName]"
 }
 
 detailed_placement

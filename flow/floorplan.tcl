@@ -139,6 +139,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch $upper_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
 # The rails are doubled on M2 and the via stacks start there, so that every V1 of the grid has
@@ -146,14 +147,17 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.0 -pitch 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# via arrays between the upper straps are spaced out to meet the cut spacing rules
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# M6 and M8 both run east-west and never cross, so M7 straps join them over the whole core.
+# Joined over the macros alone, the south and east of the core dropped 40% at sign-off. Via
+# arrays between the upper straps are spaced out to meet the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.4 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.4 -pitch $upper_strap_pitch -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -36,7 +36,8 @@ set pin_layers {M4 M5}
 
 # power grid
 set rail_width 0.018
-set strap_pitch 10.8
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
 set top_strap_width 1.6
 set top_strap_pitch 21.6
 
