@@ -15,7 +15,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place route gds views checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place route gds views picture checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -150,6 +150,13 @@ check-floorplan-cases:
 # constraints and taps on the placed layout, before routing
 signoff-early: $(FLOW)/6_placed.def
 	signoff run signoff/flit_dll.toml --early $(FLOW)/6_placed.def --out $(FLOW)/signoff_early
+
+# a picture of the final layout
+$(FINAL).png: $(FINAL).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_OUTPUT=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/final/picture.log 2>&1 \
+		|| { tail -20 $(FLOW)/final/picture.log; exit 1; }
+
+picture: $(FINAL).png
 
 # the project's own checks of the final layout
 CHECKS = $(FLOW)/checks
