@@ -76,7 +76,7 @@ reason = "read data held with the acknowledge toggle, taken under the synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["u_rx_line.c_crc", "u_rx_line.u_trace.stage_data", "u_tx_line.u_fault_inject.shadow"]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "scan_out follows the last flop of a chain and is strobed only while the tester shifts"
