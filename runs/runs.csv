@@ -2,3 +2,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 standin-1,2026-12-20,96a744e,detailed placement,-416.1,-115594.3,43.9,0.0989,not routed,19221.6
 real-1,2026-12-20,4356e04,detailed placement,1.2,0.0,-7.3,0.0999,not routed,28609.7
 real-2,2026-12-20,1e702e5,detailed placement,-13.0,-13.0,-7.3,0.0998,not routed,28642.9
+real-3,2026-12-20,ea054d9,GDS and full sign-off,29.3,0.0,16.6,0,89,29332.4
+real-4,2026-12-20,5eaf3b6,GDS,23.8,0.0,11.2,0,0,27746.7
