@@ -186,7 +186,7 @@ signoff-quick: gds
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --only slack,electrical --out build/signoff/quick
 
 signoff: gds views checks
-	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --out build/signoff/full
+	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
 include dft.mk
