@@ -185,7 +185,7 @@ checks: check-floorplan check-clocks check-cells check-floorplan-cases check-clo
 signoff-quick: gds
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --only slack,electrical --out build/signoff/quick
 
-signoff: gds views checks
+signoff: gds views checks dft dft-cases bench-xcheck bench-xcheck-case
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
