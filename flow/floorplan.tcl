@@ -26,6 +26,12 @@ set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $r
 set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
 puts "floorplan: cells $cell_area um2, macros $macro_area um2, core $core_width x $core_height um"
 
+# the outline is fixed at RTL freeze; the sizing above is then only reported
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts "floorplan: outline frozen at $core_width x $core_height um"
+}
+
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
     -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]

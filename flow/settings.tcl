@@ -13,6 +13,9 @@ set utilization 0.50
 set aspect_ratio 3.0
 set repair_allowance 0.04
 set core_margin 1.08
+
+# frozen with the RTL at 806f7fb: 497 rows and 7,455 sites, die 404.73 x 136.35 um
+set frozen_core {402.57 134.19}
 set signal_layers M2-M7
 
 # macro columns, as shares of the core width from the west
