@@ -453,8 +453,9 @@ The plan estimated 49,000 cells before scan. The first synthesis of the whole de
 trees, the CRC of the error pattern and a twelve-beat trace delay line, and came to about
 26,000 and 22,500 cells against 14,000 each. A fault slot costs about 1,000 cells, so
 FAULT_SLOTS is set to 8, the bound of its range nearest the plan, and the planned size is
-corrected to about 79,000 cells: the frozen RTL synthesizes to 78,556 cells, with 14,260
-registers, and the routed layout holds 85,554 cells. The sign-off limit of 1.5 times the
+corrected to about 68,000 cells: the frozen RTL synthesizes to 67,641 cells, with 13,569
+registers, and the routed layout holds 85,554 cells with the scan flops, the clock trees,
+the repair buffers and the taps. The sign-off limit of 1.5 times the
 locked figure of 98,000 cells is met.
 
 Floorplan

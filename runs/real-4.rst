@@ -2,7 +2,7 @@ real-4: the sign-off failures of real-3 mended
 =============================================
 
 This run took the RTL of commit 806f7fb, with the receive and transmit CRC paths shortened,
-from synthesis to GDS with the flow of commit 5eaf3b6. Synthesis gave 78,556 cells, and
+from synthesis to GDS with the flow of commit 5eaf3b6. Synthesis gave 67,641 cells (13,569 registers, 8 fault slots), and
 the layout has 85,554 cells and a utilization of 51.4% (50.3% when placed).
 
 Cause and fix
