@@ -4,3 +4,4 @@ real-1,2026-12-20,4356e04,detailed placement,1.2,0.0,-7.3,0.0999,not routed,2860
 real-2,2026-12-20,1e702e5,detailed placement,-13.0,-13.0,-7.3,0.0998,not routed,28642.9
 real-3,2026-12-20,ea054d9,GDS and full sign-off,29.3,0.0,16.6,0,89,29332.4
 real-4,2026-12-20,5eaf3b6,GDS,23.8,0.0,11.2,0,0,27746.7
+real-4 sign-off,2026-12-20,3caabc4,whole sign-off run on the real-4 GDS,53.2,0.0,10.1,0,0,27561.8

@@ -4,61 +4,96 @@ flit_dll is the data link layer of the emulated PCIe 6.0 endpoint in an x4 proto
 exerciser. It packs scripted TLPs into 256-byte flits, adds the data link bytes, a 64-bit
 CRC and a three-interleave FEC, injects programmed faults, keeps 128 flits for replay, and
 checks, corrects and traces every received flit. It is one flat ASAP7 block with ten SRAM
-macros and two functional clocks: `core_clk` at 1.125 GHz and `pclk` at 1.0 GHz.
+macros and two functional clocks, `core_clk` at 1.125 GHz and `pclk` at 1.0 GHz, signed
+off in functional, scan shift and capture modes.
 
-Layout picture: not yet made (the layout has not reached routing).
+![Routed layout of real-4: template store and replay banks along the north edge, receive path on the east](runs/real-4-layout.png)
 
-The specification is in [doc/specification.rst](doc/specification.rst), the ports and
-registers in [doc/interface.rst](doc/interface.rst), the replay protocol's model-checked
-rules in [doc/replay_model.rst](doc/replay_model.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst), and the integration notes in
-[doc/integration.rst](doc/integration.rst). The flow is described in
-[flow/README.rst](flow/README.rst), and the tools that run each step in
-[tools/README.rst](tools/README.rst).
+**Not signed off.** The last whole sign-off run (on the real-4 layout) passed every check
+but one bench run in gate simulation, which was a bench fault mended since, and pending
+rows that had gone stale. See *Status* below.
 
 ## Targets and results
 
-Not signed off. Figures are from the runs named in each row, at the commit given below
-the table.
+Figures come from the run named in each row. The RTL is frozen at 806f7fb, the layout is
+real-4 (flow at 5eaf3b6) and the whole sign-off run was made at commit 3caabc4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| TX throughput (pclk cycles per scripted flit) | 8.0 | 8.000 | bench `workload`, sign-off bench check |
-| RX throughput (pclk cycles per flit) | 8.0 | 8.000 | bench `workload`, sign-off bench check |
-| NAK to first replayed beat | 14 pclk cycles | 13 | bench `replay` |
-| Setup, func, core_clk (placed, ideal clocks) | 0 ps | +77.5 ps | runs/real-1.rst |
-| Setup, func, pclk (placed, ideal clocks) | 0 ps | +1.2 ps | runs/real-1.rst |
-| Utilization (placed, after scan, before the tree) | 50% | 50.1% | runs/real-1.rst |
-| Outline aspect | 3:1 | 3:1 (413.91 x 137.97 um core) | runs/real-1.rst |
-| Cells before scan | 49,000 planned | 78,350 at 16 fault slots | runs/real-1.rst |
-| Insertion delay, skew | 350 ps, 80 ps | not measured yet | |
-| SLVT share | 25% | not measured yet | |
-| Static IR drop | 3% | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run on a routed layout yet | |
+| Setup slack, every mode, SS/TT/FF, extracted | 0 ps | +53.2 ps | sign-off on real-4 |
+| Hold slack, every mode and corner | 0 ps | +10.1 ps (FF) | sign-off on real-4 |
+| Insertion delay, port to sink, func / capture | 350 ps | 306.9 / 345.2 ps (pclk) | `make check-clocks`, real-4 |
+| Clock skew per domain | 80 ps | 24.7 ps (pclk), 13.0 ps (core_clk) | `make check-clocks`, real-4 |
+| SLVT share of cells | 25% | 0% | `make check-cells`, real-4 |
+| Static IR drop, worst rail | 3% | 2.72% (17.1 mV) | sign-off on real-4 |
+| Utilization, placed after scan and before the tree | 50% | 50.3% (51.4% routed) | real-4 |
+| Outline | 3:1 | core 402.57 x 134.19 um, die 404.73 x 136.35 um (55,185 um2) | frozen at RTL freeze |
+| DRC beyond a stock block, LVS, routing | none | 0 markers, LVS clean, 0 router markers | sign-off on real-4 |
+| TX throughput, pclk cycles per scripted flit | 8.0 | 8.000 | bench `workload` |
+| RX throughput, pclk cycles per flit | 8.0 | 8.000 | bench `workload` |
+| First replayed beat after the last beat of a NAK flit | 14 pclk cycles | 13 | bench `replay` |
+| Cells before scan | 49,000 planned | 67,641 at 8 fault slots | synthesis of the frozen RTL |
+| Line and branch coverage | 90% | 93.8%, 95.1% | sign-off coverage check (cov2) |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | sign-off mutants check (cov2) |
+| Power at the workload | | 104.5 mW (71.6 mW in the SRAMs, an estimate) | sign-off on real-4 |
+
+Every figure that depends on an SRAM rests on its typical-only timing view or on the
+stated macro power, and is an estimate. The planned size was corrected from 49,000 to
+about 68,000 cells: the line paths hold 256-bit CRC and FEC trees, and FAULT_SLOTS is at
+the lowest value of its range (see the specification, Size).
 
 ## Status
 
-Closed: the specification, the replay protocol's Murphi models, the RTL of every unit,
-the self-checking bench with its reference model (eleven runs passing in the simulator
-and in sign-off's bench check), the constraints of the three modes, and the flow through
-detailed placement with scan stitching, equivalence and the floorplan check.
+RTL freeze was declared at 806f7fb, with the outline above. From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit; there has
+been none.
 
-Open: the clock trees, routing, GDS and the whole sign-off run; coverage and mutants;
-the OCC and scan shift netlist simulations; RTL freeze.
+Closed: the specification and interface, the Murphi models of the replay protocol and
+the sequencer pipeline, the RTL of every unit, the bench (eleven runs) with its reference
+model, coverage and mutants, the constraints of the three modes, the flow from RTL to
+GDS with hand-off views, and the project's own checks: floorplan and scan targets, clock
+insertion and skew, SLVT share, scan shift through every chain, the OCC netlist
+simulations and the four-state reset check.
+
+Open:
+
+- The whole sign-off run on real-4 gave SIGNOFF FAIL on gatesim (the bench's config run
+  raised `scan_en` with the clocks running, which shifts a netlist's chains; mended in
+  7e725fa and passing on the final netlist in the simulator) and on stale pending rows for
+  coverage and record. A repeat of gatesim, coverage and record is in
+  [runs/real-4-recheck.rst](runs/real-4-recheck.rst). No whole run has yet given
+  SIGNOFF PASS.
+- The OCC simulations with slow-corner delays were run on real-3 with an SDF written
+  outside the flow; on real-4 they ran at zero delay.
+- Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
+  FEC are the project's own.
+
+`signoff/pending` lists what stays open in sign-off's terms.
+
+## Documents
+
+The specification is [doc/specification.rst](doc/specification.rst), with the ports and
+registers in [doc/interface.rst](doc/interface.rst), the model-checked replay rules in
+[doc/replay_model.rst](doc/replay_model.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst) and the integration notes in
+[doc/integration.rst](doc/integration.rst). The flow is described in
+[flow/README.rst](flow/README.rst), and which tool runs each step in
+[tools/README.rst](tools/README.rst). Run records are in [runs/](runs/).
 
 ## Building and testing
 
-The tests that CI runs are `make ci` (see [.ci/run](.ci/run)). It runs sign-off's
-`lock`, `design`, `bench` and `mutants` checks, the flow through detailed placement, the
-placed timing, the floorplan and scan check (with its bad cases), the equivalence of the
-placed netlist with the RTL, and the early sign-off on the placed layout.
+The test command is `make ci`, which [.ci/run](.ci/run) calls. It runs sign-off's `lock`,
+`design`, `bench` and `mutants` checks, the flow through detailed placement, the placed
+timing, the floorplan and scan check with its bad cases, the equivalence of the placed
+netlist with the RTL, and the early sign-off of the placed layout. It took 19 minutes on
+this machine at 3caabc4's parent.
 
 Other targets: `make bench` (every bench run in the simulator), `make model` (the Murphi
-models, outside CI), `make flow`, `make route`, `make gds`, `make views`, `make checks`
-and `make signoff` (the whole chain from a clean checkout to GDS and the full sign-off
-run). `build/` is expected to be a link to a folder outside the work tree, for example
-`ln -s /var/cache/flit_dll/build build`.
+models, outside CI), `make flow`, `make route`, `make gds`, `make views`, `make checks`,
+`make dft` and `make signoff` (the chain from a clean checkout to GDS, views, the own
+checks and the whole sign-off run, about 90 minutes). `build/` is expected to be a link to
+a folder outside the work tree, for example `ln -s /var/cache/flit_dll/build build`.
 
-The project needs the installed `signoff` command for sign-off, the four tools listed in
+The project needs the installed `signoff` command, the four tools listed in
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Yosys, rumur (for
 `make model`) and the ASAP7 platform of OpenROAD-flow-scripts.
