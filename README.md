@@ -60,9 +60,9 @@ Open:
 - The whole sign-off run on real-4 gave SIGNOFF FAIL on gatesim (the bench's config run
   raised `scan_en` with the clocks running, which shifts a netlist's chains; mended in
   7e725fa and passing on the final netlist in the simulator) and on stale pending rows for
-  coverage and record. A repeat of gatesim, coverage and record is in
-  [runs/real-4-recheck.rst](runs/real-4-recheck.rst). No whole run has yet given
-  SIGNOFF PASS.
+  coverage and record. The repeat of gatesim and coverage on the same layout passed both
+  ([runs/real-4-recheck.rst](runs/real-4-recheck.rst)). No whole run has been made since,
+  so no run has yet given SIGNOFF PASS; the next `make signoff` is the first that can.
 - The OCC simulations with slow-corner delays were run on real-3 with an SDF written
   outside the flow; on real-4 they ran at zero delay.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
