@@ -68,7 +68,7 @@ Open:
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC are the project's own.
 
-`signoff/pending` lists what stays open in sign-off's terms.
+`signoff/pending` is empty: every check that failed in the last runs passes now or was a stale row.
 
 ## Documents
 
