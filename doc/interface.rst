@@ -49,7 +49,8 @@ rising edge of the clock named in the table.
    * - ``scan_en``
      - in
      - ``scan_clk``
-     - Scan shift enable. Its falling edge in test mode is the capture request.
+     - Scan shift enable. Its falling edge in test mode is the capture request. It must be
+       held low in functional mode, because it selects the scan input of every scan flop.
    * - ``scan_in[7:0]``
      - in
      - ``scan_clk``
@@ -57,7 +58,8 @@ rising edge of the clock named in the table.
    * - ``scan_out[7:0]``
      - out
      - ``scan_clk``
-     - Scan chain outputs. Low in functional mode.
+     - Scan chain outputs. In the RTL they are tied low. In the layout each follows the last
+       flop of its chain in every mode, so it toggles in functional mode too.
    * - ``pipe_tx_data[255:0]``
      - out
      - ``pclk``
