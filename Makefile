@@ -100,31 +100,62 @@ $(FLOW)/final/flit_dll.gds: $(FLOW)/final/flit_dll.odb flow/stream.py
 
 gds: $(FLOW)/final/flit_dll.gds
 
-# hand-off views: LEF and pin order, a timing model per mode and corner from an SDC without
-# the input drivers, and the final netlist, parasitics and constraints
+# hand-off views: the layout, its abstract and pin order, a timing model per mode and corner, a
+# stand-alone SDC per mode, the final netlist, parasitics and delays, and the scan chains
 VIEWS = $(FLOW)/views
 FINAL = $(FLOW)/final/flit_dll
 CORNERS = slow fast
+VIEW_FILES = $(addprefix $(VIEWS)/flit_dll,.gds .lef .pins .v .spef _slow.sdf _fast.sdf _scan_chains.txt) \
+	$(foreach mode,$(MODES),$(VIEWS)/flit_dll_$(mode).sdc $(foreach corner,$(CORNERS),$(VIEWS)/flit_dll_$(mode)_$(corner).lib))
+
+# the final stage writes its netlist and parasitics beside the database
+$(FINAL).v $(FINAL).spef: $(FINAL).odb
+	@test -s $@
+
+$(addprefix $(VIEWS)/flit_dll,.gds .v .spef _slow.sdf _fast.sdf): $(VIEWS)/%: $(FLOW)/final/%
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/flit_dll.lef: $(FINAL).odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SDC=$(FLOW_SDC) $(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(VIEWS)/abstract.log
 
+$(VIEWS)/flit_dll.pins: $(VIEWS)/flit_dll.lef
+	@test -s $@
+
+# a driving cell would be counted into every input arc of a timing model, so the models are
+# written from a copy of the mode SDC without one
 $(VIEWS)/%.sdc.in: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
 define view
-$(VIEWS)/flit_dll_$(1)_$(2).lib: $(FINAL).odb $(VIEWS)/flit_dll_$(1).sdc.in flow/views.tcl
+$(VIEWS)/flit_dll_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef $(VIEWS)/flit_dll_$(1).sdc.in flow/views.tcl
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$$@ FLOW_SDC=$(VIEWS)/flit_dll_$(1).sdc.in FLOW_SPEF=$(FINAL).spef VIEW_CORNER=$(2) \
 		$(LAYOUT) flow/views.tcl > $(VIEWS)/flit_dll_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/flit_dll_$(1)_$(2).log; exit 1; }
 	@! grep -E $(LAYOUT_LOG_ERRORS) $(VIEWS)/flit_dll_$(1)_$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call view,$(mode),$(corner)))))
 
-views: $(VIEWS)/flit_dll.lef $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/flit_dll_$(mode)_$(corner).lib))
-	cp $(FINAL).v $(FINAL).spef $(VIEWS)/
+# each stand-alone SDC is read back into a session of the final netlist alone, and must give the
+# clocks and port delays of the session that wrote it
+$(foreach mode,$(MODES),$(VIEWS)/flit_dll_$(mode).sdc): $(VIEWS)/flit_dll_%.sdc: constraints/flit_dll_%.sdc \
+		$(FINAL).odb $(FINAL).spef $(FINAL).v flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+	@mkdir -p $(VIEWS)
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SDC=$< FLOW_SPEF=$(FINAL).spef \
+		$(LAYOUT) flow/handoff_sdc.tcl > $(VIEWS)/flit_dll_$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/flit_dll_$*_sdc.log; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(VIEWS)/flit_dll_$*_sdc.log
+	FLOW_INPUT=$(FINAL).v FLOW_OUTPUT=$@.read FLOW_SDC=$@ VIEW_HELD_SDC=$@.held \
+		$(LAYOUT) scripts/check_handoff_sdc.tcl > $(VIEWS)/flit_dll_$*_sdc_check.log 2>&1 \
+		|| { tail -20 $(VIEWS)/flit_dll_$*_sdc_check.log; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(VIEWS)/flit_dll_$*_sdc_check.log
+	@grep -E '^(clocks|set_input_delay|set_output_delay) ' $(VIEWS)/flit_dll_$*_sdc_check.log
+
+views: $(VIEW_FILES)
+	@for view in $^; do test -s $$view || { echo "empty view $$view"; exit 1; }; done
+	python3 scripts/check_liberty_corners.py $(foreach mode,$(MODES),$(VIEWS)/flit_dll_$(mode)_slow.lib $(VIEWS)/flit_dll_$(mode)_fast.lib)
 
 # placed timing in each sign-off mode
 
