@@ -25,3 +25,7 @@ STREAM = klayout -zz
 
 # simulation
 SIMULATE = tools/simulate.sh
+SDF_ANNOTATION = tools/sdf_annotation.sh
+# cells at zero delay; or delays from an SDF (min or max, scope, file) without timing checks
+SIMULATE_ZERO_DELAY = +nospecify
+simulate_sdf = +notimingchecks -sdf $(1):$(2)=$(3)
