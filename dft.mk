@@ -1,63 +1,134 @@
 DFT = build/dft
 DFT_NETLIST ?= $(FINAL).v
 DFT_CHAINS ?= build/flow/5_stitch.chains
-# slow-corner SDF of DFT_NETLIST; without one the OCC runs use the cells' models, whose delays are 0
-DFT_SDF ?=
+DFT_DESCRIPTION ?= $(VIEWS)/flit_dll_scan_chains.txt
 DFT_OCCS = core pclk
+DFT_SDF_slow ?= $(FINAL)_slow.sdf
+DFT_SDF_fast ?= $(FINAL)_fast.sdf
+# the slow corner runs on its late delays and the fast corner on its early ones
+DFT_DELAYS_slow = max
+DFT_DELAYS_fast = min
+DFT_TIMED = $(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),dft-occ-$(occ)-$(corner)))
 
-.PHONY: dft dft-scan dft-occ $(addprefix dft-occ-,$(DFT_OCCS)) dft-cases dft-netlist
+.PHONY: dft dft-scan dft-occ dft-occ-zero dft-cases dft-netlist $(addprefix dft-occ-,$(DFT_OCCS)) $(DFT_TIMED) \
+	$(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS)))
+
+# SDF of the final netlist, one corner a session, because with both corners loaded the fast view
+# gets slow delays
+$(foreach corner,$(CORNERS),$(FINAL)_$(corner).sdf): $(FINAL)_%.sdf: $(FINAL).odb $(FINAL).spef flow/sdf.tcl
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FINAL).spef SDF_CORNER=$* \
+		$(LAYOUT) flow/sdf.tcl > $(FLOW)/final/sdf_$*.log 2>&1 || { tail -20 $(FLOW)/final/sdf_$*.log; exit 1; }
+	@! grep -E $(LAYOUT_LOG_ERRORS) $(FLOW)/final/sdf_$*.log
+
+# scan chain description, traced in the final netlist and held to the stitch listing
+$(VIEWS)/flit_dll_scan_chains.txt: $(FINAL).odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(FLOW)/5_stitch.chains $(FINAL).v $@
 
 # a run passes on its PASS line with no FAIL line, and a clean exit
 define dft_check
 	@grep -qx '$(2) PASS.*' $(1) && ! grep -q '$(2) FAIL' $(1) || { grep '$(2) FAIL' $(1) | head -20; echo "FAIL $(1)"; exit 1; }
 endef
 
-# a bad input passes when its run fails with the expected line
+# a bad input passes when its run fails with the expected line, logged under the case name and
+# an optional suffix
 define dft_case
-	! $(SIMULATE) $(1) $(DFT)/$(2)/files $(3) > $(DFT)/$(2).log 2>&1
-	@grep -q '$(4)' $(DFT)/$(2).log || { tail -20 $(DFT)/$(2).log; echo "$(2): no '$(4)' in the log"; exit 1; }
-	@echo "$(2) failed as expected: $$(grep -m 1 '$(4)' $(DFT)/$(2).log)"
+	! $(SIMULATE) $(1) $(DFT)/$(2)/files $(3) > $(DFT)/$(2)$(5).log 2>&1
+	@grep -q '$(4)' $(DFT)/$(2)$(5).log || { tail -20 $(DFT)/$(2)$(5).log; echo "$(2)$(5): no '$(4)' in the log"; exit 1; }
+	@echo "$(2)$(5) failed as expected: $$(grep -m 1 '$(4)' $(DFT)/$(2)$(5).log)"
+endef
+
+# the simulator's SDF summary is read by a script that tools/tools.mk binds
+define dft_sdf_reader
+	@test -n "$(SDF_ANNOTATION)" || { echo 'SDF_ANNOTATION is not set: tools/tools.mk binds the reading of the SDF summary'; exit 1; }
 endef
 
 dft: dft-scan dft-occ
 
 # the netlist is read, never built here, so a missing one fails at once
-dft-netlist:
+dft-netlist: $(DFT_DESCRIPTION)
 	@test -n "$(SIMULATE)" || { echo 'SIMULATE is not set: tools/tools.mk binds the simulator'; exit 1; }
 	@test -s "$(DFT_NETLIST)" || { echo "no netlist at '$(DFT_NETLIST)'"; exit 1; }
 	@test -s "$(DFT_CHAINS)" || { echo "no chain listing at '$(DFT_CHAINS)'"; exit 1; }
-	@test -z "$(DFT_SDF)" || test -s "$(DFT_SDF)" || { echo "no SDF at '$(DFT_SDF)'"; exit 1; }
 	python3 scripts/scan_shift.py netlist $(DFT_NETLIST) $(DFT)/netlist
-	@printf '%s\n' tb/scan_shift_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/scan_shift.files
+	python3 scripts/scan_shift.py order $(DFT_DESCRIPTION) $(DFT)/netlist/scan_order.sv
+	@printf '%s\n' $(DFT)/netlist/scan_order.sv tb/scan_shift_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/scan_shift.files
 	@printf '%s\n' tb/occ_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/occ.files
-	python3 scripts/scan_shift.py plusargs $(DFT_CHAINS) > $(DFT)/netlist/chains.plusargs
+	python3 scripts/scan_shift.py plusargs $(DFT_DESCRIPTION) > $(DFT)/netlist/chains.plusargs
 
 # zero delay: the chains are judged by function alone
 dft-scan: dft-netlist
-	$(SIMULATE) scan_shift_tb $(DFT)/netlist/scan_shift.files +nospecify $$(cat $(DFT)/netlist/chains.plusargs) \
+	$(SIMULATE) scan_shift_tb $(DFT)/netlist/scan_shift.files $(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs) \
 		> $(DFT)/scan_shift.log 2>&1 || { grep -m 20 'SCAN' $(DFT)/scan_shift.log; tail -5 $(DFT)/scan_shift.log; exit 1; }
 	$(call dft_check,$(DFT)/scan_shift.log,SCAN)
 	@grep '^SCAN' $(DFT)/scan_shift.log
 
 dft-occ: $(addprefix dft-occ-,$(DFT_OCCS))
 
-# the first stage of each synchronizer samples scan_en freely, so timing checks are off
-$(addprefix dft-occ-,$(DFT_OCCS)): dft-occ-%: dft-netlist
-	@echo "u_occ_$*: $(if $(DFT_SDF),delays from $(DFT_SDF),zero delay, no SDF given)"
-	$(SIMULATE) occ_tb $(DFT)/netlist/occ.files +occ=$* \
-		$(if $(DFT_SDF),+notimingchecks -sdf max:occ_tb.dut=$(DFT_SDF),+nospecify) \
-		> $(DFT)/occ_$*.log 2>&1 || { grep -m 20 'OCC' $(DFT)/occ_$*.log; tail -5 $(DFT)/occ_$*.log; exit 1; }
-	$(call dft_check,$(DFT)/occ_$*.log,OCC)
-	@grep -E '^OCC (u_occ|narrowest|PASS)' $(DFT)/occ_$*.log
+# the first stage of each synchronizer samples scan_en freely, so timing checks are off. The SDF
+# must time every OCC cell, and the simulator must have matched every cell that the SDF names.
+define dft_occ_timed
+dft-occ-$(1)-$(2): dft-netlist $$(DFT_SDF_$(2))
+	@test -s "$$(DFT_SDF_$(2))" || { echo "no SDF at '$$(DFT_SDF_$(2))'"; exit 1; }
+	$$(dft_sdf_reader)
+	python3 scripts/scan_shift.py sdf $$(DFT)/netlist/netlist.v $$(DFT_SDF_$(2)) u_occ_$(1)
+	$$(SIMULATE) occ_tb $$(DFT)/netlist/occ.files +occ=$(1) +timed \
+		$$(call simulate_sdf,$$(DFT_DELAYS_$(2)),occ_tb.dut,$$(DFT_SDF_$(2))) > $$(DFT)/occ_$(1)_$(2).log 2>&1 \
+		|| { grep -m 20 'OCC' $$(DFT)/occ_$(1)_$(2).log; tail -5 $$(DFT)/occ_$(1)_$(2).log; exit 1; }
+	$$(SDF_ANNOTATION) $$(DFT)/occ_$(1)_$(2).log
+	$$(call dft_check,$$(DFT)/occ_$(1)_$(2).log,OCC)
+	@grep -E '^OCC (u_occ|capture pulses|narrowest|in |PASS)' $$(DFT)/occ_$(1)_$(2).log
+endef
+$(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),$(eval $(call dft_occ_timed,$(occ),$(corner)))))
 
-# bad inputs: a chain one stage short, two chain links swapped, an OCC giving three pulses and
-# an OCC whose gate has no latch; each run must fail
-dft-cases: dft-netlist
+$(addprefix dft-occ-,$(DFT_OCCS)): dft-occ-%: $(addprefix dft-occ-%-,$(CORNERS))
+
+# zero delay, outside the default runs
+dft-occ-zero: $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS)))
+
+$(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))): dft-occ-%-zero: dft-netlist
+	$(SIMULATE) occ_tb $(DFT)/netlist/occ.files +occ=$* $(SIMULATE_ZERO_DELAY) > $(DFT)/occ_$*_zero.log 2>&1 \
+		|| { grep -m 20 'OCC' $(DFT)/occ_$*_zero.log; tail -5 $(DFT)/occ_$*_zero.log; exit 1; }
+	$(call dft_check,$(DFT)/occ_$*_zero.log,OCC)
+	@grep -E '^OCC (u_occ|capture pulses|narrowest|PASS)' $(DFT)/occ_$*_zero.log
+
+# bad inputs, each of which must fail: a chain one stage short, a pclk chain listed in core,
+# two chain links swapped, a description with two neighbouring flops swapped, an SDF without the mode mux of an OCC and
+# with its test mux under another cell type, an OCC giving three pulses and an OCC whose gate
+# has no latch, the OCCs at zero delay and timed. The OCC without a latch is timed at the fast
+# corner because at the slow corner its enable settles after the clock has fallen, and it
+# passes there.
+dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
+	$(dft_sdf_reader)
 	python3 tests/cases/dft/scan_break.py bypass $(DFT)/netlist/scan_shift.files $(DFT_CHAINS) $(DFT)/case_bypass
-	$(call dft_case,scan_shift_tb,case_bypass,+nospecify $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3:)
+	$(call dft_case,scan_shift_tb,case_bypass,$(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3:)
+	! python3 scripts/scan_chains.py $(DFT_CHAINS) $(DFT)/case_bypass/netlist.v $(DFT)/case_bypass/chains.txt \
+		> $(DFT)/case_bypass_chains.log 2>&1
+	@grep -q 'scan_chains: chain 3:' $(DFT)/case_bypass_chains.log || { cat $(DFT)/case_bypass_chains.log; exit 1; }
+	@echo "case_bypass_chains failed as expected: $$(grep -m 1 'chain 3:' $(DFT)/case_bypass_chains.log)"
+	@mkdir -p $(DFT)/case_domain
+	sed 's/^3 pclk /3 core /' $(DFT_CHAINS) > $(DFT)/case_domain/chains
+	! python3 scripts/scan_chains.py $(DFT)/case_domain/chains $(DFT)/netlist/netlist.v $(DFT)/case_domain/chains.txt \
+		> $(DFT)/case_domain.log 2>&1
+	@grep -q 'chain 3 in core: flop .* is not clocked from u_occ_core' $(DFT)/case_domain.log || { cat $(DFT)/case_domain.log; exit 1; }
+	@echo "case_domain failed as expected: $$(grep -m 1 'chain 3 in core' $(DFT)/case_domain.log)"
 	python3 tests/cases/dft/scan_break.py swap $(DFT)/netlist/scan_shift.files $(DFT_CHAINS) $(DFT)/case_swap
-	$(call dft_case,scan_shift_tb,case_swap,+nospecify $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3:)
+	$(call dft_case,scan_shift_tb,case_swap,$(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3:)
+	python3 tests/cases/dft/chain_swap.py $(DFT_DESCRIPTION) $(DFT)/netlist/scan_shift.files $(DFT)/case_order
+	python3 scripts/scan_shift.py order $(DFT)/case_order/chains.txt $(DFT)/case_order/scan_order.sv
+	$(call dft_case,scan_shift_tb,case_order,$(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3 order:)
+	python3 tests/cases/dft/sdf_break.py $(DFT_SDF_slow) u_occ_core $(DFT)/case_sdf/flit_dll_slow.sdf
+	cp $(DFT)/netlist/occ.files $(DFT)/case_sdf/files
+	! python3 scripts/scan_shift.py sdf $(DFT)/netlist/netlist.v $(DFT)/case_sdf/flit_dll_slow.sdf u_occ_core \
+		> $(DFT)/case_sdf_cells.log 2>&1
+	@grep -q 'cells of u_occ_core' $(DFT)/case_sdf_cells.log || { cat $(DFT)/case_sdf_cells.log; exit 1; }
+	@echo "case_sdf_cells failed as expected: $$(grep -m 1 'cells of u_occ_core' $(DFT)/case_sdf_cells.log)"
+	$(call dft_case,occ_tb,case_sdf,+occ=core +timed $(call simulate_sdf,$(DFT_DELAYS_slow),occ_tb.dut,$(DFT)/case_sdf/flit_dll_slow.sdf),so the SDF did not time the OCC)
+	! $(SDF_ANNOTATION) $(DFT)/case_sdf.log > $(DFT)/case_sdf_summary.log 2>&1
+	@grep -q 'SDF FAIL' $(DFT)/case_sdf_summary.log || { cat $(DFT)/case_sdf_summary.log; exit 1; }
+	@echo "case_sdf_summary failed as expected: $$(grep -m 1 'of another cell type' $(DFT)/case_sdf_summary.log)"
 	python3 tests/cases/dft/occ_break.py three u_occ_core $(DFT)/netlist/occ.files $(DFT)/case_three
-	$(call dft_case,occ_tb,case_three,+nospecify +occ=core,gave 3 pulses)
+	$(call dft_case,occ_tb,case_three,$(SIMULATE_ZERO_DELAY) +occ=core,gave 3 pulses)
+	$(call dft_case,occ_tb,case_three,+occ=core $(call simulate_sdf,$(DFT_DELAYS_slow),occ_tb.dut,$(DFT_SDF_slow)),gave 3 pulses,_slow)
 	python3 tests/cases/dft/occ_break.py ungated u_occ_pclk $(DFT)/netlist/occ.files $(DFT)/case_ungated
-	$(call dft_case,occ_tb,case_ungated,+nospecify +occ=pclk,high for 0.000 ns only)
+	$(call dft_case,occ_tb,case_ungated,$(SIMULATE_ZERO_DELAY) +occ=pclk,high for 0.000 ns only)
+	$(call dft_case,occ_tb,case_ungated,+occ=pclk $(call simulate_sdf,$(DFT_DELAYS_fast),occ_tb.dut,$(DFT_SDF_fast)),in capture: high for,_fast)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prepares a flit_dll netlist for simulation and gives the scan shift bench its chains."""
+"""Prepares a flit_dll netlist for the DFT simulations, gives the scan shift bench its chains and
+checks that an SDF times every cell of the OCCs."""
 
 import os
 import re
@@ -16,7 +17,9 @@ MODEL_FILES = [
 ]
 MACRO_MODELS = sorted(str(path) for path in Path("tb/macros").glob("*.sv"))
 CHAIN_COUNT = 8
-USAGE = "usage: scan_shift.py netlist NETLIST OUTDIR | plusargs CHAINS"
+MAX_LENGTH = 4096
+USAGE = ("usage: scan_shift.py netlist NETLIST OUTDIR | plusargs DESCRIPTION | order DESCRIPTION OUTPUT"
+         " | sdf NETLIST SDF OCC...")
 
 # fill, decap and tap cells have no ports and slow the build down
 EMPTY_CELL = re.compile(r"^\s*(FILLER\w*|DECAP\w*|TAPCELL\w*)_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\s*$")
@@ -79,35 +82,116 @@ def prepare_netlist(netlist, out_dir):
           f"{dropped} empty cells dropped")
 
 
-def read_chains(path):
+def read_description(path):
+    """Chains of a scan chain description: index to (length, inverted, [(inverted, instance)])."""
     path = Path(path)
     if not path.is_file():
-        fail(f"no chain listing at {path}")
+        fail(f"no scan chain description at {path}")
     chains = {}
+    current = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
-        if len(words) < 4 or not words[0].isdigit() or not words[2].isdigit():
+        if words[0] == "chain" and len(words) == 7 and words[1].isdigit() and words[5].isdigit() \
+                and words[6] in ("0", "1"):
+            index = int(words[1])
+            if index in chains:
+                fail(f"{path}:{number}: chain {index} described twice")
+            current = chains[index] = (int(words[5]), int(words[6]), [])
+        elif words[0] == "flop" and len(words) == 4 and current is not None and words[2] in ("0", "1") \
+                and words[1] == str(len(current[2])):
+            current[2].append((int(words[2]), words[3]))
+        else:
             fail(f"{path}:{number}: cannot read '{line[:60]}'")
-        index, domain, length, flops = int(words[0]), words[1], int(words[2]), words[3:]
-        if length != len(flops):
-            fail(f"{path}:{number}: chain {index} gives length {length} and lists {len(flops)} flops")
-        if index in chains:
-            fail(f"{path}:{number}: chain {index} listed twice")
-        chains[index] = (domain, length)
     if sorted(chains) != list(range(CHAIN_COUNT)):
-        fail(f"{path} lists chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+        fail(f"{path} describes chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    for index, (length, _, flops) in chains.items():
+        if length != len(flops):
+            fail(f"{path}: chain {index} gives length {length} and lists {len(flops)} flops")
+        if not 2 <= length <= MAX_LENGTH:
+            fail(f"{path}: chain {index} length {length} is out of range")
     return chains
 
 
-def plusargs(chain_path):
-    chains = read_chains(chain_path)
+def plusargs(description):
     words = []
-    for index, (domain, length) in sorted(chains.items()):
-        # every SDFH stage inverts, so an odd chain gives the complement
-        words += [f"+length{index}={length}", f"+invert{index}={length % 2}"]
+    for index, (length, inverted, _) in sorted(read_description(description).items()):
+        words += [f"+length{index}={length}", f"+invert{index}={inverted}"]
     print(" ".join(words))
+
+
+def write_order(description, output):
+    """A module that gives the scan shift bench each described flop's QN, by chain and position."""
+    chains = read_description(description)
+    taps = []
+    values = []
+    for index, (_, _, flops) in sorted(chains.items()):
+        for position, (inverted, name) in enumerate(flops):
+            taps.append(f"  assign state_n[{index}][{position}] = scan_shift_tb.dut.\\{name} .QN;")
+            values.append(f"    inverted[{index}][{position}] = 1'b{inverted};")
+            values.append(f'    flop[{index}][{position}] = "{name}";')
+    text = "\n".join([
+        "`timescale 1ns/1ps",
+        "",
+        f"// written by scripts/scan_shift.py from {description}",
+        "module scan_shift_order;",
+        "",
+        f"  localparam int CHAINS = {CHAIN_COUNT};",
+        f"  localparam int MAX_LENGTH = {MAX_LENGTH};",
+        "",
+        "  wire [MAX_LENGTH-1:0] state_n [CHAINS];",
+        "  bit [MAX_LENGTH-1:0] inverted [CHAINS];",
+        "  string flop [CHAINS][MAX_LENGTH];",
+        "",
+        *taps,
+        "",
+        "  initial begin",
+        *values,
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ])
+    Path(output).parent.mkdir(parents=True, exist_ok=True)
+    Path(output).write_text(text)
+
+
+def check_sdf(netlist, sdf, occs):
+    """Every OCC cell with an input must have an SDF entry of its own type that holds a delay."""
+    netlist, sdf = Path(netlist), Path(sdf)
+    for path in (netlist, sdf):
+        if not path.is_file() or path.stat().st_size == 0:
+            fail(f"no file at {path}")
+    instance = re.compile(r"^\s*(\w+)\s+\\((?:" + "|".join(map(re.escape, occs)) + r")\.\S+)\s*\((.*?)\)\s*;",
+                          re.M | re.S)
+    cells = {}
+    for master, name, body in instance.findall(netlist.read_text()):
+        if re.search(r"\.(A\w*|B\w*|C|CLK|D|ENA|SE|SI)\(", body):
+            cells[name] = master
+    for occ in occs:
+        if not any(name.startswith(occ + ".") for name in cells):
+            fail(f"no cells of {occ} in {netlist}")
+
+    timed = {}
+    celltype = name = None
+    with open(sdf) as source:
+        for line in source:
+            line = line.strip()
+            if line.startswith("(CELLTYPE"):
+                celltype = line.split('"')[1]
+                name = None
+            elif line.startswith("(INSTANCE"):
+                name = re.sub(r"\\(.)", r"\1", line[len("(INSTANCE"):].rstrip(")").strip())
+            elif name in cells and line.startswith(("(IOPATH", "(COND")):
+                timed.setdefault(name, set()).add(celltype)
+    for occ in occs:
+        own = sorted(name for name in cells if name.startswith(occ + "."))
+        missing = [name for name in own if cells[name] not in timed.get(name, ())]
+        if missing:
+            fail(f"{sdf} gives no delay of their own cell type for {len(missing)} of the {len(own)} cells of {occ}: "
+                 + ", ".join(missing[:5]))
+        print(f"scan_shift: {sdf} times all {len(own)} cells of {occ}")
 
 
 def main():
@@ -115,6 +199,10 @@ def main():
         prepare_netlist(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 3 and sys.argv[1] == "plusargs":
         plusargs(sys.argv[2])
+    elif len(sys.argv) == 4 and sys.argv[1] == "order":
+        write_order(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) >= 5 and sys.argv[1] == "sdf":
+        check_sdf(sys.argv[2], sys.argv[3], sys.argv[4:])
     else:
         fail(USAGE)
 

@@ -8,6 +8,9 @@ module occ_tb;
   localparam int REQUESTS = 6;
   localparam real SCAN_QUIET = 4.0;
   localparam real CAPTURE_LOW = 20.0;
+  localparam real WIDTH_LOW = 0.4;
+  localparam real WIDTH_HIGH = 0.6;
+  localparam real SPACING_TOLERANCE = 0.05;
 
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
@@ -58,10 +61,15 @@ module occ_tb;
     .trace_tag(trace_tag)
   );
 
+  realtime core_rise = 0;
+  realtime pclk_rise = 0;
+  realtime scan_rise = 0;
+
   // the tester stops a fast clock only after a whole pulse, and starts it with one
   always begin
     if (fast_running) begin
       core_clk = 1'b1;
+      core_rise = $realtime;
       #(CORE_PERIOD / 2);
       core_clk = 1'b0;
       #(CORE_PERIOD / 2);
@@ -73,6 +81,7 @@ module occ_tb;
   always begin
     if (fast_running) begin
       pclk = 1'b1;
+      pclk_rise = $realtime;
       #(PCLK_PERIOD / 2);
       pclk = 1'b0;
       #(PCLK_PERIOD / 2);
@@ -86,8 +95,10 @@ module occ_tb;
   wire pclk_occ_out = dut.\u_occ_pclk.u_mode_mux.u_cell .Y;
 
   bit use_pclk;
+  bit timed;
   real fast_period;
   real shortest;
+  real widest;
   wire occ_out = use_pclk ? pclk_occ_out : core_occ_out;
 
   string phase = "functional";
@@ -100,6 +111,21 @@ module occ_tb;
   realtime narrowest_high = 1.0e9;
   realtime narrowest_low = 1.0e9;
   bit settled = 1'b0;
+
+  // narrowest high and low time ending in each phase, and the delay from the clock edge
+  realtime phase_high [string];
+  realtime phase_low [string];
+  realtime phase_delay [string];
+  string phases [$] = '{"functional", "entering shift", "shift", "capture", "leaving shift"};
+
+  // the pulses of the capture request under way
+  realtime capture_rises [$];
+  realtime capture_falls [$];
+  realtime capture_high = 1.0e9;
+  realtime capture_low = 1.0e9;
+  realtime spacing_least = 1.0e9;
+  realtime spacing_most = 0;
+  int measured = 0;
 
   task automatic fail(string message);
     if (failures < 20) begin
@@ -117,9 +143,18 @@ module occ_tb;
         fail($sformatf("low for %0.3f ns only", $realtime - last_fall));
       end
       if (settled && $realtime - last_fall < narrowest_low) narrowest_low = $realtime - last_fall;
+      if (settled && (!phase_low.exists(phase) || $realtime - last_fall < phase_low[phase])) begin
+        phase_low[phase] = $realtime - last_fall;
+      end
       if (phase == "shift" && scan_clk !== 1'b1) begin
         fail("output rises in shift while scan_clk is low");
       end
+      if (phase == "shift") begin
+        phase_delay[phase] = $realtime - scan_rise;
+      end else if (phase == "functional" || phase == "capture") begin
+        phase_delay[phase] = $realtime - (use_pclk ? pclk_rise : core_rise);
+      end
+      if (phase == "capture") capture_rises.push_back($realtime);
       last_rise = $realtime;
       occ_rises++;
     end else if (occ_out === 1'b0) begin
@@ -127,6 +162,10 @@ module occ_tb;
         fail($sformatf("high for %0.3f ns only", $realtime - last_rise));
       end
       if (settled && $realtime - last_rise < narrowest_high) narrowest_high = $realtime - last_rise;
+      if (settled && (!phase_high.exists(phase) || $realtime - last_rise < phase_high[phase])) begin
+        phase_high[phase] = $realtime - last_rise;
+      end
+      if (phase == "capture") capture_falls.push_back($realtime);
       last_fall = $realtime;
     end
   end
@@ -138,6 +177,7 @@ module occ_tb;
   task automatic scan_pulses(int count);
     repeat (count) begin
       scan_clk = 1'b1;
+      scan_rise = $realtime;
       #(SCAN_PERIOD / 2);
       scan_clk = 1'b0;
       #(SCAN_PERIOD / 2);
@@ -159,23 +199,50 @@ module occ_tb;
     end
   endtask
 
-  // a capture request: scan_en falls and rises again with scan_clk held low around both edges
+  // a capture request: scan_en falls and rises again with scan_clk held low around both edges, and
+  // the OCC must give two full pulses one fast period apart
   task automatic capture(int request, real phase_offset);
     int occ_before;
     realtime start;
+    realtime high [2];
+    realtime low;
+    realtime spacing;
     #(phase_offset);
     phase = "capture";
     occ_before = occ_rises;
+    capture_rises.delete();
+    capture_falls.delete();
     start = $realtime;
     scan_en = 1'b0;
     #(CAPTURE_LOW);
     scan_en = 1'b1;
     #(SCAN_QUIET);
-    if (occ_rises - occ_before != 2) begin
+    if (occ_rises - occ_before != 2 || capture_rises.size() != 2 || capture_falls.size() != 2) begin
       fail($sformatf("request %0d gave %0d pulses", request, occ_rises - occ_before));
-    end else begin
-      $display("OCC request %0d at %0.3f ns: 2 pulses", request, start);
+      return;
     end
+    high[0] = capture_falls[0] - capture_rises[0];
+    high[1] = capture_falls[1] - capture_rises[1];
+    low = capture_rises[1] - capture_falls[0];
+    spacing = capture_rises[1] - capture_rises[0];
+    foreach (high[pulse]) begin
+      if (high[pulse] < shortest || high[pulse] > widest) begin
+        fail($sformatf("request %0d pulse %0d is high for %0.3f ns, not a full pulse", request, pulse, high[pulse]));
+      end
+      if (high[pulse] < capture_high) capture_high = high[pulse];
+    end
+    if (low < shortest || low > widest) begin
+      fail($sformatf("request %0d is low for %0.3f ns between its pulses", request, low));
+    end
+    if (spacing < (1.0 - SPACING_TOLERANCE) * fast_period || spacing > (1.0 + SPACING_TOLERANCE) * fast_period) begin
+      fail($sformatf("request %0d gave pulses %0.3f ns apart, not at the fast clock's rate", request, spacing));
+    end
+    measured++;
+    if (low < capture_low) capture_low = low;
+    if (spacing < spacing_least) spacing_least = spacing;
+    if (spacing > spacing_most) spacing_most = spacing;
+    $display("OCC request %0d at %0.3f ns: 2 pulses, high %0.3f and %0.3f ns, low %0.3f ns between, %0.3f ns apart",
+             request, start, high[0], high[1], low, spacing);
   endtask
 
   // test_mode changes with scan_en high, scan_clk low and the fast clocks stopped low
@@ -195,9 +262,12 @@ module occ_tb;
       $fatal(1);
     end
     use_pclk = (occ == "pclk");
+    timed = $test$plusargs("timed");
     fast_period = use_pclk ? PCLK_PERIOD : CORE_PERIOD;
-    shortest = 0.4 * fast_period;
-    $display("OCC u_occ_%s, fast period %0.4f ns, shortest high or low %0.4f ns", occ, fast_period, shortest);
+    shortest = WIDTH_LOW * fast_period;
+    widest = WIDTH_HIGH * fast_period;
+    $display("OCC u_occ_%s, %s, fast period %0.4f ns, shortest high or low %0.4f ns", occ,
+             timed ? "timed" : "zero delay", fast_period, shortest);
 
     // functional
     #5;
@@ -225,8 +295,32 @@ module occ_tb;
       #20;
     end
 
-    $display("OCC narrowest high %0.3f ns, narrowest low %0.3f ns, %0d requests", narrowest_high,
-             narrowest_low, 2 * REQUESTS);
+    if (measured > 0) begin
+      $display("OCC capture pulses: narrowest high %0.3f ns, narrowest low %0.3f ns, %0.3f to %0.3f ns apart, %0d of %0d requests",
+               capture_high, capture_low, spacing_least, spacing_most, measured, 2 * REQUESTS);
+    end else begin
+      $display("OCC capture pulses: none measured, %0d requests", 2 * REQUESTS);
+    end
+    $display("OCC narrowest high %0.3f ns, narrowest low %0.3f ns, over the whole run", narrowest_high, narrowest_low);
+    foreach (phases[index]) begin
+      $display("OCC in %s: narrowest high %s, narrowest low %s, delay from the clock edge %s", phases[index],
+               phase_high.exists(phases[index]) ? $sformatf("%0.3f ns", phase_high[phases[index]]) : "none",
+               phase_low.exists(phases[index]) ? $sformatf("%0.3f ns", phase_low[phases[index]]) : "none",
+               phase_delay.exists(phases[index]) ? $sformatf("%0.3f ns", phase_delay[phases[index]]) : "not measured");
+    end
+
+    // with SDF every cell on the way from a clock pin to the OCC output has a delay
+    if (timed) begin
+      foreach (phase_delay[name]) begin
+        if (phase_delay[name] <= 0.0) begin
+          phase = name;
+          fail("the output follows its clock with no delay, so the SDF did not time the OCC");
+        end
+      end
+      if (phase_delay.size() != 3) begin
+        fail($sformatf("a delay was measured in %0d of 3 phases", phase_delay.size()));
+      end
+    end
     if (failures == 0) begin
       $display("OCC PASS u_occ_%s", occ);
     end else begin

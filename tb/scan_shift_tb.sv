@@ -4,6 +4,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 4096;
+  localparam int ORDER_SHIFTS = 64;
   localparam real SCAN_PERIOD = 10.0;
   localparam real CORE_PERIOD = 0.8889;
   localparam real PCLK_PERIOD = 1.0;
@@ -59,6 +60,9 @@ module scan_shift_tb;
     .trace_tag(trace_tag)
   );
 
+  // each described flop's QN, from the scan chain description
+  scan_shift_order order ();
+
   // fast clocks run through shift, as the protocol allows
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(PCLK_PERIOD / 2) pclk = ~pclk;
@@ -69,6 +73,8 @@ module scan_shift_tb;
   logic observed [CHAINS][2 * MAX_LENGTH];
   int shifts;
   int failures = 0;
+  int order_errors [CHAINS];
+  string order_first [CHAINS];
 
   // xorshift32, one stream a chain, so the pattern does not depend on the simulator
   function automatic bit [31:0] next_state(bit [31:0] state);
@@ -88,6 +94,24 @@ module scan_shift_tb;
     return 1'b1;
   endfunction
 
+  // after shift t the flop at position k stores the bit shifted in at shift t - k, and QN drives
+  // its complement
+  task automatic check_order(int t);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < length[chain]; position++) begin
+        logic expected;
+        expected = ~(pattern[chain][t - position] ^ order.inverted[chain][position]);
+        if (order.state_n[chain][position] !== expected) begin
+          if (order_errors[chain] == 0) begin
+            order_first[chain] = $sformatf("position %0d (%s) QN %b at shift %0d, expected %b", position,
+                                           order.flop[chain][position], order.state_n[chain][position], t, expected);
+          end
+          order_errors[chain]++;
+        end
+      end
+    end
+  endtask
+
   // the tester drives scan_in 2 ns after the rising edge and strobes scan_out at 6 ns
   task automatic scan_cycle(int t);
     scan_clk = 1'b1;
@@ -101,6 +125,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       observed[chain][t] = scan_out[chain];
     end
+    if (t >= shifts - ORDER_SHIFTS) begin
+      check_order(t);
+    end
     #(SCAN_PERIOD / 2 - 1);
   endtask
 
@@ -109,7 +136,7 @@ module scan_shift_tb;
     int longest;
     int seed;
 
-    // chains from the stitch listing
+    // chains from the scan chain description
     longest = 0;
     seed = 1;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -127,7 +154,7 @@ module scan_shift_tb;
       longest = (length[chain] > longest) ? length[chain] : longest;
     end
     void'($value$plusargs("seed=%d", seed));
-    shifts = 2 * longest;
+    shifts = (2 * longest > longest + ORDER_SHIFTS) ? 2 * longest : longest + ORDER_SHIFTS;
 
     // patterns
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -191,10 +218,22 @@ module scan_shift_tb;
       end
     end
 
+    // flop order, read in place at each of the last shifts
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (order_errors[chain] == 0) begin
+        $display("SCAN chain %0d order: %0d flops in their described places at each of the last %0d shifts",
+                 chain, length[chain], ORDER_SHIFTS);
+      end else begin
+        $display("SCAN FAIL chain %0d order: %0d wrong reads, first at %s", chain, order_errors[chain],
+                 order_first[chain]);
+        failures++;
+      end
+    end
+
     if (failures == 0) begin
       $display("SCAN PASS");
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL %0d failed checks over %0d chains", failures, CHAINS);
       $fatal(1);
     end
     $finish;
