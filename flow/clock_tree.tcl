@@ -23,6 +23,37 @@ foreach {clock occ} $clock_roots {
     lappend roots [$root_net($clock) getName]
 }
 
+# Each OCC moves, with its controller, to the centroid of the sinks that it clocks. Left at its
+# clock pin on the die's edge, its tree needs a level more to reach the far side of the core.
+foreach {clock occ} $clock_roots {
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach term [$root_net($clock) getITerms] {
+        if {![$term isInputSignal] && [$term getSigType] ne "CLOCK"} continue
+        if {[[$term getInst] getName] eq "$occ.u_mode_mux.u_cell"} continue
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    if {!$sinks} { error "no sinks under $occ" }
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $occ.* [$inst getName]]} { lappend members $inst }
+    }
+    lassign [[$block findInst $occ.u_mode_mux.u_cell] getLocation] anchor_x anchor_y
+    set shift_x [expr {$sum_x / $sinks - $anchor_x}]
+    set shift_y [expr {$sum_y / $sinks - $anchor_y}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    }
+    puts [format "clock tree: %s and its %d cells moved %.1f um, %.1f um to the centroid of %d sinks" $occ [llength $members] \
+        [expr {$shift_x / double($micron)}] [expr {$shift_y / double($micron)}] $sinks]
+}
+detailed_placement
+
 # The SRAM clock pins come off before the tree and go onto its leaves after it. Left on, they
 # end on a tree of their own that clocks them far ahead of the registers.
 set macro_clocks {}
@@ -85,7 +116,7 @@ foreach {clock occ} $clock_roots {
         if {$feed ni $feeds($clock)} { lappend feeds($clock) $feed }
     }
 }
-set leaf_master [$db findMaster [lindex $clock_buffers end]]
+set leaf_master [$db findMaster $sram_clock_buffer]
 foreach {term clock} $macro_clocks {
     set pin [$term getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]

@@ -56,8 +56,9 @@ set scan_chains 8
 set scan_exclude {*u_occ_*.pulse_state* *u_occ_*.scan_en_last* *.stage1* *.stage2*}
 
 # clock tree
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_roots {core_clk u_occ_core pclk u_occ_pclk}
 set insertion_limit 350
 set skew_limit 80
