@@ -1,23 +1,31 @@
-# continuous integration: sign-off's function checks, the flow through placement and its checks
+# continuous integration: sign-off's function checks, beside the flow through placement and its checks
 
 CI_OUT = build/ci
-CI_STEPS = ci-function ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-early
+CI_JOBS = 6
+CI_FLOW_STEPS = ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-early
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function $(CI_FLOW_STEPS)
 
+# The function checks use the simulator alone, so they run beside the flow steps, which keeps
+# CI near 20 minutes. Their log is printed when they end.
 ci:
 	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
+	echo "== ci-function"; \
+	if wait $$function; then status=0; else status=1; fi; \
+	cat $(CI_OUT)/function.log; \
+	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED ci-function"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/flit_dll.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/flit_dll.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
 
 ci-place: place
 ci-timing: timing
