@@ -15,7 +15,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place route gds views picture checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place route gds views picture unit-picture checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -188,6 +188,12 @@ $(FINAL).png: $(FINAL).odb flow/picture.tcl
 		|| { tail -20 $(FLOW)/final/picture.log; exit 1; }
 
 picture: $(FINAL).png
+
+# the placed cells coloured by unit, for the README, from the final DEF without remaking it
+runs/flit_dll-placed.png: $(FINAL).def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(FINAL).def --out $@ | tee $(FLOW)/final/unit_picture.log
+
+unit-picture: runs/flit_dll-placed.png
 
 # the project's own checks of the final layout
 CHECKS = $(FLOW)/checks
