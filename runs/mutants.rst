@@ -41,6 +41,10 @@ in the bench's own entry into test mode:
    there. In the mutant the pair reaches every register of the line domain, and the flit
    on PIPE TX moves from beat 0 to beat 2 before the capture.
 
+Note that the design itself opens the capture gate for these two cycles on every entry
+into test mode made with the fast clocks stopped, and only the test mux keeps the pair
+from the registers.
+
 The bench missed this because it watched PIPE TX only from the fall of ``scan_en``. It
 then saw two pulses move the flit from beat 2 to beat 4 and checked only that
 ``pipe_tx_valid`` was high and ``pipe_tx_flit_start`` low, which beat 4 also meets. No
@@ -71,8 +75,10 @@ Run after
 
 ``signoff run signoff/flit_dll.toml --only mutants -v -j 4 --out
 build/signoff/mutants_after`` was run at commit fd4d6ee, with the bench change above
-uncommitted in the tree. The commits between 623319a and fd4d6ee change no file in
-``rtl/``, ``tb/``, ``signoff/`` or ``design.json``, and the draw was the same.
+uncommitted in the tree (it was committed afterwards as a321e8c). The commits between
+623319a and fd4d6ee change no file in ``rtl/``, ``tb/``, ``signoff/`` or ``design.json``,
+the other uncommitted files in the tree were outside the RTL and this bench, and the draw
+was the same.
 
 .. code-block:: text
 
@@ -106,9 +112,16 @@ uncommitted in the tree. The commits between 623319a and fd4d6ee change no file 
 Every other mutant kept its verdict. Mutant 100 was caught by the replay run instead of
 ``random`` with seed 1.
 
-With the change, ``make bench`` passed every run in the simulator (26 s for the model, the
-X check and the eleven runs). VERILATOR_RESULT
+With the change, ``make bench BENCH_BUILD=build/bench_mutant`` passed the model, the X
+check and all eleven runs in the simulator. ``make bench-verilator`` with the same build
+folder passed all eleven runs as well, and the runs stayed well inside the limit:
 
-Not checked here: gate simulation of the new windows on the synthesized and final
-netlists, which only a ``gatesim`` run gives. The windows see no clock edge at the
-registers in a netlist either, but that has not been run.
+.. code-block:: text
+
+   bench: 5.683972911 s for 11 runs, limit 40 s
+   FIGURE tx_pclk_per_flit 8.000
+   FIGURE rx_pclk_per_flit 8.000
+
+Gate simulation was not run, so the new windows have not been checked on the synthesized
+and final netlists. No clock edge should reach the registers there either while
+``scan_en`` is high, but that is expected, not shown.
