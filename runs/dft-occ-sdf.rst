@@ -166,3 +166,16 @@ conditional clock arcs carry no rising delay, so the rising edge takes the delay
 unconditional arc. The scan shift run is at zero delay and checks the chains by function
 alone. The description was not read by an ATPG tool, and the capture path from D into the
 scan flops was not simulated.
+
+On the real-5 netlist
+---------------------
+
+The clean ``make signoff`` of commit a6ed3dd stopped in ``make dft-cases``: the OCC giving
+three pulses, timed with the slow SDF, gave two pulses a request and passed. It gave two at
+the fast corner too, and three at zero delay. Taking the copy of the enable on the falling
+edge instead, to rule out a race between the undelayed added cells and the gate's clock,
+changed nothing. The likely cause, not confirmed, is that the simulator joins the gate's
+enable pin to the driver that the SDF's wire entry names, past the added OR gate. Since then the
+case runs at zero delay only, where it still fails with ``request 0 gave
+3 pulses``. The OCC without a latch still fails timed at the fast corner (``high for 0.212
+ns only``, real-5 netlist).
