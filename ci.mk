@@ -10,7 +10,7 @@ CI_FLOW_STEPS = ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-e
 # CI near 20 minutes. Their log is printed when they end.
 ci:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & checks_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
@@ -18,7 +18,7 @@ ci:
 		else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "== ci-function"; \
-	if wait $$function; then status=0; else status=1; fi; \
+	if wait $$checks_pid; then status=0; else status=1; fi; \
 	cat $(CI_OUT)/function.log; \
 	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED ci-function"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
