@@ -226,4 +226,19 @@ signoff: gds views checks dft dft-cases bench-xcheck bench-xcheck-case
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
+
+# unit testbenches, each on the whole RTL with the SRAM models; a run passes on a clean exit
+# with its pass line and no FAIL line
+UNIT_TESTS = $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+.PHONY: unit-tests $(addprefix unit-test-,$(UNIT_TESTS))
+
+unit-tests: $(addprefix unit-test-,$(UNIT_TESTS))
+
+$(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
+	@mkdir -p build/unit
+	@printf '%s\n' $(RTL_FILES) tb/macros/*.sv tests/unit/$*_tb.sv > build/unit/$*.files
+	$(SIMULATE) $*_tb build/unit/$*.files > build/unit/$*.log 2>&1 || { tail -5 build/unit/$*.log; exit 1; }
+	@grep -qE '^PASS$$| passed, 0 failed' build/unit/$*.log && ! grep -q 'FAIL' build/unit/$*.log \
+		|| { tail -5 build/unit/$*.log; echo "$*: no pass line"; exit 1; }
+	@echo "$*: $$(grep -E '^PASS$$| passed, 0 failed' build/unit/$*.log | tail -1)"
 include dft.mk
