@@ -35,5 +35,5 @@ SRAM models, and a run passes on a clean exit with its pass line and no FAIL lin
 
 The target was seen to fail once on a bad input: with a copy of ``rtl/tx_fifo.sv`` whose
 read pointer crosses to pclk in binary instead of Gray code, ``make unit-test-tx_fifo``
-stopped on the testbench's assertion and exited 1. The unit testbenches are not part of
+stopped on the FIFO's own assertion (``flit started without room``) and exited 1. The unit testbenches are not part of
 CI or of ``make signoff``.
