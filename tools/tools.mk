@@ -12,7 +12,7 @@ SYNTHESIS_UNITS_LOG_ERRORS = 'Error:'
 # layout
 LAYOUT = TMPDIR=/tmp laypnr -no_init -no_splash -exit
 LAYOUT_HOOKS = tools/hooks
-LAYOUT_LOG_ERRORS = '^Error|\[ERROR|STA-03(49|51|63|66)|STA-0472'
+LAYOUT_LOG_ERRORS = '^Error|\[ERROR|STA-0(138|349|351|353|354|361|363|366|471|472|473)'
 
 # equivalence
 EQUIVALENCE = tools/equiv.sh
