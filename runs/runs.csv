@@ -6,3 +6,5 @@ real-3,2026-12-20,ea054d9,GDS and full sign-off,29.3,0.0,16.6,0,89,29332.4
 real-4,2026-12-20,5eaf3b6,GDS,23.8,0.0,11.2,0,0,27746.7
 real-4 sign-off,2026-12-20,3caabc4,whole sign-off run on the real-4 GDS,53.2,0.0,10.1,0,0,27561.8
 real-4 recheck,2026-12-20,cb831e3,gatesim and coverage repeated on the real-4 netlists,53.2,0.0,10.1,0,0,27561.8
+real-5,2026-12-20,51c950d,GDS,31.2,0.0,13.3,0,0,27723.4
+real-5 sign-off,2026-12-20,3d09bb8,clean make signoff: SIGNOFF PASS,46.8,0.0,15.1,0,0,27538.5

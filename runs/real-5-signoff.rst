@@ -1,0 +1,98 @@
+real-5 sign-off: SIGNOFF PASS from a clean checkout
+===================================================
+
+``make signoff`` ran at commit 3d09bb8 in a fresh clone with an empty build folder, on 15
+cores, with ``make -j 4`` and the flow and sign-off at 8 threads. It took 81 minutes: about
+6 for synthesis to GDS, the views, the project's own checks and the bench's four-state
+check, which overlap, and 77 for the whole sign-off run with ``--record``. It ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS flit_dll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   exit 0
+
+The layout is real-5 (runs/real-5.rst), and the flow rebuilt it exactly as before: setup
+31.2 ps and hold 13.3 ps in the flow's own report, 85,080 cells. ``runs/signoff.csv`` holds
+the recorded figures.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 262 s
+   PASS  crossings    13 of 13 items passed, 270 s
+   PASS  bench        16 of 16 items passed, 276 s
+   PASS  coverage     3 of 3 items passed, 323 s
+   PASS  lvs          7 of 7 items passed, 730 s
+   PASS  grid         7 of 7 items passed, 1001 s
+   PASS  gatesim      22 of 22 items passed, 1500 s
+   PASS  rtl          7 of 7 items passed, 1783 s
+   PASS  slack        54 of 54 items passed, 2410 s
+   PASS  drc          3 of 3 items passed, 2883 s
+   PASS  mutants      2 of 2 items passed, 2901 s
+   PASS  ir           2 of 2 items passed, 4047 s
+   PASS  clocks       21 of 21 items passed, 4281 s
+   PASS  routing      5 of 5 items passed, 4505 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+.. list-table:: Figures of the run (``report.json``), against real-4's whole run
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - real-4
+     - real-5
+   * - setup slack, worst of every mode and corner (ps)
+     - +53.2
+     - +46.8 (func and capture, SS)
+   * - hold slack, worst of every mode and corner (ps)
+     - +10.1
+     - +15.1 (every mode, FF)
+   * - static drop, worst rail
+     - 2.72%
+     - 2.71% (17.1 mV)
+   * - power at the workload (mW)
+     - 104.5
+     - 104.6 (71.6 in the SRAMs, an estimate)
+   * - clock slew at registers, typical (ps)
+     - not recorded
+     - 29.6
+   * - DRC markers beyond a stock block's rules, router violations
+     - 0, 0
+     - 0, 0
+   * - coverage, lines and branches
+     - 93.8%, 95.1%
+     - 93.8%, 95.1%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - die area (um2), against the goal of 55,185
+     - 55,184.9
+     - 55,184.9
+
+Setup lost 6.4 ps against real-4 and hold gained 5 ps; the worst paths were not compared
+between the two runs. Sign-off's own clock skew figure
+reads 221 ps because it counts the OCC controller registers, which run on the clock ahead
+of the OCC, and its clocks check passed.
+
+The project's own checks
+------------------------
+
+Every one passed in the same ``make signoff``: the floorplan and scan targets (180 of
+180), insertion and skew (pclk_occ 325.2 ps, skew 24.0 ps), the SLVT share (0%), the scan
+shift through all eight chains with each flop in its described place, the four OCC runs
+with the slow and fast SDF (two pulses for each of 12 requests, narrowest high or low
+0.440 ns for core_clk and 0.497 ns for pclk), the four-state reset check, the stand-alone SDCs read
+back into the netlist alone, and the Liberty corner check. Each bad case failed as it must,
+among them the swapped flop pair (``SCAN FAIL chain 3 order: 52 wrong reads``) and the OCC
+without a latch at the fast corner (``high for 0.212 ns only``).
+
+What went unchecked
+-------------------
+
+The DRC deck ran on 115 of the die's 574 windows, and 73,624 markers lie in 15 rules that
+stock blocks break too, which sign-off does not judge. The kit has no LVS deck and no
+antenna rules, so LVS traced metal and vias to the cells' pins. Every SRAM figure rests on
+typical-only views. The three-pulse OCC case ran at zero delay only.
