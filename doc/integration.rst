@@ -4,75 +4,86 @@ Integration notes
 flit_dll is delivered to chip integration as one hard ASAP7 block with a die of 404.73 x
 136.35 um, ten SRAM macros, two functional clocks (``core_clk`` at 1.125 GHz and ``pclk``
 at 1.0 GHz) and a scan clock. It is handed over once it signs off in the func, shift and
-capture modes. The figures in this chapter are those of the real-4 layout (RTL 806f7fb,
-flow 5eaf3b6), and each table names the run that made them. The real-4 sign-off run ended
-in SIGNOFF FAIL on a bench fault, mended since, and on stale pending rows. The repeat of
-gate simulation and coverage on the same layout passed, and no whole run has given
-SIGNOFF PASS yet.
+capture modes. The layout figures in this chapter come from real-5 (commit 3d09bb8, clean
+make signoff), and the sign-off verdict is given in the README under Status.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views to ``build/flow/views`` from the final database. They are
-built again with each layout and are not committed.
+built again with each layout and are not committed. In real-5 (commit 3d09bb8, clean make
+signoff) every view in the table was written, each stand-alone SDC was read back, and the
+fast timing model of each mode was checked to be faster than its slow one. The folder also
+holds the logs and intermediate constraint files of these steps, which are not views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 48 28
+   :widths: 30 70
 
    * - File
      - Contents
-     - At the real-4 sign-off run
    * - ``flit_dll.gds``
      - Routed layout merged with the kit's cell layouts. The SRAMs have no drawn layout
        and stay black boxes with their pins.
-     - written by ``make gds`` as ``final/flit_dll.gds``, not copied to the views
    * - ``flit_dll.lef``
      - Abstract of the block with its pins. Each layer that the block uses is obstructed
        over the whole outline.
-     - written
+   * - ``flit_dll.pins``
+     - Place of every signal pin, one line per pin.
    * - ``flit_dll_<mode>_<corner>.lib``
      - Timing model for func, shift and capture at the slow and the fast corner, six in
        all, each written in a session of its own with one corner and the final SPEF
        loaded.
-     - written
+   * - ``flit_dll_<mode>.sdc``
+     - Stand-alone constraints of func, shift and capture, with the port budgets as
+       numbers.
    * - ``flit_dll.v``
      - Final netlist, with the scan chains, clock trees and repair buffers.
-     - written
    * - ``flit_dll.spef``
      - Parasitics extracted from the final layout.
-     - written
-   * - ``flit_dll_<mode>.sdc``
-     - Stand-alone constraints of each mode, written after the tree, with the port
-       budgets as numbers.
-     - not written (each timing model has beside it the SDC that its session read,
-       ``flit_dll_<mode>_<corner>.sdc``, without the drivers)
    * - ``flit_dll_slow.sdf``, ``flit_dll_fast.sdf``
-     - Delays of the extracted final database at each corner.
-     - not written (the flow writes no SDF)
-   * - ``flit_dll.pins``
-     - Pin order along each edge, one line per pin: pin, edge, layer, x and y in um.
-     - written
+     - Delays of the final netlist with the extracted parasitics, one corner a file.
    * - ``flit_dll_scan_chains.txt``
-     - For each chain the scan in and scan out ports, domain, length, inversion and flop
-       order.
-     - not written (the stitch stage lists domain, length and flop order in
-       ``5_stitch.chains``)
+     - Scan chain description, traced in the final netlist.
 
 The timing models are written from the SDC of their mode without its
 ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
 model. The SRAM layouts must be merged into the chip's GDS separately.
 
+``flit_dll.pins`` begins with a header line. Each further line holds the pin, its edge, its
+layer and the x and y of the pin in um, separated by tabs. The pins are listed edge by edge
+(north, south, west) in order along the edge.
+
+Each stand-alone SDC holds the clocks, case analysis, exceptions, drivers and loads of its
+mode. Every port budget that the constraints count from the clock tree is written as a
+number in ps, taken from the clock arrival of the built tree at the slow corner. Each file
+is read back into a session of the final netlist alone, where it must give the clocks and
+port delays of the session that wrote it (336 input and 609 output ports in every mode).
+Because the numbers follow the tree, the files must be written again whenever the tree
+changes.
+
+Each SDF entry gives the early and the late delay as the minimum and maximum of its triple,
+with a time scale of 1 ps and ``.`` as the hierarchy divider.
+
+``flit_dll_scan_chains.txt`` is written by ``scripts/scan_chains.py``. It begins with
+comment lines (``#``) that name the generator and its inputs and give the two line formats
+below. Each chain has one line of the form ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH
+INVERTED``, followed by one line ``flop POSITION INVERTED INSTANCE`` for each of its flops
+in order from scan in (position 0) to scan out. INVERTED is 1 on a chain line when scan out
+gives the complement of the bit shifted in, and 1 on a flop line when the flop stores that
+complement. INSTANCE is the flop's name in the final netlist.
+
 Clocks
 ------
 
-Each fast clock enters an on-chip clock controller (OCC) beside its pin, and the tree of
-its domain starts at the output of the OCC's mode mux. The registers and SRAM clock pins
-of a domain therefore hang below the OCC in all three modes. ``scan_clk`` is buffered from
-its pin to the test muxes of both OCCs. Which clock reaches the registers in each mode is
-given in the Specification under Clocks and test.
+Each fast clock runs from its pin and port buffer to an on-chip clock controller (OCC),
+which is placed at the centroid of the sinks that it clocks. The tree of its domain starts
+at the output of the OCC's mode mux. The registers and SRAM clock pins of a domain
+therefore hang below the OCC in all three modes. ``scan_clk`` is buffered from its pin to
+the test muxes of both OCCs. Which clock reaches the registers in each mode is given in
+the Specification under Clocks and test.
 
-.. list-table:: Insertion delay and skew, slow corner, extracted (``make check-clocks``, real-4 layout, repeated in the real-4 sign-off run)
+.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in real-5 (commit 3d09bb8, clean make signoff)
    :header-rows: 1
    :widths: 14 20 14 20 16
 
@@ -84,23 +95,23 @@ given in the Specification under Clocks and test.
    * - func
      - ``core_clk``
      - 4,337
-     - 247.9
-     - 13.0
+     - 221.7
+     - 11.2
    * - func
      - ``pclk``
      - 9,232
-     - 306.9
-     - 24.7
+     - 285.9
+     - 24.0
    * - capture
      - ``core_clk_occ``
      - 4,337
-     - 288.5
-     - 13.0
+     - 262.2
+     - 11.2
    * - capture
      - ``pclk_occ``
      - 9,232
-     - 345.2
-     - 24.7
+     - 325.2
+     - 24.0
    * - shift
      - ``scan_clk``
      - not measured
@@ -111,13 +122,13 @@ The insertion delay is the late arrival at a sink, counted from the clock pin wi
 included. The skew is the spread of the midpoints between early and late arrival over the
 registers and the SRAM clock pins. The specification's limits are 350 ps and 80 ps per
 domain in func and capture. Capture takes the longer way through the OCC (gate and test
-mux), so it sets the insertion, and ``pclk_occ`` has 4.8 ps left.
+mux), so it sets the insertion, and ``pclk_occ`` has 24.8 ps left.
 
 The OCC controller registers (the ``scan_en`` synchronizer, ``scan_en_last`` and
 ``pulse_state`` of ``u_occ_core`` and ``u_occ_pclk``) are left out of the skew figure.
 They run on the port clock ahead of the OCC, because they open and close its gate, and
-they feed only that gate. The skew figure of sign-off counts them and read 254 ps in the
-real-4 sign-off run, where its clocks check passed.
+they feed only that gate. The skew figure of sign-off counts them and read 221 ps in the
+real-5 sign-off run, where its clocks check passed.
 
 .. list-table:: Port budgets, the specification's
    :header-rows: 1
@@ -210,15 +221,92 @@ The test controller of the chip must keep to these rules:
   pulses.
 
 The two OCCs pulse independently, so data launched in one domain and captured in the
-other has no fixed timing, and the patterns must mask such captures. In the real-4
-sign-off run the OCC netlist simulations gave two pulses, each high and low for at least
-0.4 of the period, for each of 12 capture requests per OCC. They ran at zero delay,
-because the flow writes no SDF. With slow-corner delays they were run on real-3 only.
+other has no fixed timing, and the patterns must mask such captures.
+
+OCC simulations
+~~~~~~~~~~~~~~~
+
+``make dft`` simulates each OCC in the final netlist twice, once with the slow SDF on its
+late delays and once with the fast SDF on its early delays. Each run passes through
+functional mode, shift and 12 capture requests at different phases of the fast clock. A
+run passes only when all of the following hold:
+
+* The SDF gives a delay of its own cell type for each of the 9 cells of the OCC, and the
+  simulator reports every cell of the SDF matched and every cell delay applied.
+* The OCC output lags its clock in functional mode, shift and capture.
+* Each capture request gives exactly two pulses. Each pulse is high, and the output is low
+  between them, for 40% to 60% of the fast period, and their rising edges are one period
+  apart within 5%.
+* No high or low time anywhere in the run is shorter than 40% of the fast period, so no
+  runt pulse comes when shift is entered or left.
+
+In real-5 (commit 3d09bb8, clean make signoff) all four runs passed, with two pulses for
+each of the 12 requests. Both SDFs were annotated in full, with 78,484 of 78,484 cells
+matched and every cell delay applied. The 609 wire delays left out of 241,532 are those
+into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`` period of
+0.8889 ns gives rising edges 0.888 ns apart.
+
+.. list-table:: OCC simulations of real-5 (commit 3d09bb8, clean make signoff), from ``build/dft/occ_<occ>_<corner>.log`` (ns)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - core, slow
+     - core, fast
+     - pclk, slow
+     - pclk, fast
+   * - narrowest high, capture
+     - 0.448
+     - 0.444
+     - 0.503
+     - 0.498
+   * - narrowest low between the pulses
+     - 0.440
+     - 0.444
+     - 0.497
+     - 0.502
+   * - rising edges apart
+     - 0.888
+     - 0.888
+     - 1.000
+     - 1.000
+   * - narrowest high / low, entering shift
+     - 0.445 / 0.443
+     - 0.444 / 0.444
+     - 0.500 / 0.500
+     - 0.500 / 0.500
+   * - narrowest high / low, leaving shift
+     - 0.445 / 0.443
+     - 0.444 / 0.444
+     - 0.500 / 0.500
+     - 0.500 / 0.500
+   * - clock edge to OCC output, functional
+     - 0.075
+     - 0.042
+     - 0.073
+     - 0.040
+   * - ``scan_clk`` edge to OCC output, shift
+     - 0.176
+     - 0.107
+     - 0.180
+     - 0.110
+   * - clock edge to OCC output, capture
+     - 0.113
+     - 0.062
+     - 0.109
+     - 0.061
+
+The bad inputs of ``make dft-cases`` failed in the same run. They include an SDF that
+leaves cells of the OCC untimed, an OCC whose gate has no latch (at zero delay and with
+the fast SDF) and an OCC that gives three pulses. The last of these is run at zero delay
+only, because timed it gives two pulses. The simulations have no timing checks, so setup
+and hold inside the OCC rest on static timing. The zero-delay runs of ``make dft-occ-zero``
+were not part of this run.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Chains of the real-4 layout (stitch stage), all passing the scan shift simulation of the real-4 sign-off run
+.. list-table:: Chains of real-5 (commit 3d09bb8, clean make signoff), from ``flit_dll_scan_chains.txt``
    :header-rows: 1
    :widths: 10 36 16 14 24
 
@@ -250,10 +338,15 @@ the synchronizer flops are not in the chains, and the SRAMs are neither in the c
 nor tested by logic of the block. ``scan_out[i]`` follows the last flop of chain i in
 each mode, func included.
 
+In the same run the scan shift simulation of ``make dft`` passed all eight chains at zero
+delay, and every flop of the description held its expected bit at each of the last 64
+shifts. The description has not been read by an ATPG tool, and the capture path from D
+into the scan flops has not been simulated.
+
 Pins
 ----
 
-.. list-table:: Signal pins by edge (region from the floorplan settings, place in the real-4 layout)
+.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of real-5 (commit 3d09bb8, clean make signoff)
    :header-rows: 1
    :widths: 9 8 17 22 44
 
@@ -295,8 +388,8 @@ Pins
      - none
 
 Signal pins are spaced at least 0.096 um apart. Each clock pin is placed at the centroid
-of its sinks along its edge, with its OCC beside it about 4 um inside. The place of each
-pin is listed in ``flit_dll.pins``.
+of its sinks along its edge. Its OCC is placed at the centroid of the same sinks, about
+60 um inside the edge. The place of each pin is listed in ``flit_dll.pins``.
 
 Power
 -----
@@ -304,7 +397,7 @@ Power
 The supply pins are the top straps of the block's grid on M8 and M9, which carry the
 supply alone. Signals are routed up to M7.
 
-.. list-table:: Supply straps of the real-4 layout (1.6 um wide, 21.6 um pitch per net)
+.. list-table:: Supply straps of real-5 (commit 3d09bb8, clean make signoff), 1.6 um wide, 21.6 um pitch per net
    :header-rows: 1
    :widths: 10 18 10 10 26 26
 
@@ -342,10 +435,10 @@ supply alone. Signals are routed up to M7.
 Below the top straps the grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um and
 on M7 at 10.8 um, and M5 straps at 2.7 um over the macros.
 
-In the real-4 sign-off run the static drop at the workload's power (104.5 mW at the slow
-corner) was 2.72% (17.1 mV) on the worst rail, against the specification's 3% per rail.
+In the real-5 sign-off run the static drop at the workload's power (104.6 mW at the slow
+corner) was 2.71% (17.1 mV) on the worst rail, against the specification's 3% per rail.
 Sign-off feeds each net at its pins on the highest layer, so this figure holds with each
-M9 strap of both nets at the supply. The chip's grid therefore has 0.28% (about 1.8 mV
+M9 strap of both nets at the supply. The chip's grid therefore has 0.29% (about 1.8 mV
 at 0.63 V) from its supply to the block's M9 straps.
 
 SRAM estimates
@@ -379,7 +472,7 @@ SRAM estimates
 The SRAM timing views are typical only. They serve both corners and are derated by 10%
 early and late in the constraints of each mode. The paths into and out of the SRAMs, the
 arcs of the timing models through one, and the SRAM power are therefore estimates. Of the
-104.5 mW in the real-4 sign-off run, 71.6 mW is SRAM power taken from the stated macro
+104.6 mW in the real-5 sign-off run, 71.6 mW is SRAM power taken from the stated macro
 powers, and the static drop rests on it as well. The FIFO macros are written under
 ``core_clk`` and read under ``pclk``. Their view has no arc from the write clock to the
 read data, and ``pclk`` reads a word only under a synchronized write pointer that covers
@@ -515,10 +608,10 @@ checks named in quotes are error messages of the ``link_reset`` unit testbench.
      - The tester does not strobe them in shift.
      - The test protocol
 
-No make target and no sign-off check runs the ``link_reset`` unit testbench, so no
-current result of its checks is recorded. The crossings check of sign-off, which holds
-each crossing to its listed scheme, passed in the real-4 sign-off run. The bench runs
-``core_reset`` and ``pclk_reset`` passed on the final netlist in the real-4 recheck.
+``make unit-tests`` runs the ``link_reset`` unit testbench with the nine others, outside
+CI, and all ten passed (runs/unit-tests.rst). The crossings check of sign-off, which holds
+each crossing to its listed scheme, passed in the real-5 sign-off run, where the bench runs
+``core_reset`` and ``pclk_reset`` also passed on the final netlist in gate simulation.
 
 The flow constraints, which synthesis and layout read, hold two exceptions that no
 sign-off mode has. A logically exclusive clock group of ``scan_clk`` against ``core_clk``
