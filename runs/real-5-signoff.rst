@@ -96,3 +96,19 @@ The DRC deck ran on 115 of the die's 574 windows, and 73,624 markers lie in 15 r
 stock blocks break too, which sign-off does not judge. The kit has no LVS deck and no
 antenna rules, so LVS traced metal and vias to the cells' pins. Every SRAM figure rests on
 typical-only views. The three-pulse OCC case ran at zero delay only.
+
+Release run
+-----------
+
+After ``runs/signoff.csv`` was committed (3d359aa), ``signoff run signoff/flit_dll.toml
+--release`` ran on the same build, in the same clone brought up to that commit, whose
+changes since 3d09bb8 touch no file that the sign-off run reads. It took 83 minutes and
+ended with:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS flit_dll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   exit 0
+
+Its report marks the run as a release run. Every figure equalled that of the clean run.

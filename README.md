@@ -7,35 +7,46 @@ checks, corrects and traces every received flit. It is one flat ASAP7 block with
 macros and two functional clocks, `core_clk` at 1.125 GHz and `pclk` at 1.0 GHz, signed
 off in functional, scan shift and capture modes.
 
-![Routed layout of real-4: template store and replay banks along the north edge, receive path on the east](runs/real-4-layout.png)
+![Placed cells of flit_dll coloured by unit, with the ten SRAM macros, the pin groups and the main units labelled](runs/flit_dll-placed.png)
 
-**Not signed off.** The last whole sign-off run (on the real-4 layout) passed every check
-but one bench run in gate simulation, which was a bench fault mended since, and pending
-rows that had gone stale. See *Status* below.
+The picture shows the real-5 layout. It is drawn by `make unit-picture`
+(`scripts/unit_picture.py`) from the final DEF. Registers carry their unit in their names,
+and the logic cells that synthesis numbered take the unit of the registers and macros
+they connect to, so the borders between small units are approximate.
+
+**Signed off.** The clean `make signoff` of commit 3d09bb8 gave **SIGNOFF PASS** (28 checks
+passed, none pending), and every one of the project's own checks passed in the same run
+([runs/real-5-signoff.rst](runs/real-5-signoff.rst)). Release 1.0 rests on that run; see
+*Release* below.
 
 ## Targets and results
 
-Figures come from the run named in each row. The RTL is frozen at 806f7fb, the layout is
-real-4 (flow at 5eaf3b6) and the whole sign-off run was made at commit 3caabc4.
+The RTL is frozen at 806f7fb. The layout is real-5, built by the flow of commit 3d09bb8 from a
+clean checkout. Figures marked *sign-off* come from the whole sign-off run of that build
+(`make signoff`, [runs/real-5-signoff.rst](runs/real-5-signoff.rst)), the others from the
+check or run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, every mode, SS/TT/FF, extracted | 0 ps | +53.2 ps | sign-off on real-4 |
-| Hold slack, every mode and corner | 0 ps | +10.1 ps (FF) | sign-off on real-4 |
-| Insertion delay, port to sink, func / capture | 350 ps | 306.9 / 345.2 ps (pclk) | `make check-clocks`, real-4 |
-| Clock skew per domain | 80 ps | 24.7 ps (pclk), 13.0 ps (core_clk) | `make check-clocks`, real-4 |
-| SLVT share of cells | 25% | 0% | `make check-cells`, real-4 |
-| Static IR drop, worst rail | 3% | 2.72% (17.1 mV) | sign-off on real-4 |
-| Utilization, placed after scan and before the tree | 50% | 50.3% (51.4% routed) | real-4 |
-| Outline | 3:1 | core 402.57 x 134.19 um, die 404.73 x 136.35 um (55,185 um2) | frozen at RTL freeze |
-| DRC beyond a stock block, LVS, routing | none | 0 markers, LVS clean, 0 router markers | sign-off on real-4 |
-| TX throughput, pclk cycles per scripted flit | 8.0 | 8.000 | bench `workload` |
-| RX throughput, pclk cycles per flit | 8.0 | 8.000 | bench `workload` |
+| Setup slack, every mode, SS/TT/FF, extracted | 0 ps | +46.8 ps (func and capture, SS) | sign-off |
+| Hold slack, every mode and corner | 0 ps | +15.1 ps (FF) | sign-off |
+| Insertion delay, pin to sink, func / capture | 350 ps | 285.9 / 325.2 ps (pclk), 221.7 / 262.2 ps (core_clk) | `make check-clocks` |
+| Clock skew per domain, registers and SRAMs | 80 ps | 24.0 ps (pclk), 11.2 ps (core_clk) | `make check-clocks` |
+| Clock slew at register pins, typical | 60 ps | 29.6 ps | sign-off |
+| SLVT share of cells | 25% | 0% | `make check-cells` |
+| Static IR drop, worst rail | 3% | 2.71% (17.1 mV) | sign-off |
+| Utilization, placed after scan and before the tree | 50% | 50.4% (51.3% routed) | flow and sign-off |
+| Die area, outline fixed at RTL freeze | 55,185 um2, 3:1 | 55,184.9 um2 (404.73 x 136.35 um) | sign-off |
+| DRC beyond a stock block, LVS, routing | none | 0 markers, LVS clean, 0 router violations | sign-off |
+| TX throughput, pclk cycles per scripted flit | 8.0 | 8.0 | sign-off bench (`workload`) |
+| RX throughput, pclk cycles per flit | 8.0 | 8.0 | sign-off bench (`workload`) |
 | First replayed beat after the last beat of a NAK flit | 14 pclk cycles | 13 | bench `replay` |
-| Cells before scan | 49,000 planned | 67,641 at 8 fault slots | synthesis of the frozen RTL |
-| Line and branch coverage | 90% | 93.8%, 95.1% | sign-off coverage check (cov2) |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | sign-off mutants check (cov2) |
-| Power at the workload | | 104.5 mW (71.6 mW in the SRAMs, an estimate) | sign-off on real-4 |
+| Cells, synthesized, twice the plan at most | 98,000 | 67,631 (49,000 planned) | sign-off |
+| Line and branch coverage | 90% | 93.8%, 95.1% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off |
+| OCC capture pulses, slow and fast SDF | two full-width pulses | two for each of 12 requests, high and low at least 0.440 ns (core_clk), 0.497 ns (pclk) | `make dft` |
+| Scan chains | shift every flop in order | 8 chains (3 x 1,439 core_clk, 5 x about 1,842 pclk), every flop in place | `make dft` |
+| Power at the workload | | 104.6 mW (71.6 mW in the SRAMs, an estimate) | sign-off |
 
 Every figure that depends on an SRAM rests on its typical-only timing view or on the
 stated macro power, and is an estimate. The planned size was corrected from 49,000 to
@@ -51,49 +62,68 @@ been none.
 Closed: the specification and interface, the Murphi models of the replay protocol and
 the sequencer pipeline, the RTL of every unit, the bench (eleven runs) with its reference
 model, coverage and mutants, the constraints of the three modes, the flow from RTL to
-GDS with hand-off views, and the project's own checks: floorplan and scan targets, clock
-insertion and skew, SLVT share, scan shift through every chain, the OCC netlist
-simulations and the four-state reset check.
+GDS, the hand-off views (GDS, LEF, pin order, a Liberty model per mode and corner,
+stand-alone SDC per mode, netlist, SPEF, SDF per corner, scan chain description), and
+the project's own checks: floorplan and scan targets, clock insertion and skew, SLVT
+share, scan shift through every chain with the flop order, the OCC simulations with the
+slow and fast SDF, the four-state reset check and the ten unit testbenches
+(`make unit-tests`, outside `make signoff`).
 
-Open:
+Open, and known weaknesses:
 
-- The whole sign-off run on real-4 gave SIGNOFF FAIL on gatesim (the bench's config run
-  raised `scan_en` with the clocks running, which shifts a netlist's chains; mended in
-  7e725fa and passing on the final netlist in the simulator) and on stale pending rows for
-  coverage and record. The repeat of gatesim and coverage on the same layout passed both
-  ([runs/real-4-recheck.rst](runs/real-4-recheck.rst)). No whole run has been made since,
-  so no run has yet given SIGNOFF PASS; the next `make signoff` is the first that can.
-- The OCC simulations with slow-corner delays were run on real-3 with an SDF written
-  outside the flow; on real-4 they ran at zero delay.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
-  FEC are the project's own.
+  FEC codes are the project's own.
+- A second index clear while flits sent before the first are still outstanding replays
+  them with wrong indices, and a core reset with pclk stopped leaves the host stream
+  closed until pclk runs. Both are in the specification.
+- Equivalence proves the placed netlist with registers free, not paired one to one.
+- Every SRAM figure rests on typical-only views and is an estimate.
+- The three-pulse OCC bad case runs at zero delay only: timed, it gave two pulses on the
+  real-5 netlist, for a reason not confirmed ([runs/dft-occ-sdf.rst](runs/dft-occ-sdf.rst)).
+- The flow's two-corner sessions pass by one arc of the fast RVT XOR2 and XNOR2 cells, so
+  the flow's fast hold through them can be optimistic; sign-off keeps every arc
+  ([runs/fast-library-arcs.rst](runs/fast-library-arcs.rst)).
 
-`signoff/pending` is empty: every check that failed in the last runs passes now or was a stale row.
+`signoff/pending` is empty.
+
+## Release
+
+Release 1.0 is tagged `v1.0`. It rests on the clean `make signoff` of commit 3d09bb8
+(SIGNOFF PASS) and on `signoff run signoff/flit_dll.toml --release` on the same build,
+which gave SIGNOFF PASS with 29 checks passed, its record check among them (the figures
+within 2% of runs/signoff.csv), and nothing open. The commits after 3d09bb8 change documents, run records, CI orchestration, the
+layout logs' error patterns and the unit test target, none of which the sign-off run
+reads. The hand-off views are made by `make views` and described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Documents
 
 The specification is [doc/specification.rst](doc/specification.rst), with the ports and
 registers in [doc/interface.rst](doc/interface.rst), the model-checked replay rules in
 [doc/replay_model.rst](doc/replay_model.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst) and the integration notes in
-[doc/integration.rst](doc/integration.rst). The flow is described in
-[flow/README.rst](flow/README.rst), and which tool runs each step in
-[tools/README.rst](tools/README.rst). Run records are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst) and the integration notes, with the
+hand-off views, in [doc/integration.rst](doc/integration.rst). The flow is described in
+[flow/README.rst](flow/README.rst). The tools that run each step, with their versions, are
+listed in [tools/README.rst](tools/README.rst). Run records are in [runs/](runs/).
 
 ## Building and testing
 
-The test command is `make ci`, which [.ci/run](.ci/run) calls. It runs sign-off's `lock`,
-`design`, `bench` and `mutants` checks, the flow through detailed placement, the placed
-timing, the floorplan and scan check with its bad cases, the equivalence of the placed
-netlist with the RTL, and the early sign-off of the placed layout. It took 19 minutes on
-this machine at 3caabc4's parent.
+The test command is `make ci`, which [.ci/run](.ci/run) calls from an empty build folder.
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks beside the
+flow through detailed placement, the placed timing, the floorplan and scan check with its
+bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off of
+the placed layout. A trial in a fresh clone with an empty HOME and an empty build folder, at commit
+c5cfe13, passed 7 of 7 in 15 minutes while a sign-off run shared the machine.
 
-Other targets: `make bench` (every bench run in the simulator), `make model` (the Murphi
-models, outside CI), `make flow`, `make route`, `make gds`, `make views`, `make checks`,
-`make dft` and `make signoff` (the chain from a clean checkout to GDS, views, the own
-checks and the whole sign-off run, about 90 minutes). `build/` is expected to be a link to
-a folder outside the work tree, for example `ln -s /var/cache/flit_dll/build build`.
+`make signoff` is the whole chain from a clean checkout: synthesis to GDS, the hand-off
+views (`make views`), the project's own checks (`make checks`, `make dft`,
+`make dft-cases`, the four-state reset check) and the whole sign-off run with `--record`,
+about 80 minutes. Other targets: `make bench` (every bench run in the simulator),
+`make model` (the Murphi models, outside CI), `make flow`, `make route`, `make gds` and
+`make unit-picture`. `build/` is expected to be a link to a folder outside the work tree,
+for example `ln -s /var/cache/flit_dll/build build`.
 
-The project needs the installed `signoff` command, the four tools listed in
-[tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Yosys, rumur (for
-`make model`) and the ASAP7 platform of OpenROAD-flow-scripts.
+The project needs the installed `signoff` command, which is its sign-off, the four tools
+listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout and its Python module,
+Verilator, Yosys, rumur (for `make model`) and the ASAP7 platform of
+OpenROAD-flow-scripts.
