@@ -111,4 +111,5 @@ ended with:
    SIGNOFF PASS flit_dll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    exit 0
 
-Its report marks the run as a release run. Every figure equalled that of the clean run.
+Its report marks the run as a release run. Of its 116 figures, all but the RTL simulation
+time (6.9 s, then 7.9 s) equalled those of the clean run.
