@@ -522,12 +522,12 @@ at addresses 2s and 2s + 1. Both are shadow registers: reading returns the shado
      - XOR pattern.
 
 A scripted flit gets its index when it is first sent: the index counts scripted flits
-from 0 after a line reset or ``LINE_CONTROL.index_clear``, and wraps at 65536. A replay
-keeps the flit's index and counts its transmission number up. An index clear does not
-change the index of flits already outstanding; with two clears while flits sent before
-the first are still outstanding, those older flits are replayed with wrong indices, so
-clear the index only with the window drained or once per window. Idle flits have no index
-and never match. A live, armed slot fires on the first flit whose index and transmission
+from 0 after a line reset or ``LINE_CONTROL.index_clear``, and wraps at 65536. A replay,
+selective or full, carries the index that the flit got when it was first sent and counts
+its transmission number up. An index clear changes only the index of flits sent after it,
+and can be written at any time, with any number of flits outstanding. Idle flits have no
+index and never match. (Release 1.0 replayed flits with wrong indices after two clears
+while flits sent before the first were still outstanding.) A live, armed slot fires on the first flit whose index and transmission
 number match; it then disarms itself and sets its ``FAULT_FIRED`` bit, so a slot fires
 once per arm.
 

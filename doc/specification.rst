@@ -240,6 +240,79 @@ edges from the cycle in which the last beat is at the pin:
 When a flit is on the line, the replay starts at its end, up to seven cycles later. No
 stage is added on this path without taking it from another row.
 
+Scripted flit index
+~~~~~~~~~~~~~~~~~~~
+
+A scripted flit gets its index in the cycle of its choice: the number of scripted flits
+chosen since the last line reset or index clear, wrapping at 65536. An index clear takes
+effect at the edge after the cycle in which the register write reaches the sequencer, so a
+flit chosen in that cycle still gets the old count. Every replay, selective or full, carries
+the index that the flit got when it was first sent, whatever clears, Acks, NAKs and replays
+came in between. The fault slots match this index and the transmission number.
+
+The sequencer keeps one bit for each store slot, set when the flit written into the slot
+had index 0. A flit's index is then known from the oldest outstanding flit: it is the
+distance back to the nearest flit with its bit set, or the oldest flit's index plus the
+distance to the oldest flit when no set bit lies between them. The oldest flit's index is
+kept in a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - Written
+     - Read
+   * - ``next_index`` (16 bits)
+     - At the edge after a scripted choice (plus 1) or an index clear (0).
+     - In the choice, as the index of a scripted flit.
+   * - ``index_zero`` (128 bits)
+     - At the edge after a scripted choice, bit of the flit's slot: 1 when its index is 0.
+     - In the cycle after a field that releases flits, and in the cycle after the output
+       stage of a full-replay flit (bit of the next flit).
+   * - ``release_pending``, ``release_count``
+     - At the edge after an accepted Ack/Nak field: whether it released flits, and how
+       many (k, 1 to 128).
+     - In the next cycle.
+   * - ``oldest_index`` (16 bits)
+     - Every edge: ``next_index`` while no flit is outstanding, otherwise the index of the
+       new oldest flit in the cycle after a release.
+     - In the macro stage of a replay that starts at the oldest flit.
+   * - ``pointer_index`` (16 bits)
+     - At the edge after the output stage of a full-replay flit: 0 if the next flit's bit
+       is set, otherwise the flit's own index plus 1.
+     - In the choice of the next flit of the full replay, at least seven cycles later.
+
+In the cycle after a release of k flits the new oldest slot is already in the window
+register. The 128 bits are rotated so that bit i belongs to the flit i places before the
+new oldest flit, and a priority tree finds the smallest such i with its bit set. If it is
+below k, the new oldest flit's index is i; otherwise it is the old oldest index plus k.
+Bits of slots that were never written are only searched beyond the first k places, where
+their value is not used. A replay chosen in the cycle of a NAK reads this value in its
+macro stage, which is the same cycle, so the NAK-to-replay bound is unchanged.
+
+The search, the compare with k and the index multiplexer form the longest new path, from
+the window's oldest slot register to ``oldest_index`` and the output index register. To
+keep the increment for the next full-replay flit out of that cycle, ``pointer_index`` is
+taken from the output index register a cycle later (``pointer_load``); the next choice of a
+full replay comes seven cycles after that.
+
+Release 1.0 kept the place of one index clear instead of the bits, so with two clears while
+flits sent before the first were outstanding, those flits were replayed with wrong indices.
+Release 1.1 changes only this bookkeeping: the choice, the window, the replay rules and the
+pipeline are unchanged. The release 1.0 RTL synthesizes to 67,641 cells and the release 1.1
+RTL to 70,041 with the same script (the 128 bits, their write decode, the rotation, the
+priority tree and the read of one bit), and 20 registers of the old bookkeeping
+(``restart_valid``, ``restart_seq``, ``restart_distance``, ``clear_pending``) are removed.
+
+The replay models in :doc:`replay_model` do not hold the index. The index never decides
+which flit is chosen, released or replayed, nor when: it is data that travels with the
+flit, so it cannot break ownership, order or progress, which are what the models check.
+Its correctness is checked by simulation against references that keep the index of every
+outstanding flit: the sequencer's unit test, with clears at random cycles (including while
+flits from before an earlier clear are outstanding and with the window full), and the
+top-level testbench's ``index_clear`` run.
+
 Fault injection
 ~~~~~~~~~~~~~~~
 
