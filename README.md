@@ -88,10 +88,16 @@ Open, and known weaknesses:
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. It rests on the clean `make signoff` of commit 3d09bb8
-(SIGNOFF PASS) and on `signoff run signoff/flit_dll.toml --release` on the same build,
-which gave SIGNOFF PASS with 29 checks passed, its record check among them (the figures
-within 2% of runs/signoff.csv), and nothing open. The commits after 3d09bb8 change documents, run records, CI orchestration, the
+Releases are recorded here by commit. The repository holds no release tags.
+
+| Release | Commit | Sign-off runs | Verdict |
+|---|---|---|---|
+| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included) |
+
+Release 1.0 rests on the clean `make signoff` of commit 3d09bb8 and on the release run on
+the same build after its figures were committed (runs/signoff.csv), which passed with
+its record check among the 29 (the figures within 2% of runs/signoff.csv) and nothing
+open. The commits after 3d09bb8 change documents, run records, CI orchestration, the
 layout logs' error patterns and the unit test target, none of which the sign-off run
 reads. The hand-off views are made by `make views` and described in
 [doc/integration.rst](doc/integration.rst).
