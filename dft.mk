@@ -94,10 +94,9 @@ $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))): dft-occ-%-zero: dft-netlis
 # bad inputs, each of which must fail: a chain one stage short, a pclk chain listed in core,
 # two chain links swapped, a description with two neighbouring flops swapped, an SDF without the mode mux of an OCC and
 # with its test mux under another cell type, an OCC giving three pulses and an OCC whose gate
-# has no latch. The OCC giving three pulses runs at zero delay only, since timed it gave two
-# pulses on the real-5 netlist (runs/dft-occ-sdf.rst). The OCC without
-# a latch runs at zero delay and at the fast corner, because at the slow corner its enable
-# settles after the clock has fallen, and it passes there.
+# has no latch. The OCC giving three pulses runs at zero delay and at both corners, where the SDF
+# must annotate in full. The OCC without a latch runs at zero delay and at the fast corner,
+# because at the slow corner its enable settles after the clock has fallen, and it passes there.
 dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
 	$(dft_sdf_reader)
 	python3 tests/cases/dft/scan_break.py bypass $(DFT)/netlist/scan_shift.files $(DFT_CHAINS) $(DFT)/case_bypass
@@ -129,6 +128,10 @@ dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
 	@echo "case_sdf_summary failed as expected: $$(grep -m 1 'of another cell type' $(DFT)/case_sdf_summary.log)"
 	python3 tests/cases/dft/occ_break.py three u_occ_core $(DFT)/netlist/occ.files $(DFT)/case_three
 	$(call dft_case,occ_tb,case_three,$(SIMULATE_ZERO_DELAY) +occ=core,gave 3 pulses)
+	$(call dft_case,occ_tb,case_three,+occ=core +timed $(call simulate_sdf,$(DFT_DELAYS_slow),occ_tb.dut,$(DFT_SDF_slow)),gave 3 pulses,_slow)
+	$(SDF_ANNOTATION) $(DFT)/case_three_slow.log
+	$(call dft_case,occ_tb,case_three,+occ=core +timed $(call simulate_sdf,$(DFT_DELAYS_fast),occ_tb.dut,$(DFT_SDF_fast)),gave 3 pulses,_fast)
+	$(SDF_ANNOTATION) $(DFT)/case_three_fast.log
 	python3 tests/cases/dft/occ_break.py ungated u_occ_pclk $(DFT)/netlist/occ.files $(DFT)/case_ungated
 	$(call dft_case,occ_tb,case_ungated,$(SIMULATE_ZERO_DELAY) +occ=pclk,high for 0.000 ns only)
 	$(call dft_case,occ_tb,case_ungated,+occ=pclk $(call simulate_sdf,$(DFT_DELAYS_fast),occ_tb.dut,$(DFT_SDF_fast)),in capture: high for,_fast)

@@ -298,9 +298,8 @@ into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`
 
 The bad inputs of ``make dft-cases`` failed in the same run. They include an SDF that
 leaves cells of the OCC untimed, an OCC whose gate has no latch (at zero delay and with
-the fast SDF) and an OCC that gives three pulses. The last of these is run at zero delay
-only, because timed it gives two pulses. The simulations have no timing checks, so setup
-and hold inside the OCC rest on static timing. The zero-delay runs of ``make dft-occ-zero``
+the fast SDF) and an OCC that gives three pulses (at zero delay and with both SDFs). The
+simulations have no timing checks, so setup and hold inside the OCC rest on static timing. The zero-delay runs of ``make dft-occ-zero``
 were not part of this run.
 
 Scan chains

@@ -179,3 +179,80 @@ enable pin to the driver that the SDF's wire entry names, past the added OR gate
 case runs at zero delay only, where it still fails with ``request 0 gave
 3 pulses``. The OCC without a latch still fails timed at the fast corner (``high for 0.212
 ns only``, real-5 netlist).
+
+Three-pulse case timed on real-5
+--------------------------------
+
+The simulator does not join the gate's enable to the driver that the SDF's wire entry
+names. A copy of the bench with monitors on the nets around the capture gate of
+``u_occ_core``, run on the old bad netlist with the slow SDF, showed the gate's ENA pin
+following the added OR gate 6 ps later. That is the SDF's wire delay from ``_073183_``,
+applied at the pin to whatever drives it.
+
+The third pulse was lost to a race that the bad case made itself. Its added flop copied
+the enable on the rising edge of ``core_clk_buffered5471``, and neither the flop nor the
+inverter and OR gate behind it has an entry in the SDF, so all three switched with no
+delay. The gate's CLK pin has a wire delay of its own in the SDF (8 ps at the slow corner).
+At the edge that should have given the third pulse, the copy fell and the enable reached
+ENA 2 ps before the clock reached CLK (1 ps at the fast corner), so the latch was still
+open and took the low value. At zero delay both happen in one time step, and the case
+failed there as intended. A copy taken on the falling edge cannot work either, because it
+changes as the latch opens.
+
+The case now widens the enable at its start instead. An XOR of the D pins of the two
+``pulse_state`` flops is high when the next state is 1 or 2, and an OR gate adds it to the
+enable, so the gate opens one fast cycle early and a request gives three pulses. The
+enable still falls from the OCC's own timed cells, and the added cells switch with the
+next state, whose D pins the clean sign-off run times with at least 507 ps of setup slack
+at SS in capture (``u_occ_core.u_scan_en_sync.stage2`` to ``pulse_state[0]``).
+``make dft-cases`` runs the case at zero delay and at both corners again, and each timed
+run must also pass the SDF summary check.
+
+.. list-table:: Pulses for each capture request of the core OCC, 12 requests a run, real-5 netlist
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bad netlist
+     - Zero delay
+     - Slow SDF
+     - Fast SDF
+   * - enable copied on the clock (before)
+     - 3, fails
+     - 2, passes
+     - 2, passes
+   * - enable widened by the next state (now)
+     - 3, fails
+     - 3, fails
+     - 3, fails
+
+The first row was run by hand with the case script of 339501f and the unchanged bench. The
+second comes from ``make dft-occ dft-cases`` on the real-5 netlist and SDFs of the clean
+sign-off build, with ``DFT`` set to a folder of its own. That run took 5 min 43 s, every
+good OCC run passed at both corners, and every bad case failed as expected. In the timed
+case runs no pulse was narrower than 40% of the period, and each of the 12 requests gave
+three pulses.
+
+.. code-block:: text
+
+   case_three failed as expected: OCC FAIL at 113.000 ns in capture: request 0 gave 3 pulses
+   case_three_slow failed as expected: OCC FAIL at 113.000 ns in capture: request 0 gave 3 pulses
+   SDF build/flow/final/flit_dll_slow.sdf: 78484 of 78484 cells matched, 0 not found, 0 of another cell type, 1253993 of 1253993 cell delays, 240923 of 241532 wire delays, 0 unresolved, 0 skipped, 0 parse errors
+   SDF PASS
+   case_three_fast failed as expected: OCC FAIL at 113.000 ns in capture: request 0 gave 3 pulses
+   SDF build/flow/final/flit_dll_fast.sdf: 78484 of 78484 cells matched, 0 not found, 0 of another cell type, 1264437 of 1264437 cell delays, 240923 of 241532 wire delays, 0 unresolved, 0 skipped, 0 parse errors
+   SDF PASS
+
+The same script applied by hand to ``u_occ_pclk`` gave three pulses for each of the 12
+requests at zero delay and at both corners. That OCC is not part of ``make dft-cases``.
+
+Timing checks were off in every timed run. The simulator's summary of each SDF counts all
+572,490 timing checks as applied whether the checks are on or off, so that count shows only
+that their limits were read. Its line of timing-check results gave 0 violations in every
+run with the checks off. The good core OCC run at the slow corner with the checks on gave
+8,454 violations on 4,459 instances, none of them on an OCC cell, and still passed with the
+same pulse figures, because in this mode the simulator reports a violation without driving
+X. The 0 violations of the timed runs therefore say nothing about setup and hold.
+
+The added cells of the bad case have no delays in the timed runs. A fault that depends on
+the delay of a cell which the SDF does not time, such as a copy of the enable that must
+change after the latch closes, cannot be judged in these runs.

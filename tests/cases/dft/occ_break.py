@@ -9,6 +9,11 @@ import sys
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
+def connect(name):
+    # an escaped name ends at white space
+    return name + " " if name.startswith("\\") else name
+
+
 def main():
     mode, occ, file_list, out_dir = sys.argv[1], sys.argv[2], pathlib.Path(sys.argv[3]), pathlib.Path(sys.argv[4])
     if mode not in ("three", "ungated"):
@@ -29,19 +34,33 @@ def main():
     clock, enable, gated = pins["CLK"], pins["ENA"], pins["GCLK"]
     prefix = f"{occ}_case"
 
-    # three: the gate's enable is held one fast cycle longer, so a request gives three pulses
+    # three: the gate's enable also rises one fast cycle early, decoded from the next state of the
+    # pulse counter, so a request gives three pulses. A copy of the enable taken on the clock would
+    # fall with no delay of its own and beat the SDF's wire delay on the gate's clock pin, so
+    # the extra pulse would be lost in a timed run.
     if mode == "three":
+        state = []
+        for bit in (0, 1):
+            flop = re.search(r"^\s*\w+\s+\\" + re.escape(f"{occ}.pulse_state[{bit}]") + r"\S*\s+\(.*?\);\n",
+                             text, re.M | re.S)
+            if not flop:
+                sys.exit(f"no pulse_state[{bit}] flop of {occ} in the netlist")
+            state.append(dict(PIN.findall(flop.group(0))).get("D", "").strip())
+        if not all(state):
+            sys.exit(f"a pulse_state flop of {occ} has no D pin")
+        connection = re.search(r"\.ENA\(\s*" + re.escape(enable) + r"\s*\)", gate.group(0))
+        if not connection:
+            sys.exit(f"the enable of the capture gate of {occ} is not a plain net")
         replacement = (
-            f" wire {prefix}_held_n;\n wire {prefix}_held;\n wire {prefix}_enable;\n"
-            f" DFFHQNx1_ASAP7_75t_R {prefix}_hold (.CLK({clock}), .D({enable}), .QN({prefix}_held_n));\n"
-            f" INVx1_ASAP7_75t_R {prefix}_invert (.A({prefix}_held_n), .Y({prefix}_held));\n"
-            f" OR2x2_ASAP7_75t_R {prefix}_widen (.A({enable}), .B({prefix}_held), .Y({prefix}_enable));\n"
-            + gate.group(0).replace(f".ENA({pins['ENA']})", f".ENA({prefix}_enable)", 1)
+            f" wire {prefix}_next;\n wire {prefix}_enable;\n"
+            f" XOR2x1_ASAP7_75t_R {prefix}_next_state (.A({connect(state[0])}), .B({connect(state[1])}), .Y({prefix}_next));\n"
+            f" OR2x2_ASAP7_75t_R {prefix}_widen (.A({connect(enable)}), .B({prefix}_next), .Y({prefix}_enable));\n"
+            + gate.group(0)[:connection.start()] + f".ENA({prefix}_enable)" + gate.group(0)[connection.end():]
         )
     # ungated: an AND in place of the gate, so the enable switches the fast clock while it is high
     else:
         name = re.search(r"\\\S+", gate.group(0)).group(0)
-        replacement = f" AND2x2_ASAP7_75t_R {name} (.A({clock}), .B({enable}), .Y({gated}));\n"
+        replacement = f" AND2x2_ASAP7_75t_R {name} (.A({connect(clock)}), .B({connect(enable)}), .Y({connect(gated)}));\n"
 
     text = text[:gate.start()] + replacement + text[gate.end():]
     copy = out_dir / "netlist.v"

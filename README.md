@@ -78,8 +78,9 @@ Open, and known weaknesses:
   closed until pclk runs. Both are in the specification.
 - Equivalence proves the placed netlist with registers free, not paired one to one.
 - Every SRAM figure rests on typical-only views and is an estimate.
-- The three-pulse OCC bad case runs at zero delay only: timed, it gave two pulses on the
-  real-5 netlist, for a reason not confirmed ([runs/dft-occ-sdf.rst](runs/dft-occ-sdf.rst)).
+- The timed OCC runs have timing checks off, so setup and hold inside the OCC rest on
+  static timing, and cells that a bad case adds have no delays in them
+  ([runs/dft-occ-sdf.rst](runs/dft-occ-sdf.rst)).
 - The flow's two-corner sessions pass by one arc of the fast RVT XOR2 and XNOR2 cells, so
   the flow's fast hold through them can be optimistic; sign-off keeps every arc
   ([runs/fast-library-arcs.rst](runs/fast-library-arcs.rst)).
