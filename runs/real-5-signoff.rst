@@ -95,7 +95,8 @@ What went unchecked
 The DRC deck ran on 115 of the die's 574 windows, and 73,624 markers lie in 15 rules that
 stock blocks break too, which sign-off does not judge. The kit has no LVS deck and no
 antenna rules, so LVS traced metal and vias to the cells' pins. Every SRAM figure rests on
-typical-only views. The three-pulse OCC case ran at zero delay only.
+typical-only views. The three-pulse OCC case ran at zero delay only in this run (it runs
+timed as well since the case was mended, see runs/dft-occ-sdf.rst).
 
 Release run
 -----------
@@ -113,3 +114,135 @@ ended with:
 
 Its report marks the run as a release run. Of its 116 figures, all but the RTL simulation
 time (6.9 s, then 7.9 s) equalled those of the clean run.
+
+Worst paths
+-----------
+
+The table gives the worst setup and hold path of each mode at the slow (SS) and fast (FF)
+corners, from the timing reports of the clean run's sign-off output. These reports list
+five paths for each path group, and the worst of each equals the figure of its mode and
+corner in ``report.json``. Every path in the table launches and captures on the same
+clock. Register names are given without the suffix that synthesis adds (such as
+``$_DFFE_PP_``), and (SI) marks an end at the scan input.
+
+.. list-table:: Worst paths of the clean sign-off run of real-5 (commit 3d09bb8)
+   :header-rows: 1
+   :widths: 10 7 24 26 11 7 15
+
+   * - Mode, corner
+     - Check
+     - Start point
+     - End point
+     - Clock
+     - Slack (ps)
+     - Units
+   * - func, SS
+     - setup
+     - ``u_script_engine.g_source[1].u_source.length[0]``
+     - ``u_script_engine.u_flit_packer.u_scheduler.whole_sum[106]``
+     - core_clk
+     - +46.8
+     - script_engine, source 1 to the packer's scheduler
+   * - func, SS
+     - hold
+     - ``u_script_engine.g_source[3].u_source.offer``
+     - ``u_script_engine.u_flit_packer.u_scheduler.last_served[0]`` (SI)
+     - core_clk
+     - +48.6
+     - script_engine
+   * - func, FF
+     - setup
+     - ``host_out_ready`` (input port)
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk
+     - +241.9
+     - host port to cfg_decoder
+   * - func, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]`` (SI)
+     - core_clk
+     - +15.1
+     - cfg_decoder
+   * - shift, SS
+     - setup
+     - ``u_occ_pclk.u_scan_en_sync.stage2``
+     - ``u_occ_pclk.pulse_state[0]``
+     - pclk
+     - +268.6
+     - occ of pclk
+   * - shift, SS
+     - hold
+     - ``u_script_engine.g_source[3].u_source.offer``
+     - ``u_script_engine.u_flit_packer.u_scheduler.last_served[0]`` (SI)
+     - scan_clk
+     - +48.6
+     - script_engine
+   * - shift, FF
+     - setup
+     - ``u_occ_pclk.pulse_state[0]``
+     - ``u_occ_pclk.pulse_state[1]``
+     - pclk
+     - +619.2
+     - occ of pclk
+   * - shift, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]`` (SI)
+     - scan_clk
+     - +15.1
+     - cfg_decoder
+   * - capture, SS
+     - setup
+     - ``u_script_engine.g_source[1].u_source.length[0]``
+     - ``u_script_engine.u_flit_packer.u_scheduler.whole_sum[106]``
+     - core_clk_occ
+     - +46.8
+     - script_engine, source 1 to the packer's scheduler
+   * - capture, SS
+     - hold
+     - ``u_script_engine.g_source[3].u_source.offer``
+     - ``u_script_engine.u_flit_packer.u_scheduler.last_served[0]`` (SI)
+     - core_clk_occ
+     - +48.6
+     - script_engine
+   * - capture, FF
+     - setup
+     - ``host_out_ready`` (input port)
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk_occ
+     - +250.4
+     - host port to cfg_decoder
+   * - capture, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]`` (SI)
+     - core_clk_occ
+     - +15.1
+     - cfg_decoder
+
+Every worst hold path is a scan hop, from one flop's QN straight to the SI pin of the next
+flop in its chain with no cell between, and the same two pairs are worst in all three
+modes. In shift, the worst setup path lies in the pclk OCC controller, which keeps running
+on pclk. At FF the worst setup path starts at ``host_out_ready``, whose input delay is
+440 ps.
+
+The worst setup path, the same in func and capture at SS, is a matter of logic depth. From
+the clock pin of ``length[0]`` to the D pin of ``whole_sum[106]`` it takes 771 ps. The
+flop, an SDFHx1 driving seven loads, takes 123 ps to QN. A NOR2 follows, then seven full
+adders in series that add up the lengths of the four sources (511 ps), then an inverter,
+AO21, inverter and AOI21 (100 ps). Every net on the path carries 5.0 fF or less with its
+loads, so none is a long wire, and no macro lies on it. Clock skew costs 9.5 ps, since the
+launch clock reaches its flop at 218.5 ps (late) and the capture clock at 179.7 ps
+(early), with 29.3 ps of common path given back.
+
+To gain 50 ps, the carry chain would be shortened first. Three of the seven full adders,
+the last AOI21 and the launching flop are RVT cells, so the first attempt is a change in
+place after routing that moves them to LVT and splits the seven loads of ``length[0]``. If
+that falls short, the four-way sum in ``packer_scheduler`` would be written so that its
+final addition does not ripple through the full adders. None of this was tried. The next
+paths are close behind, ``tlp_counts[32]`` to ``tlp_counts[63]`` in script_engine at
++52.9 ps and ``window_oldest[5]`` to ``pointer_seq[8]`` in replay_seq at +55.5 ps (pclk),
+so the block's worst setup slack would rise by only 6.1 ps unless they gain too. Because
+the reports hold five paths for each group, the number of paths within 50 ps of the worst
+was not read.
