@@ -216,7 +216,8 @@ check-cells: $(FINAL).odb
 check-cells-cases:
 	python3 scripts/check_cells.py --selftest tests/cases/cells
 
-checks: check-floorplan check-clocks check-cells check-floorplan-cases check-clocks-cases check-cells-cases
+checks: check-floorplan check-clocks check-cells check-scan-enable check-floorplan-cases check-clocks-cases check-cells-cases \
+	check-scan-enable-cases
 
 # sign-off: the whole run on the final layout, or slack and electrical alone between layouts
 signoff-quick: gds
@@ -242,3 +243,4 @@ $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 		|| { tail -5 build/unit/$*.log; echo "$*: no pass line"; exit 1; }
 	@echo "$*: $$(grep -E '^PASS$$| passed, 0 failed' build/unit/$*.log | tail -1)"
 include dft.mk
+include scan_enable.mk

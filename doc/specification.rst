@@ -493,6 +493,78 @@ Scan is mux-D with the kit's scan flops in eight chains, each within one domain,
 between the domains by flop count and stitched by location. No chain ends on a
 synchronizer's first stage.
 
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches the SE pin of every scan flop, the select of each OCC's test mux (both
+inputs of its AO22, one of them through an inverter) and the first stage of each OCC's
+``scan_en`` synchronizer. Every sign-off mode holds it by case analysis, so these pins are
+held to bounds of their own, derived here from the capture protocol at the fast clocks'
+periods. Each bound counts from the edge at the ``scan_en`` pin, which is driven by
+BUFx2_ASAP7_75t_R like every port, with no input delay on top. The library setup or hold
+time of each pin is added to the bound. The clock insertion delay inside the block is not
+counted, which only adds margin.
+
+A capture request starts at the fast edge on which the synchronizer first takes
+``scan_en`` low. The second stage passes the low level on the next edge, the controller
+sets its pulse state on the edge after that, and the capture gate passes the third edge as
+the first capture pulse. The synchronizer cannot take the new level before it arrives,
+which is after the pin edge. The capture clock reaches every scan flop later than the
+controller's clock reaches the synchronizer, because it passes the gate, both muxes and the
+tree. The falling edge must therefore reach every SE pin and both test mux inputs of a
+domain within three fast periods of the pin edge, less the setup uncertainty of the
+domain's clock.
+
+The pulse pair must be over before ``scan_en`` rises again, at least 16 ns after it fell.
+The synchronizer takes the falling edge within one fast period of its arrival, the second
+pulse rises four periods later, and a sixth period covers the high phase of that pulse and
+the delay through the gate and the muxes. The falling edge must therefore reach the
+synchronizer within 16 ns less six fast periods and the setup uncertainty.
+
+When shift resumes, ``scan_clk`` stays low for at least 4 ns after ``scan_en`` rises. The
+shift budgets take the tester to drive the scan inputs between 1 and 4 ns after a rising
+edge of ``scan_clk`` at its 10 ns period, which would leave 6 ns to the next edge. The
+capture protocol allows the rise as late as 4 ns before that edge, and this figure is
+used. The rising edge must reach every SE pin and both test mux inputs within 4 ns less the
+300 ps setup uncertainty of ``scan_clk``. The synchronizer has no bound on the rising edge,
+because the next capture request comes only after a whole shift.
+
+.. list-table:: Bounds on ``scan_en``, counted from the edge at its pin (ps)
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Pins
+     - Edge
+     - ``core_clk`` domain
+     - ``pclk`` domain
+   * - SE of the scan flops, test mux inputs
+     - falling, latest
+     - 2,639.7 (3 x 888.9 - 27)
+     - 2,970 (3 x 1,000 - 30)
+   * - synchronizer first stage
+     - falling, latest
+     - 10,639.6 (16,000 - 6 x 888.9 - 27)
+     - 9,970 (16,000 - 6 x 1,000 - 30)
+   * - SE of the scan flops, test mux inputs
+     - rising, latest
+     - 3,700 (4,000 - 300)
+     - 3,700 (4,000 - 300)
+   * - all of the above
+     - either, earliest
+     - 0
+     - 0
+
+The protocol also bounds the earliest arrival. A falling edge must not reach an SE pin
+within the hold time of the last shift edge, which comes at least 4 ns before it. A rising
+edge must not reach an SE pin within the hold time of the second capture pulse. Once the
+synchronizer bound is met, that pulse reaches a scan flop at least one fast period before
+``scan_en`` rises, less an insertion delay of at most 350 ps. Both bounds lie before the pin
+edge, so 0 ps is used for every pin instead. At the synchronizer 0 ps is the exact bound,
+because the first bound takes the first sample to come no earlier than the pin edge.
+
+``make check-scan-enable`` times these bounds on the extracted final layout at the slow and
+the fast corner.
+
 Timing targets
 --------------
 
