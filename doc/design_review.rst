@@ -145,3 +145,52 @@ come from a second reading of the plan, after the RTL had started.
        once per arm.
      - bench run ``faults`` (a fault on the first transmission does not repeat on the
        replay; a fault on the first replay)
+
+Release 1.1: scripted flit index
+--------------------------------
+
+The change of the scripted flit index (Specification, Scripted flit index) was reviewed
+from the requirements, the specification and the RTL change alone, by a reviewer who had
+no part in it. The reviewer worked Acks, NAKs and selective NAKs across several clears,
+releases of the whole window with and without a scripted choice in the same cycle, clears
+in the cycle of a NAK and a cycle either side, a full window, the index wrap, a line reset,
+the pointer walk and its jump, and the 14-cycle bound, and found no wrong index. A
+throwaway random test of the reviewer's own, checking every transmission's index against a
+reference, failed on release 1.0 within 1,400 cycles and passed release 1.1 on 40 seeds.
+The rows below are what the review found, with the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - NAK chosen in its own cycle: the replayed flit's index needs the search in the macro
+       stage. Synthesized alone at the slow corner, the path from the oldest slot register
+       through the rotation, the priority tree, the compare and the multiplexers arrived at
+       946 ps against 940 ps, with each slot bit loaded by 140 to 190 pins.
+     - moderate
+     - The rotation takes its amount from ``search_slot``, a copy of the oldest slot that
+       nothing else loads, and the next full-replay index is taken a cycle later from the
+       output register (``pointer_load``), so no increment follows the search.
+     - sign-off setup at SS with OCV on the ECO layout; sequencer unit test
+   * - E2
+     - A scripted choice: the bits were written on ``go_scripted``, which then loaded 144
+       pins against 5 in release 1.0, and the store address of the choice cycle arrived
+       72 ps later through the loaded slot register.
+     - moderate
+     - The next free slot's bit is written at every edge while fewer than 128 flits are
+       outstanding (``room``), so its last write is the one at its own choice, and the
+       choice keeps its release 1.0 loads.
+     - sign-off setup on the ECO layout; sequencer unit test; hand-made mutants of the
+       write (``tests/cases/index_mutants``)
+   * - E3
+     - The state table read ``pointer_index`` at least seven cycles after it is written;
+       a trace of a full replay shows six.
+     - low
+     - Table and text corrected.
+     - none needed

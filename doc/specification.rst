@@ -267,9 +267,11 @@ kept in a register.
      - At the edge after a scripted choice (plus 1) or an index clear (0).
      - In the choice, as the index of a scripted flit.
    * - ``index_zero`` (128 bits)
-     - At the edge after a scripted choice, bit of the flit's slot: 1 when its index is 0.
-     - In the cycle after a field that releases flits, and in the cycle after the output
-       stage of a full-replay flit (bit of the next flit).
+     - At every edge while fewer than 128 flits are outstanding, bit of the next free slot:
+       1 when ``next_index`` is 0. The last write before the slot is taken is the one at the
+       edge after its flit's choice.
+     - In the cycle after a field that releases flits, and in the output stage of a
+       full-replay flit (bit of the next flit).
    * - ``release_pending``, ``release_count``
      - At the edge after an accepted Ack/Nak field: whether it released flits, and how
        many (k, 1 to 128).
@@ -278,13 +280,20 @@ kept in a register.
      - Every edge: ``next_index`` while no flit is outstanding, otherwise the index of the
        new oldest flit in the cycle after a release.
      - In the macro stage of a replay that starts at the oldest flit.
+   * - ``search_slot`` (7 bits)
+     - With the window's oldest slot, at the edge after an accepted field.
+     - In the cycle after a release, as the rotation's amount.
+   * - ``pointer_load``
+     - At the edge after the macro stage of a full-replay flit.
+     - In that flit's output stage.
    * - ``pointer_index`` (16 bits)
      - At the edge after the output stage of a full-replay flit: 0 if the next flit's bit
        is set, otherwise the flit's own index plus 1.
-     - In the choice of the next flit of the full replay, at least seven cycles later.
+     - In the choice of the next flit of the full replay, six cycles later.
 
 In the cycle after a release of k flits the new oldest slot is already in the window
-register. The 128 bits are rotated so that bit i belongs to the flit i places before the
+register and in ``search_slot``, a copy of it that drives only the rotation. The 128 bits
+are rotated so that bit i belongs to the flit i places before the
 new oldest flit, and a priority tree finds the smallest such i with its bit set. If it is
 below k, the new oldest flit's index is i; otherwise it is the old oldest index plus k.
 Bits of slots that were never written are only searched beyond the first k places, where
@@ -294,16 +303,20 @@ macro stage, which is the same cycle, so the NAK-to-replay bound is unchanged.
 The search, the compare with k and the index multiplexer form the longest new path, from
 the window's oldest slot register to ``oldest_index`` and the output index register. To
 keep the increment for the next full-replay flit out of that cycle, ``pointer_index`` is
-taken from the output index register a cycle later (``pointer_load``); the next choice of a
-full replay comes seven cycles after that.
+taken from the output index register a cycle later (``pointer_load``), and the next choice
+of a full replay reads it six cycles after that. The bits are written from ``room``, a
+register, and not from the choice, so the choice's own enable and the store address keep
+their release 1.0 loads.
 
 Release 1.0 kept the place of one index clear instead of the bits, so with two clears while
 flits sent before the first were outstanding, those flits were replayed with wrong indices.
 Release 1.1 changes only this bookkeeping: the choice, the window, the replay rules and the
-pipeline are unchanged. The release 1.0 RTL synthesizes to 67,641 cells and the release 1.1
-RTL to 70,041 with the same script (the 128 bits, their write decode, the rotation, the
-priority tree and the read of one bit), and 20 registers of the old bookkeeping
-(``restart_valid``, ``restart_seq``, ``restart_distance``, ``clear_pending``) are removed.
+pipeline are unchanged. The release 1.0 RTL synthesizes to 67,641 cells and 13,569
+registers, and the release 1.1 RTL to 70,213 cells and 13,685 registers with the same
+script. The 136 new registers are the 128 bits, ``search_slot`` and ``pointer_load``, with
+the write decode, the rotation, the priority tree and the read of one bit, and the 20
+registers of the old bookkeeping (``restart_valid``, ``restart_seq``, ``restart_distance``,
+``clear_pending``) are removed.
 
 The replay models in :doc:`replay_model` do not hold the index. The index never decides
 which flit is chosen, released or replayed, nor when: it is data that travels with the

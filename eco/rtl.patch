@@ -8,7 +8,7 @@
    logic        selective_pending;
    logic [15:0] timer;
    logic [1:0]  in_flight;
-@@ -111,14 +112,15 @@
+@@ -111,14 +112,16 @@
    logic [15:0] next_index;
    logic [15:0] oldest_index;
    logic [15:0] oldest_index_next;
@@ -21,6 +21,7 @@
 -  logic        restart_crossed;
    logic [15:0] released_index;
 +  logic [127:0] index_zero;
++  logic [6:0]  search_slot;
 +  logic [127:0] zero_reversed;
 +  logic [127:0] zero_rotated [8];
 +  logic        zero_found [8][128];
@@ -29,7 +30,7 @@
  
    // flit being read
    logic        busy;
-@@ -363,29 +365,64 @@
+@@ -363,29 +366,75 @@
    end
  
    // index bookkeeping
@@ -43,12 +44,23 @@
 +  // plus the distance to it when no such flit lies between them. A release is booked a
 +  // cycle after its field, because the next replay that needs the oldest flit's index
 +  // reads it only in the macro stage.
++  // The next slot is free while there is room, so its bit follows the next index until its
++  // flit is chosen. This keeps the choice's own enable off the 128 bits.
 +  always_ff @(posedge clk) begin
-+    if (go_scripted) begin
++    if (room) begin
 +      index_zero[window_next_slot] <= next_index == 16'd0;
 +    end
 +  end
  
++  // a copy of the oldest slot drives the rotation, away from the store address
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      search_slot <= '0;
++    end else if (ack_valid) begin
++      search_slot <= ack_oldest_slot;
++    end
++  end
++
 +  // bit i of the rotated vector belongs to the flit i places before the new oldest flit
    always_comb begin
 -    if (clear_pending && (window_count == 8'd0)) begin
@@ -63,14 +75,14 @@
 +
 +    zero_rotated[0] = zero_reversed;
 +    for (int stage = 0; stage < 7; stage++) begin
-+      if (!window_oldest_slot[stage]) begin
++      if (!search_slot[stage]) begin
 +        zero_rotated[stage + 1] = (zero_rotated[stage] >> (1 << stage)) | (zero_rotated[stage] << (128 - (1 << stage)));
 +      end else begin
 +        zero_rotated[stage + 1] = zero_rotated[stage];
 +      end
-     end
-   end
- 
++    end
++  end
++
 +  // nearest flit of index 0 at or before the new oldest flit
 +  always_comb begin
 +    for (int place = 0; place < 128; place++) begin
@@ -89,9 +101,9 @@
 +          zero_distance[level][place] = '0;
 +        end
 +      end
-+    end
-+  end
-+
+     end
+   end
+ 
 +  assign zero_in_release = zero_found[7][0] && ({1'b0, zero_distance[7][0]} < release_count);
 +  assign released_index = zero_in_release ? 16'(zero_distance[7][0]) : oldest_index + 16'(release_count);
 +  assign oldest_index_next = release_pending ? released_index : oldest_index;
@@ -107,7 +119,7 @@
      end else begin
        if (cfg_index_clear) begin
          next_index <= '0;
-@@ -394,25 +431,16 @@
+@@ -394,25 +443,16 @@
        end
  
        release_pending <= ack_valid && (ack_released != 8'd0);
@@ -137,7 +149,7 @@
    end
  
    // flit being read
-@@ -478,30 +506,36 @@
+@@ -478,30 +518,36 @@
      end
    end
  
@@ -173,7 +185,7 @@
 +
 +  // The index of the next flit of a full replay is taken from the output register, a cycle
 +  // after the macro stage, to keep the index search and an increment out of one cycle. The
-+  // next choice comes seven cycles later.
++  // next choice comes six cycles later.
 +  always_ff @(posedge clk) begin
 +    if (pointer_load) begin
 +      if (index_zero[pointer_slot]) begin
