@@ -244,3 +244,4 @@ $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 	@echo "$*: $$(grep -E '^PASS$$| passed, 0 failed' build/unit/$*.log | tail -1)"
 include dft.mk
 include scan_enable.mk
+include eco.mk

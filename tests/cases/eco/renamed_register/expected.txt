@@ -1,0 +1,1 @@
+registers outside u_replay_seq appear, disappear or are renamed

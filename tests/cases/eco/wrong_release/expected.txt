@@ -1,0 +1,1 @@
+routed endpoints do other than in the base synthesis
