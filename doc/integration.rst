@@ -5,7 +5,15 @@ flit_dll is delivered to chip integration as one hard ASAP7 block with a die of 
 136.35 um, ten SRAM macros, two functional clocks (``core_clk`` at 1.125 GHz and ``pclk``
 at 1.0 GHz) and a scan clock. It is handed over once it signs off in the func, shift and
 capture modes. The layout figures in this chapter come from real-5 (commit 3d09bb8, clean
-make signoff), and the sign-off verdict is given in the README under Status.
+make signoff), the layout of release 1.0, and the sign-off verdict is given in the README
+under Status.
+
+Release 1.1 is a functional ECO of real-5 (Specification, Scripted flit index), made by a
+script on the routed release 1.0 database. It keeps the outline, the pins and their order,
+the place and size of every release 1.0 cell, and the clock trees, and adds the new logic
+in free sites beside the replay sequencer. ``make eco-views`` writes its views to
+``build/eco/flow/views``, with the same files and formats as below. Where a figure of this
+chapter differs for release 1.1, the section says so.
 
 Hand-off views
 --------------
@@ -622,10 +630,11 @@ pin. The sign-off modes fix both pins by case analysis instead.
 Known limitations
 -----------------
 
-* An index clear (``LINE_CONTROL.index_clear``) does not change the index of flits
-  already outstanding. With two clears while flits sent before the first are still
-  outstanding, those flits are replayed with wrong indices, so the index is cleared only
-  with the window drained or once per window.
+* Release 1.0 only: an index clear (``LINE_CONTROL.index_clear``) does not change the
+  index of flits already outstanding. With two clears while flits sent before the first
+  are still outstanding, those flits are replayed with wrong indices, so with release 1.0
+  the index is cleared only with the window drained or once per window. Release 1.1 has
+  no such rule.
 * A core reset with ``pclk`` stopped leaves the host stream closed until ``pclk`` runs,
   because the decoder keeps ``host_in_ready`` low until it has seen the line half of the
   link reset held.
