@@ -92,6 +92,10 @@ $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_FLOW)/eco.chains: $(ECO_
 
 eco-layout: $(ECO_FINAL).odb
 
+# the release's DEF comes with its database
+$(ECO_RELEASE).def: $(ECO_RELEASE).odb
+	@test -s $@
+
 # The GDS, the SDFs and the hand-off views come from the base rules, in a second make on the ECO
 # folder that takes the database as given. That make does not look behind the database, so
 # everything made from an older one is removed first.
