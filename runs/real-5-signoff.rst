@@ -246,3 +246,25 @@ paths are close behind, ``tlp_counts[32]`` to ``tlp_counts[63]`` in script_engin
 so the block's worst setup slack would rise by only 6.1 ps unless they gain too. Because
 the reports hold five paths for each group, the number of paths within 50 ps of the worst
 was not read.
+
+Clean run after the findings on release 1.0
+-------------------------------------------
+
+Once the scan enable check had joined ``make checks`` and the three-pulse OCC case ran with
+both SDFs, ``make signoff`` was run again from a fresh clone of commit d6c555a with an empty
+build folder (``FLOW_THREADS=6 make -j 4 signoff``), with sign-off 1.6d. The RTL, the flow
+and the constraints are those of release 1.0, and the layout came out the same. It took 2 h
+11 min, because a second sign-off run and the ECO work shared the machine.
+
+.. code-block:: text
+
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=67631 die_area_um2=55185 core_area_um2=54021 cell_area_um2=11935 wire_length_um=6.5783e+05 power_mw=104.64 period_ns=0.8889 setup_slack_ns=0.046776 hold_slack_ns=0.015117 timed_endpoints=88226 exceptions=58 excepted_endpoints=24866 max_delays_ns=7.8889
+   SIGNOFF PASS flit_dll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its record left runs/signoff.csv unchanged. Every own check passed in the same run: the
+clock insertion and skew, the SLVT share (0 of 85,080 cells), the floorplan and scan
+targets, the scan enable timing at both corners (worst slack 1,023.1 ps, falling edge at the
+pclk SE pins, slow corner), the scan shift of all eight chains, the OCC runs at both corners
+(narrowest high or low 0.440 ns for ``core_clk``, 0.497 ns for ``pclk``), the four-state reset
+check, and every bad input of these checks, the three-pulse OCC case at zero delay, slow and
+fast among them.

@@ -8,3 +8,4 @@ real-4 sign-off,2026-12-20,3caabc4,whole sign-off run on the real-4 GDS,53.2,0.0
 real-4 recheck,2026-12-20,cb831e3,gatesim and coverage repeated on the real-4 netlists,53.2,0.0,10.1,0,0,27561.8
 real-5,2026-12-20,51c950d,GDS,31.2,0.0,13.3,0,0,27723.4
 real-5 sign-off,2026-12-20,3d09bb8,clean make signoff: SIGNOFF PASS,46.8,0.0,15.1,0,0,27538.5
+real-5 sign-off again,2026-12-20,d6c555a,clean make signoff with the scan enable check: SIGNOFF PASS,46.8,0.0,15.1,0,0,27538.5
