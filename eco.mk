@@ -137,7 +137,7 @@ eco-index-mutants: $(ECO_SOURCE)/design.json
 # The floorplan check is made for the placed layout, and on a routed one it fails items that the
 # clock trees and the repair buffers hide from it, the release's too. The ECO layout must fail no
 # item that the release passes.
-$(ECO_FLOW)/checks/floorplan_release.txt: $(ECO_RELEASE).def scripts/check_floorplan.py flow/settings.tcl
+$(ECO_FLOW)/checks/floorplan_release.txt: $(ECO_RELEASE).def scripts/check_floorplan.py flow/settings.tcl | $(ECO_FLOW)/views.done
 	@mkdir -p $(dir $@)
 	python3 scripts/check_floorplan.py --def $(ECO_RELEASE).def --chains $(ECO_BASE)/5_stitch.chains \
 		--settings flow/settings.tcl > $@ || true
