@@ -15,7 +15,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place route gds views picture unit-picture checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place route gds views picture unit-picture worst-paths worst-paths-cases checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -225,6 +225,18 @@ signoff-quick: gds
 
 signoff: gds views checks dft dft-cases bench-xcheck bench-xcheck-case
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
+
+# the worst path of each mode, corner and check in a sign-off run's reports, for the run records;
+# the bad input is a report whose path has no slack line
+SIGNOFF_TIMING ?= build/signoff/full/timing
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_TIMING) --title "Worst paths of $(SIGNOFF_TIMING)"
+
+worst-paths-cases:
+	rm -rf build/worst_paths_case && mkdir -p build/worst_paths_case/func/SS
+	cp tests/cases/worst_paths/setup.rpt build/worst_paths_case/func/SS/setup.rpt
+	! python3 scripts/worst_paths.py build/worst_paths_case --title case > build/worst_paths_case.log 2>&1
+	@grep -q 'no path in' build/worst_paths_case.log && echo "worst_paths case failed as expected: $$(cat build/worst_paths_case.log)"
 
 ci-flow: place timing check-floorplan-cases check-floorplan equiv signoff-early
 
