@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set micron [$block getDbUnitsPerMicron]
 set final [file rootname $stage_output]
 
 # a chain may grow this many flops beyond an even share of its domain
 set chain_slack 32
+# new flops that one scan enable net of the release takes
+set enable_room 4
 set placement_rounds 40
 # nets with more pins than this do not pull new cells toward them
 set pull_limit 40
@@ -72,9 +73,15 @@ foreach corner $corners {
 puts "eco function: release timing, [timing_figures]"
 
 set before {}
+set held {}
 foreach inst [$block getInsts] {
     if {[string match FILLER* [[$inst getMaster] getName]]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[$inst isDoNotTouch]} { dict set held [$inst getName] 1 }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { dict set held_nets [$net getName] 1 }
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -191,7 +198,8 @@ foreach name [dict keys $touched] {
 }
 puts "eco function: [llength $new_cells] cells and $ties ties added, $removed registers removed, [llength $swept] gates swept, $emptied nets emptied"
 
-# new cells at the centroid of the pins they connect to, found by rounds of averaging
+# new cells start at the centroid of the pins they connect to, found by rounds of averaging, and the
+# placer spreads them from there with every release cell held
 set is_new {}
 foreach cell $new_cells { dict set is_new [$cell getName] 1 }
 set place {}
@@ -264,25 +272,26 @@ foreach cell $new_cells {
 }
 
 # repair reaches the new logic alone: every other cell, every net that the edits left alone, and the
-# clock leaves and scan enables that new flops joined stay as they are
+# clock leaves that new flops joined stay as they are
 proc freeze {} {
     foreach inst [$::block getInsts] {
-        $inst setDoNotTouch [dict exists $::before [$inst getName]]
+        $inst setDoNotTouch [expr {[dict exists $::before [$inst getName]] || [dict exists $::held [$inst getName]]}]
     }
     foreach net [$::block getNets] {
-        if {![$net isSpecial]} { $net setDoNotTouch [expr {![dict exists $::touched [$net getName]]}] }
+        if {![$net isSpecial]} {
+            $net setDoNotTouch [expr {![dict exists $::touched [$net getName]] || [dict exists $::held_nets [$net getName]]}]
+        }
     }
     foreach flop [dict keys $::clock_roots] {
-        foreach pin {CLK SE} {
-            set term [[$::block findInst $flop] findITerm $pin]
-            if {$term ne "NULL" && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
-        }
+        set term [[$::block findInst $flop] findITerm CLK]
+        if {[$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
     }
 }
 
+# the release's own dont_touch cells and nets keep their mark
 proc thaw {} {
-    foreach inst [$::block getInsts] { $inst setDoNotTouch 0 }
-    foreach net [$::block getNets] { $net setDoNotTouch 0 }
+    foreach inst [$::block getInsts] { $inst setDoNotTouch [dict exists $::held [$inst getName]] }
+    foreach net [$::block getNets] { $net setDoNotTouch [dict exists $::held_nets [$net getName]] }
 }
 
 # only new and resized cells move
@@ -391,6 +400,36 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set occ_domain {u_occ_core core u_occ_pclk pclk}
+
+# The scan enable comes from the nearest release flop of the domain whose enable net has room,
+# since the new flops sit together and would otherwise all load one net of the enable tree.
+set enable_loads {}
+proc enable_near {flop domain} {
+    lassign [centre $flop] x y
+    set best NULL
+    set best_distance Inf
+    dict for {index chain} $::chains {
+        lassign $chain chain_domain members
+        if {$chain_domain ne $domain} continue
+        foreach member $members {
+            if {[dict exists $::is_new $member]} continue
+            set inst [$::block findInst $member]
+            set net [[$inst findITerm SE] getNet]
+            if {$net eq "NULL"} continue
+            set name [$net getName]
+            if {[dict exists $::enable_loads $name] && [dict get $::enable_loads $name] >= $::enable_room} continue
+            lassign [centre $inst] member_x member_y
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "NULL"} { error "eco function: no scan enable net of $domain has room for [$flop getName]" }
+    dict incr ::enable_loads [$best getName]
+    return $best
+}
 set linked 0
 foreach flop [lsort -command {apply {{a b} {
     lassign [centre $a] ax ay
@@ -431,7 +470,7 @@ foreach flop [lsort -command {apply {{a b} {
     set next [$block findInst $member]
     set scan_in [[$next findITerm SI] getNet]
     join_pin $flop SI $scan_in
-    join_pin $flop SE [[$next findITerm SE] getNet]
+    join_pin $flop SE [enable_near $flop $domain]
     join_pin $next SI [[$flop findITerm QN] getNet]
     lassign [dict get $chains $index] chain_domain members
     set position [lsearch -exact $members $member]
