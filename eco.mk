@@ -20,7 +20,7 @@ ifneq ($(FLOW),$(ECO_FLOW))
 
 .PHONY: eco-src eco-synth eco-edits eco-layout eco-views eco-checks eco-clocks eco-dft eco-scan-enable eco-index-mutants \
 	eco-xcheck eco-floorplan \
-	eco-equiv eco-equiv-synth eco-cec eco-cases signoff-eco signoff-eco-quick
+	eco-equiv eco-equiv-synth eco-cec eco-cases eco-picture signoff-eco signoff-eco-quick
 
 # patched sources
 $(ECO)/src.hash: FORCE
@@ -208,6 +208,12 @@ eco-equiv-synth: $(ECO_FLOW)/1_synth.v
 # bad inputs of the patch scripts, each of which must fail
 eco-cases:
 	python3 scripts/eco_patch.py selftest tests/cases/eco
+
+# the cells that the ECO added, removed and moved, over the release layout, for the run record
+runs/eco-cells.png: $(ECO_FINAL).def $(ECO_RELEASE).def scripts/eco_picture.py scripts/unit_picture.py
+	python3 scripts/eco_picture.py --before $(ECO_RELEASE).def --after $(ECO_FINAL).def --out $@ | tee $(ECO_FLOW)/final/eco_picture.log
+
+eco-picture: runs/eco-cells.png
 
 # sign-off of the ECO layout
 signoff-eco: eco-views eco-checks
