@@ -18,7 +18,7 @@ ECO_MODULES = u_replay_seq
 # same files as the base flow's, so it leaves them out.
 ifneq ($(FLOW),$(ECO_FLOW))
 
-.PHONY: eco-src eco-synth eco-edits eco-layout eco-views eco-checks eco-clocks eco-dft eco-scan-enable eco-index-mutants \
+.PHONY: eco-src eco-synth eco-edits eco-layout eco-views eco-checks eco-clocks eco-dft eco-scan-enable eco-index-mutants eco-cells \
 	eco-xcheck eco-floorplan \
 	eco-equiv eco-equiv-synth eco-cec eco-cases eco-picture signoff-eco signoff-eco-quick
 
@@ -158,7 +158,11 @@ eco-xcheck: $(ECO_SOURCE)/design.json
 		|| { tail -20 $(ECO_BENCH)/xcheck.log; echo "FAIL xcheck"; exit 1; }
 	$(call bench_check,$(ECO_BENCH)/xcheck.log)
 
-eco-checks: eco-clocks eco-dft eco-scan-enable eco-xcheck eco-floorplan eco-index-mutants
+# SLVT share and utilization, the placed figure taken from the release
+eco-cells: $(ECO_FINAL).def
+	python3 scripts/check_cells.py --def $(ECO_FINAL).def --earlier $(ECO_BASE)/6_placed.def
+
+eco-checks: eco-clocks eco-dft eco-scan-enable eco-cells eco-xcheck eco-floorplan eco-index-mutants
 
 # equivalence of the ECO netlist with the patched sources, scan held off, on a copy of the netlist
 # without the fill cells, which have no pins
