@@ -14,8 +14,9 @@ LAYOUT = TMPDIR=/tmp laypnr -no_init -no_splash -exit
 LAYOUT_HOOKS = tools/hooks
 LAYOUT_LOG_ERRORS = '^Error|\[ERROR|STA-0(138|349|351|353|354|361|363|366|471|472|473)'
 
-# equivalence
+# equivalence; the paired form compares a layout netlist with a synthesized one register by register
 EQUIVALENCE = tools/equiv.sh
+EQUIVALENCE_PAIRED = tools/equiv_paired.sh
 
 # pictures of a layout
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
