@@ -20,7 +20,7 @@ ifneq ($(FLOW),$(ECO_FLOW))
 
 .PHONY: eco-src eco-synth eco-edits eco-layout eco-views eco-checks eco-clocks eco-dft eco-scan-enable eco-index-mutants eco-cells \
 	eco-xcheck eco-floorplan \
-	eco-equiv eco-equiv-synth eco-cec eco-cases eco-picture signoff-eco signoff-eco-quick
+	eco-equiv eco-equiv-synth eco-equiv-paired eco-equiv-steps eco-cases eco-picture signoff-eco signoff-eco-quick
 
 # patched sources
 $(ECO)/src.hash: FORCE
@@ -162,7 +162,7 @@ eco-xcheck: $(ECO_SOURCE)/design.json
 eco-cells: $(ECO_FINAL).def
 	python3 scripts/check_cells.py --def $(ECO_FINAL).def --earlier $(ECO_BASE)/6_placed.def
 
-eco-checks: eco-clocks eco-dft eco-scan-enable eco-cells eco-xcheck eco-floorplan eco-index-mutants
+eco-checks: eco-clocks eco-dft eco-scan-enable eco-cells eco-xcheck eco-floorplan eco-index-mutants eco-equiv-steps
 
 # equivalence of the ECO netlist with the patched sources, scan held off, on a copy of the netlist
 # without the fill cells, which have no pins
@@ -172,46 +172,27 @@ $(ECO_FLOW)/equiv_netlist.v: $(ECO_FINAL).v
 eco-equiv: $(ECO_FLOW)/equiv_netlist.v $(ECO_FLOW)/1_synth.v
 	$(EQUIVALENCE) $(ECO_FLOW)/equiv $(ECO_FLOW)/equiv_netlist.v $(ECO_FLOW)/1_stages $(ECO_FLOW)/1_synth.files
 
-# Where the equivalence binding gives no answer, a second proof stands in: the ECO netlist against
-# the patched synthesis, each cut at its registers and blocks, which pair by name, compared as
-# combinational logic with scan held off. The synthesis itself is proved against the RTL by
-# eco-equiv-synth.
-YOSYS ?= yosys
-YOSYS_ABC ?= yosys-abc
-ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT,\
-	$(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))))
-
-$(ECO_FLOW)/cut/gold.v: $(ECO_FLOW)/1_synth.v scripts/eco_patch.py
-	@mkdir -p $(dir $@)
-	python3 scripts/eco_patch.py cut $< gold $@
-
-$(ECO_FLOW)/cut/gate.v: $(ECO_FLOW)/equiv_netlist.v scripts/eco_patch.py
-	@mkdir -p $(dir $@)
-	python3 scripts/eco_patch.py cut $< gate $@
-
-# both cuts as AIGs, which have the same ports in the same order
-$(ECO_FLOW)/cut/gold.aig $(ECO_FLOW)/cut/gate.aig &: $(ECO_FLOW)/cut/gold.v $(ECO_FLOW)/cut/gate.v
-	printf '%s\n' $(foreach lib,$(ECO_LIBERTY),'read_liberty -ignore_miss_func $(lib)') \
-		'read_verilog $(ECO_FLOW)/cut/gold.v $(ECO_FLOW)/cut/gate.v' 'hierarchy -check' 'flatten' 'techmap' \
-		'opt -fast' 'aigmap' 'design -save both' 'hierarchy -top gold' \
-		'write_aiger -map $(ECO_FLOW)/cut/gold.map $(ECO_FLOW)/cut/gold.aig' 'design -load both' 'hierarchy -top gate' \
-		'write_aiger -map $(ECO_FLOW)/cut/gate.map $(ECO_FLOW)/cut/gate.aig' > $(ECO_FLOW)/cut/aig.ys
-	$(YOSYS) -q -l $(ECO_FLOW)/cut/aig.log -s $(ECO_FLOW)/cut/aig.ys > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/cut/aig.log; exit 1; }
-	cmp $(ECO_FLOW)/cut/gold.map $(ECO_FLOW)/cut/gate.map
-
-eco-cec: $(ECO_FLOW)/cut/gold.aig $(ECO_FLOW)/cut/gate.aig
-	$(YOSYS_ABC) -c 'cec $(ECO_FLOW)/cut/gold.aig $(ECO_FLOW)/cut/gate.aig' > $(ECO_FLOW)/cut/prove.log 2>&1 \
-		|| { tail -5 $(ECO_FLOW)/cut/prove.log | cut -c1-400; exit 1; }
-	@grep -q 'Networks are equivalent' $(ECO_FLOW)/cut/prove.log \
-		|| { grep -E 'NOT EQUIVALENT|Verification failed|Output po' $(ECO_FLOW)/cut/prove.log | cut -c1-400; exit 1; }
-	@grep 'Networks are equivalent' $(ECO_FLOW)/cut/prove.log
-
+# The equivalence binding gives no answer on the ECO netlist against the RTL within its budget,
+# so the proof also goes in two steps: the patched synthesis against the RTL, and the ECO netlist
+# against the patched synthesis, register by register with scan held off.
 eco-equiv-synth: $(ECO_FLOW)/1_synth.v
 	$(EQUIVALENCE) $(ECO_FLOW)/equiv_synth $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/1_stages $(ECO_FLOW)/1_synth.files
+
+eco-equiv-paired: $(ECO_FLOW)/equiv_netlist.v $(ECO_FLOW)/1_synth.v
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	$(EQUIVALENCE_PAIRED) $(ECO_FLOW)/equiv_paired $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/equiv_netlist.v
+
+eco-equiv-steps: eco-equiv-synth eco-equiv-paired
 
 # bad inputs of the patch scripts, each of which must fail
 eco-cases:
 	python3 scripts/eco_patch.py selftest tests/cases/eco
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	@mkdir -p $(ECO)/cases
+	! $(EQUIVALENCE_PAIRED) $(ECO)/cases/wrong_gate tests/cases/equiv_paired/wrong_gate/golden.v \
+		tests/cases/equiv_paired/wrong_gate/candidate.v > $(ECO)/cases/wrong_gate.log 2>&1
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO)/cases/wrong_gate.log || { tail -5 $(ECO)/cases/wrong_gate.log; exit 1; }
+	@echo "wrong_gate failed as expected: $$(grep -m 1 -o 'Verdict: NOT-EQUIVALENT.*' $(ECO)/cases/wrong_gate.log)"
 
 # the cells that the ECO added, removed and moved, over the release layout, for the run record
 runs/eco-cells.png: $(ECO_FINAL).def $(ECO_RELEASE).def scripts/eco_picture.py scripts/unit_picture.py

@@ -666,7 +666,6 @@ class Patch:
         self.new_cells = {}
         self.new_nets = {}
         self.reused = 0
-        self.twins = {}
         self.ties = 0
 
     def inside(self, name):
@@ -729,7 +728,6 @@ class Patch:
         existing = self.routed_twin(value, support)
         if existing is not None:
             self.reused += 1
-            self.twins[net] = existing
             return ("net", existing)
         driver = patched.driver.get(net)
         if driver is None:
@@ -1062,53 +1060,6 @@ class Patch:
               f"{len(self.bridges)} scan links bridged, {len(self.dead)} gates swept")
 
 
-def cut_registers(netlist, module, output, skip_ports):
-    """The netlist's logic alone: every register and block output becomes an input port and every
-    register and block input an output port, named by register or block and pin, so that two
-    netlists of one design compare as combinational logic with their registers paired by name."""
-    def name(text):
-        return "\\" + text + " "
-
-    inputs, outputs, assigns, wires, cells = [], [], [], set(), []
-    for port, direction in sorted(netlist.ports.items()):
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in skip_ports):
-            continue
-        (inputs if direction == "input" else outputs).append(port)
-    for cell in sorted(netlist.cells):
-        kind = netlist.kind(cell)
-        if kind in ("sequential", "block"):
-            key = register_name(cell) if kind == "sequential" else cell
-            for pin, net in netlist.outputs(cell):
-                if net is not None:
-                    inputs.append(f"{key}/{pin}")
-                    assigns.append(f"  assign {name(net)} = {name(key + '/' + pin)};")
-                    wires.add(net)
-            for pin, net in netlist.inputs(cell):
-                if pin in INSERTED_PINS or net is None:
-                    continue
-                outputs.append(f"{key}/{pin}:in")
-                assigns.append(f"  assign {name(key + '/' + pin + ':in')} = {name(net)};")
-            continue
-        pins = [(pin, net) for pin, net in netlist.pins[cell].items() if net is not None]
-        if not pins:
-            continue
-        wires.update(net for _, net in pins)
-        connections = ", ".join(f".{pin}({name(net) if net not in ('1' + chr(39) + 'b0', '1' + chr(39) + 'b1') else net})"
-                                for pin, net in pins)
-        cells.append(f"  {netlist.master(cell)} {name(cell)} ({connections});")
-    ports = inputs + outputs
-    wires -= set(ports)
-    wires -= {"1'b0", "1'b1"}
-    lines = [f"module {module} ({', '.join(name(port) for port in ports)});"]
-    lines += [f"  input {name(port)};" for port in inputs]
-    lines += [f"  output {name(port)};" for port in outputs]
-    lines += [f"  wire {name(net)};" for net in sorted(wires)]
-    lines += cells + assigns + ["endmodule", ""]
-    Path(output).write_text("\n".join(lines))
-    print(f"eco_patch: {netlist.path} cut into {len(cells)} gates, {len(inputs)} inputs and {len(outputs)} outputs "
-          f"in {output}")
-
-
 def failed_items(path):
     """The items that a run of the floorplan check failed, without their details."""
     text = Path(path).read_text() if Path(path).is_file() else ""
@@ -1148,11 +1099,6 @@ def main():
     edits.add_argument("--skip-port", action="append", default=["scan_out*"])
     edits.add_argument("--liberty", default=str(LIBERTY))
     edits.add_argument("--out", required=True)
-    cut = sub.add_parser("cut", help="the logic between registers, for a combinational comparison")
-    cut.add_argument("netlist")
-    cut.add_argument("module")
-    cut.add_argument("output")
-    cut.add_argument("--skip-port", action="append", default=["scan_out*", "scan_in*"])
     floorplan = sub.add_parser("floorplan", help="failures of the floorplan check, release against ECO")
     floorplan.add_argument("release")
     floorplan.add_argument("eco")
@@ -1166,8 +1112,6 @@ def main():
     lef = read_lefs([KIT / "lef" / name for name in LEFS])
     if args.command == "names":
         check_register_names(Netlist(args.base, lef), Netlist(args.patched, lef), args.module)
-    elif args.command == "cut":
-        cut_registers(Netlist(args.netlist, lef), args.module, args.output, args.skip_port)
     elif args.command == "edits":
         check_scan_twin(args.liberty)
         base, patched, routed = Netlist(args.base, lef), Netlist(args.patched, lef), Netlist(args.routed, lef)
