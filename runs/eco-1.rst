@@ -144,8 +144,23 @@ Equivalence
 -----------
 
 The equivalence binding gave no answer on the whole ECO netlist against the patched RTL
-(inconclusive after its budget), as it had on the first, faulty ECO database. That database
-copied the index registers' next state wrongly, and the sign-off's ``rtl`` and ``gatesim``
-checks failed on it (24 registers, and the ``index_clear`` and ``random`` runs on the
-netlist). The patch script was mended. The sign-off's ``equiv`` and ``rtl`` checks of the
-clean run are the proof of record for the final database.
+within its 900 s budget (``make eco-equiv``), though it proves the release netlist against
+the base RTL and the patched synthesis against the patched RTL in about 45 s each. The
+proof therefore goes in two steps, ``make eco-equiv-steps``, which joined ``make
+eco-checks`` after the clean build. Run by hand at commit 3532e4e on a database equal to
+the clean build's (same DEF, netlist and synthesis, by checksum):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0
+
+The first line proves the patched synthesis equal to the patched RTL, the second the ECO
+netlist equal to that synthesis, register by register with scan held off. A netlist with
+one gate changed fails the second step (``tests/cases/equiv_paired``, ``make eco-cases``).
+
+A first ECO database copied the next state of ``oldest_index`` wrongly in a rare case:
+the patch had joined a leaf to a routed net that matched on random patterns but had other
+inputs. A trial sign-off run on it failed ``rtl`` (24 registers) and ``gatesim`` (the
+``index_clear`` and ``random`` runs on the netlist). The patch now joins a leaf to a routed
+net only when its inputs are the same, and the clean build's database passes both.
