@@ -96,6 +96,7 @@ set new_flops {}
 set clock_roots {}
 set removed 0
 set swept {}
+set renames {}
 set ties 0
 set tie_master [dict create H [lindex $tie_cells 0] L [lindex $tie_cells 2]]
 set handle [open $::env(ECO_EDITS)]
@@ -160,6 +161,10 @@ while {[gets $handle line] >= 0} {
         }
         sweep {
             lappend swept [find_inst [lindex $words 1]]
+        }
+        rename {
+            lassign $words - name new_name
+            dict set renames $name $new_name
         }
         default {
             error "eco function: cannot read '$line'"
@@ -541,6 +546,23 @@ if {$markers > 0} { error "eco function: the router left $markers markers" }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Registers whose synthesis suffix changed take their patched names last, so that every step
+# above finds them by their release names. The chain listing follows.
+dict for {name new_name} $renames {
+    if {![[find_inst $name] rename [escaped $new_name]]} { error "eco function: cannot rename $name" }
+}
+set listing [open $::env(ECO_CHAINS_OUTPUT) w]
+dict for {index chain} $chains {
+    lassign $chain domain members
+    set members [lmap member $members {
+        set plain [string map {\\[ [ \\] ]} $member]
+        expr {[dict exists $renames $plain] ? [escaped [dict get $renames $plain]] : $member}
+    }]
+    puts $listing "$index $domain [llength $members] [join $members]"
+}
+close $listing
+puts "eco function: [dict size $renames] registers renamed to the patched synthesis"
 
 # the database and DEF go out before extraction
 write_db $stage_output

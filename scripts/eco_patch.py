@@ -1039,6 +1039,13 @@ class Patch:
         lines += [f"remove {self.routed_registers[name]}" for name in self.removed]
         lines.append("# gates left without loads")
         lines += [f"sweep {cell}" for cell in self.dead]
+
+        # a kept register whose suffix changed takes the patched synthesis's name, by which
+        # sign-off pairs it with that netlist
+        patched_registers = self.patched.registers()
+        lines.append("# registers renamed to the patched synthesis")
+        lines += [f"rename {cell} {patched_registers[name]}" for name, cell in sorted(self.routed_registers.items())
+                  if name in patched_registers and name not in self.removed and patched_registers[name] != cell]
         Path(path).parent.mkdir(parents=True, exist_ok=True)
         Path(path).write_text("\n".join(lines) + "\n")
 

@@ -115,7 +115,7 @@ reason = "functional ECO of release 1.1 on the routed release 1.0 database"
 except = [
     "u_replay_seq.restart_valid*", "u_replay_seq.restart_seq*", "u_replay_seq.restart_distance*",
     "u_replay_seq.clear_pending*", "u_replay_seq.index_zero*", "u_replay_seq.pointer_load*",
-    "u_replay_seq.search_slot*",
+    "u_replay_seq.search_slot*", "u_replay_seq.oldest_index*",
     "_079792_", "_082321_", "_082323_", "_082324_", "_082325_", "_082326_", "_082327_", "_082328_",
     "_082333_", "_082456_", "_082457_", "_082519_", "_082520_", "_082521_", "_082522_", "_082523_",
     "_082524_", "_082526_", "_082527_", "_082528_", "_082531_", "_082533_", "_082534_", "_082535_",
@@ -150,9 +150,10 @@ except = [
     "_119981_", "hold13156", "hold13351", "rebuffer1461", "rebuffer1835", "rebuffer6913", "rebuffer6948", "rebuffer6949",
 ]
 
-# The patched synthesis gives 136 new registers and 2,246 gates, 2,382 cells that the patch copies,
-# and repair may add a tenth. It removes 20 registers and sweeps 256 gates. Every release cell keeps
-# its place and size. The nets of the new cells (about 2,450) and the release nets that gain or lose
+# The patched synthesis gives 136 new registers and 2,247 gates, 2,383 cells that the patch copies,
+# and repair may add a tenth. It removes 20 registers and sweeps 256 gates, and the 16 bits of
+# oldest_index, whose synthesis suffix changed, take the patched names, so they count as removed
+# and added once more. Every release cell keeps its place and size. The nets of the new cells (about 2,450) and the release nets that gain or lose
 # a pin (about 400) are routed again, with a fifth more for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
@@ -160,7 +161,7 @@ max = 2650.0
 
 [[goal]]
 figure = "cells_removed"
-max = 276.0
+max = 292.0
 
 [[goal]]
 figure = "cells_resized"
