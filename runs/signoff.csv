@@ -14,3 +14,18 @@ flit_dll,setup_slack_ns,0.046776
 flit_dll,synth_cells,67631
 flit_dll,timed_endpoints,88226
 flit_dll,wire_length_um,657834
+flit_dll_eco,bench_rx_pclk_per_flit,8
+flit_dll_eco,bench_tx_pclk_per_flit,8
+flit_dll_eco,cell_area_um2,12213.6
+flit_dll_eco,core_area_um2,54020.9
+flit_dll_eco,die_area_um2,55184.9
+flit_dll_eco,excepted_endpoints,24890
+flit_dll_eco,exceptions,58
+flit_dll_eco,hold_slack_ns,0.015117
+flit_dll_eco,max_delays_ns,7.8889
+flit_dll_eco,period_ns,0.8889
+flit_dll_eco,power_mw,104.846
+flit_dll_eco,setup_slack_ns,0.043674
+flit_dll_eco,synth_cells,70203
+flit_dll_eco,timed_endpoints,88922
+flit_dll_eco,wire_length_um,671543
