@@ -20,6 +20,10 @@ MUTANTS = [
     ("search slot not moved", "    end else if (ack_valid) begin\n      search_slot <= ack_oldest_slot;",
      "    end else if (1'b0) begin\n      search_slot <= ack_oldest_slot;"),
     ("rotation select inverted", "if (!search_slot[stage]) begin", "if (search_slot[stage]) begin"),
+    ("one rotated bit inverted after the rotation by 32",
+     "zero_rotated[stage + 1] = (zero_rotated[stage] >> (1 << stage)) | (zero_rotated[stage] << (128 - (1 << stage)));",
+     "zero_rotated[stage + 1] = ((zero_rotated[stage] >> (1 << stage)) | (zero_rotated[stage] << (128 - (1 << stage)))) "
+     "^ ((stage == 5) ? (128'(1) << 124) : 128'(0));"),
     ("rotation one place short", "zero_rotated[0] = zero_reversed;", "zero_rotated[0] = {zero_reversed[0], zero_reversed[127:1]};"),
     ("priority to the far flit", "zero_distance[level][place] = zero_found[level - 1][2 * place] ?",
      "zero_distance[level][place] = !zero_found[level - 1][2 * place + 1] ?"),
