@@ -1,0 +1,208 @@
+Release 1.1 sign-off
+====================
+
+Release 1.1 is the real-5 layout with ECO 1 (runs/eco-1.rst). It is signed off by
+``signoff/flit_dll_eco.toml``, which includes the same limits file as release 1.0, takes the
+patched synthesis netlist as its synthesis netlist, and freezes the ports, pin shapes, pin
+order, outline, placement and clock trees of the release 1.0 database, with goals on the
+size of the change.
+
+Clean run of 9eed367
+--------------------
+
+``make signoff-eco`` ran from a fresh clone of commit 9eed367 with an empty build folder
+(``FLOW_THREADS=8 make -j 4 signoff-eco``), with sign-off 1.6d, while a CI trial shared the
+machine for part of it. It built release 1.0, the ECO and its views, passed every own
+check (runs/eco-1.rst), and ended:
+
+.. code-block:: text
+
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=70203 die_area_um2=55185 core_area_um2=54021 cell_area_um2=12214 wire_length_um=6.7154e+05 power_mw=104.85 period_ns=0.8889 setup_slack_ns=0.043674 hold_slack_ns=0.015117 timed_endpoints=88922 exceptions=58 excepted_endpoints=24890 max_delays_ns=7.8889
+   SIGNOFF FAIL flit_dll_eco (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 4533 s
+           fail registers: 24 of 13677 registers' next states differ from the synthesised netlist: u_replay_seq.oldest_index[0], u_replay_seq.oldest_index[1], ...
+           note: 8 registers of the synthesised netlist have no partner: u_replay_seq.oldest_index[0], ...
+           note: 8 registers of the final netlist have no partner: u_replay_seq.oldest_index[10], ...
+
+The 16 bits of ``oldest_index`` are kept by the ECO, under their release names
+(``$_DFF_P_``), while the patched synthesis gives them an enable and the suffix
+``$_DFFE_PP_``. The equiv check pairs registers by name and paired half of them wrongly,
+which made 24 registers differ. The ``rtl`` check against the RTL, ``gatesim`` on the
+netlist (24 of 24 runs) and the project's two-step proof, register by register, all passed
+on the same database. Commit 309f14d renames the kept registers to the patched synthesis's
+names as the last step of the ECO, and counts them in the frozen goals (16 more cells
+removed and added). No figure that sign-off records changes with the names.
+
+Figures of the run, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0 (d6c555a)
+     - Release 1.1 (9eed367)
+   * - Setup slack, worst of every mode and corner
+     - +46.8 ps
+     - +43.7 ps
+   * - Hold slack, worst
+     - +15.1 ps
+     - +15.1 ps
+   * - Clock slew at register pins
+     - 29.6 ps
+     - 38.7 ps
+   * - Static IR drop
+     - 2.71% (17.1 mV)
+     - 2.71% (17.1 mV)
+   * - Power at the workload
+     - 104.6 mW
+     - 104.8 mW
+   * - Synthesized cells
+     - 67,631
+     - 70,203
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 
+     - 2,496, 276, 0, 0; 3,303 (goals 2,650, 276, 0, 0; 3,500)
+   * - Line and branch coverage
+     - 93.8%, 95.1%
+     - 94.0%, 95.4%
+   * - Mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - DRC beyond a stock block, router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+The worst setup path moved into the replay sequencer. ``window_oldest`` now also feeds the
+copied cones of the new logic, and its path to ``pointer_seq`` lost 11.8 ps, most likely for that load (it was the
+third worst in release 1.0, at +55.5 ps). The clock slew rose at the leaves that took the
+new flops. Both remain inside their limits.
+
+Two mutants survived, both in the new logic. Mutant 1 inverts bit 124 after the rotation
+by 32, which corrupts the flag 60 or 124 places before the new oldest flit when bit 5 of
+its slot is 0. The top-level bench sees an index only through an armed fault slot, and no
+run releases more than 60 flits at once before a replay. The sequencer's unit test now
+has a phase of long releases that catches it (``tx_flit_index is 60, expected 618``), and the
+hand-made mutant list holds it. Mutant 28 inverts the low distance bit chosen between the
+flags 96 and 97 places back; no test places a clear that far behind a replayed oldest
+flit. The bar (26 of 30) is met, and neither survivor is answered in the top-level bench
+yet.
+
+Worst paths
+-----------
+
+From the timing reports of this run, by ``make worst-paths``:
+
+.. list-table:: Worst paths of the clean sign-off run of release 1.1 (commit 9eed367)
+   :header-rows: 1
+   :widths: 10 7 24 26 11 7 15
+
+   * - Mode, corner
+     - Check
+     - Start point
+     - End point
+     - Clocks
+     - Slack (ps)
+     - Units
+   * - func, SS
+     - setup
+     - ``u_replay_seq.window_oldest[5]``
+     - ``u_replay_seq.pointer_seq[8]``
+     - pclk to pclk
+     - +43.7
+     - replay_seq
+   * - func, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - pclk to pclk
+     - +45.0
+     - line_regs
+   * - func, FF
+     - setup
+     - ``host_out_ready``
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk to core_clk
+     - +241.9
+     - port to cfg_decoder
+   * - func, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - core_clk to core_clk
+     - +15.1
+     - cfg_decoder
+   * - shift, SS
+     - setup
+     - ``u_occ_pclk.u_scan_en_sync.stage2``
+     - ``u_occ_pclk.pulse_state[0]``
+     - pclk to pclk
+     - +262.2
+     - occ_pclk
+   * - shift, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - scan_clk to scan_clk
+     - +45.0
+     - line_regs
+   * - shift, FF
+     - setup
+     - ``u_occ_pclk.pulse_state[0]``
+     - ``u_occ_pclk.pulse_state[1]``
+     - pclk to pclk
+     - +616.9
+     - occ_pclk
+   * - shift, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - scan_clk to scan_clk
+     - +15.1
+     - cfg_decoder
+   * - capture, SS
+     - setup
+     - ``u_replay_seq.window_oldest[5]``
+     - ``u_replay_seq.pointer_seq[8]``
+     - pclk_occ to pclk_occ
+     - +43.7
+     - replay_seq
+   * - capture, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - pclk_occ to pclk_occ
+     - +45.0
+     - line_regs
+   * - capture, FF
+     - setup
+     - ``host_out_ready``
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk_occ to core_clk_occ
+     - +250.4
+     - port to cfg_decoder
+   * - capture, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - core_clk_occ to core_clk_occ
+     - +15.1
+     - cfg_decoder
+
+Every worst path launches and captures on one clock. The worst setup path runs inside the
+replay sequencer, from ``window_oldest`` through the window compare to ``pointer_seq``. To
+gain 50 ps there, the first step would be to give the copied cones their own copies of the
+window registers, as the search already has in ``search_slot``, so that the release path
+regains the load it had in release 1.0 (11.8 ps); the rest would have to come from the
+compare itself (``between`` and ``not_after`` on 10-bit numbers), by moving the window
+distance into a register a cycle earlier. The packer's scheduler path of release 1.0
+(+46.8 ps) is the next one.
+
+Later runs
+----------
+
+The clean ``make signoff-eco`` of commit 309f14d and ``signoff run signoff/flit_dll_eco.toml
+--release`` on its build, at commit 011461a, had not ended when this record was written.

@@ -14,39 +14,50 @@ The picture shows the real-5 layout. It is drawn by `make unit-picture`
 and the logic cells that synthesis numbered take the unit of the registers and macros
 they connect to, so the borders between small units are approximate.
 
-**Signed off.** The clean `make signoff` of commit 3d09bb8 gave **SIGNOFF PASS** (28 checks
-passed, none pending), and every one of the project's own checks passed in the same run
-([runs/real-5-signoff.rst](runs/real-5-signoff.rst)). Release 1.0 rests on that run; see
-*Release* below.
+**Release 1.0 is signed off.** Two clean `make signoff` runs, of commits 3d09bb8 and
+d6c555a, gave **SIGNOFF PASS** (28 checks passed, none pending), and every one of the
+project's own checks passed in each ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)).
+**Release 1.1** adds exact index tracking for replays (a repeated index clear no longer
+gives replays wrong indices) as a functional ECO on the routed release 1.0 layout
+([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is not signed off yet**: the clean
+`make signoff-eco` of commit 9eed367 gave SIGNOFF FAIL with 28 checks passed and one failed
+(`equiv`, 24 registers, from a naming of 16 kept registers that sign-off could not pair),
+mended at 309f14d; see *Release*.
 
 ## Targets and results
 
-The RTL is frozen at 806f7fb. The layout is real-5, built by the flow of commit 3d09bb8 from a
-clean checkout. Figures marked *sign-off* come from the whole sign-off run of that build
-(`make signoff`, [runs/real-5-signoff.rst](runs/real-5-signoff.rst)), the others from the
-check or run named.
+The release 1.0 RTL is frozen at 806f7fb. Its layout is real-5, built by the flow from a
+clean checkout; figures marked *sign-off* come from the whole sign-off run of that build
+([runs/real-5-signoff.rst](runs/real-5-signoff.rst)). Release 1.1 is that layout with ECO 1,
+built by `make signoff-eco` from a clean checkout of commit 9eed367; its figures come from
+that run ([runs/eco-1.rst](runs/eco-1.rst), [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)),
+whose layout differs from that of commit 309f14d only in the names of 16 registers.
+A dash means the figure is the release 1.0 one, unchanged by the ECO.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, every mode, SS/TT/FF, extracted | 0 ps | +46.8 ps (func and capture, SS) | sign-off |
-| Hold slack, every mode and corner | 0 ps | +15.1 ps (FF) | sign-off |
-| Insertion delay, pin to sink, func / capture | 350 ps | 285.9 / 325.2 ps (pclk), 221.7 / 262.2 ps (core_clk) | `make check-clocks` |
-| Clock skew per domain, registers and SRAMs | 80 ps | 24.0 ps (pclk), 11.2 ps (core_clk) | `make check-clocks` |
-| Clock slew at register pins, typical | 60 ps | 29.6 ps | sign-off |
-| SLVT share of cells | 25% | 0% | `make check-cells` |
-| Static IR drop, worst rail | 3% | 2.71% (17.1 mV) | sign-off |
-| Utilization, placed after scan and before the tree | 50% | 50.4% (51.3% routed) | flow and sign-off |
-| Die area, outline fixed at RTL freeze | 55,185 um2, 3:1 | 55,184.9 um2 (404.73 x 136.35 um) | sign-off |
-| DRC beyond a stock block, LVS, routing | none | 0 markers, LVS clean, 0 router violations | sign-off |
-| TX throughput, pclk cycles per scripted flit | 8.0 | 8.0 | sign-off bench (`workload`) |
-| RX throughput, pclk cycles per flit | 8.0 | 8.0 | sign-off bench (`workload`) |
-| First replayed beat after the last beat of a NAK flit | 14 pclk cycles | 13 | bench `replay` |
-| Cells, synthesized, twice the plan at most | 98,000 | 67,631 (49,000 planned) | sign-off |
-| Line and branch coverage | 90% | 93.8%, 95.1% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | sign-off |
-| OCC capture pulses, slow and fast SDF | two full-width pulses | two for each of 12 requests, high and low at least 0.440 ns (core_clk), 0.497 ns (pclk) | `make dft` |
-| Scan chains | shift every flop in order | 8 chains (3 x 1,439 core_clk, 5 x about 1,842 pclk), every flop in place | `make dft` |
-| Power at the workload | | 104.6 mW (71.6 mW in the SRAMs, an estimate) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Setup slack, every mode, SS/TT/FF, extracted | 0 ps | +46.8 ps (func and capture, SS) | +43.7 ps (func and capture, SS) | sign-off |
+| Hold slack, every mode and corner | 0 ps | +15.1 ps (FF) | +15.1 ps (FF) | sign-off |
+| Insertion delay, pin to sink, func / capture | 350 ps | 285.9 / 325.2 ps (pclk), 221.7 / 262.2 ps (core_clk) | 286.2 / 325.5 ps (pclk), core_clk unchanged | `make check-clocks`, `make eco-clocks` |
+| Clock skew per domain, registers and SRAMs | 80 ps | 24.0 ps (pclk), 11.2 ps (core_clk) | 22.9 ps (pclk), 11.2 ps (core_clk) | as above |
+| Clock slew at register pins, typical | 60 ps | 29.6 ps | 38.7 ps | sign-off |
+| scan_en against the capture protocol, both corners | 2,970 ps (pclk fall) | 1,023.1 ps of slack | 1,020.6 ps of slack | `make check-scan-enable`, `make eco-scan-enable` |
+| SLVT share of cells | 25% | 0% | 0% | `make check-cells`, `make eco-cells` |
+| Static IR drop, worst rail | 3% | 2.71% (17.1 mV) | 2.71% (17.1 mV) | sign-off |
+| Utilization, placed after scan and before the tree | 50% | 50.4% (51.3% routed) | 51.8% routed | flow and sign-off |
+| Die area, outline fixed at RTL freeze | 55,185 um2, 3:1 | 55,184.9 um2 (404.73 x 136.35 um) | same outline (frozen) | sign-off |
+| DRC beyond a stock block, LVS, routing | none | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | sign-off |
+| TX throughput, pclk cycles per scripted flit | 8.0 | 8.0 | 8.0 | sign-off bench (`workload`) |
+| RX throughput, pclk cycles per flit | 8.0 | 8.0 | 8.0 | sign-off bench (`workload`) |
+| First replayed beat after the last beat of a NAK flit | 14 pclk cycles | 13 | 13 | bench `replay` |
+| Replays keep their first index over any number of clears | every replay | no (two clears) | yes | bench `index_clear`, unit test |
+| Cells, synthesized, twice the plan at most | 98,000 | 67,631 (49,000 planned) | 70,203 | sign-off |
+| ECO size: cells added, removed, moved and resized, nets rerouted | 2,650, 276, 0, 0, 3,500 | | 2,496, 276, 0, 0, 3,303 | sign-off `frozen` |
+| Line and branch coverage | 90% | 93.8%, 95.1% | 94.0%, 95.4% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 (the two survivors lie in the new logic, see Status) | sign-off |
+| OCC capture pulses, slow and fast SDF | two full-width pulses | two for each of 12 requests, high and low at least 0.440 ns (core_clk), 0.497 ns (pclk) | the same | `make dft`, `make eco-dft` |
+| Scan chains | shift every flop in order | 8 chains (3 x 1,439 core_clk, 5 x about 1,842 pclk), every flop in place | 8 chains (pclk 1,840 to 1,897), every flop in place | as above |
+| Power at the workload | | 104.6 mW (71.6 mW in the SRAMs, an estimate) | 104.8 mW (71.6 mW in the SRAMs, an estimate) | sign-off |
 
 Every figure that depends on an SRAM rests on its typical-only timing view or on the
 stated macro power, and is an estimate. The planned size was corrected from 49,000 to
@@ -55,32 +66,46 @@ the lowest value of its range (see the specification, Size).
 
 ## Status
 
-RTL freeze was declared at 806f7fb, with the outline above. From then on an RTL change
-needs a reason from a report, a review or a failing test, named in its commit; there has
-been none.
+RTL freeze was declared at 806f7fb, with the outline above, and release 1.0 keeps that
+RTL. Release 1.1 changes the replay sequencer only, by patches in `eco/` that make applies
+to a copy, so `make signoff` still rebuilds and signs off release 1.0, and
+`make signoff-eco` builds release 1.0 and then the ECO on it.
 
 Closed: the specification and interface, the Murphi models of the replay protocol and
-the sequencer pipeline, the RTL of every unit, the bench (eleven runs) with its reference
-model, coverage and mutants, the constraints of the three modes, the flow from RTL to
-GDS, the hand-off views (GDS, LEF, pin order, a Liberty model per mode and corner,
-stand-alone SDC per mode, netlist, SPEF, SDF per corner, scan chain description), and
-the project's own checks: floorplan and scan targets, clock insertion and skew, SLVT
-share, scan shift through every chain with the flop order, the OCC simulations with the
-slow and fast SDF, the four-state reset check and the ten unit testbenches
-(`make unit-tests`, outside `make signoff`).
+the sequencer pipeline, the RTL of every unit, the bench (eleven runs, twelve in 1.1) with
+its reference model, coverage and mutants, the constraints of the three modes, the flow
+from RTL to GDS, the functional ECO of release 1.1 with its review (design review rows E1
+to E3), hand-made mutants and sign-off configuration, the hand-off views (GDS, LEF, pin
+order, a Liberty model per mode and corner, stand-alone SDC per mode, netlist, SPEF, SDF
+per corner, scan chain description) of both releases, and the project's own checks:
+floorplan and scan targets, clock insertion and skew, SLVT share, scan enable timing
+against the capture protocol, scan shift through every chain with the flop order, the OCC
+simulations with the slow and fast SDF (the three-pulse bad case now fails timed too), the
+four-state reset check and the ten unit testbenches (`make unit-tests`, outside
+`make signoff`).
 
 Open, and known weaknesses:
 
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
-- A second index clear while flits sent before the first are still outstanding replays
-  them with wrong indices, and a core reset with pclk stopped leaves the host stream
-  closed until pclk runs. Both are in the specification.
-- Equivalence proves the placed netlist with registers free, not paired one to one.
+- A core reset with pclk stopped leaves the host stream closed until pclk runs. In
+  release 1.0 a second index clear while flits sent before the first are still
+  outstanding replays them with wrong indices; release 1.1 mends that.
+- Equivalence by the project's binding proves the placed release 1.0 netlist with
+  registers free, not paired one to one, and gave no answer on the whole ECO netlist;
+  the sign-off's `equiv` and `rtl` checks stand for both.
+- Two of sign-off's 30 drawn mutants survive in the new index logic. One inverts a bit of
+  the rotation after its stage of 32; the unit test now catches it (a phase of long
+  releases), but the top-level bench does not, because an index is seen at the ports only
+  through an armed fault slot. The other inverts one distance bit of the priority tree for
+  a zero-index flit 96 or 97 places back; no test reaches it yet.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - The timed OCC runs have timing checks off, so setup and hold inside the OCC rest on
   static timing, and cells that a bad case adds have no delays in them
   ([runs/dft-occ-sdf.rst](runs/dft-occ-sdf.rst)).
+- The flow constraints time `scan_en` only as a scan input, so a later layout's repair
+  would not see the capture protocol's bound; the own check does
+  ([runs/scan-enable-timing.rst](runs/scan-enable-timing.rst)).
 - The flow's two-corner sessions pass by one arc of the fast RVT XOR2 and XNOR2 cells, so
   the flow's fast hold through them can be optimistic; sign-off keeps every arc
   ([runs/fast-library-arcs.rst](runs/fast-library-arcs.rst)).
@@ -93,15 +118,14 @@ Releases are recorded here by commit. The repository holds no release tags.
 
 | Release | Commit | Sign-off runs | Verdict |
 |---|---|---|---|
-| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included) |
+| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks) |
+| 1.1 (candidate) | 011461a | clean `make signoff-eco` of 9eed367; clean `make signoff-eco` of 309f14d and `signoff run signoff/flit_dll_eco.toml --release` on its build at 011461a | SIGNOFF FAIL (28 passed, `equiv` failed); both later runs not finished at this commit |
 
 Release 1.0 rests on the clean `make signoff` of commit 3d09bb8 and on the release run on
 the same build after its figures were committed (runs/signoff.csv), which passed with
 its record check among the 29 (the figures within 2% of runs/signoff.csv) and nothing
-open. The commits after 3d09bb8 change documents, run records, CI orchestration, the
-layout logs' error patterns and the unit test target, none of which the sign-off run
-reads. The hand-off views are made by `make views` and described in
-[doc/integration.rst](doc/integration.rst).
+open. The hand-off views are made by `make views` (release 1.0) and `make eco-views`
+(release 1.1), and described in [doc/integration.rst](doc/integration.rst).
 
 ## Documents
 
@@ -116,16 +140,21 @@ listed in [tools/README.rst](tools/README.rst). Run records are in [runs/](runs/
 ## Building and testing
 
 The test command is `make ci`, which [.ci/run](.ci/run) calls from an empty build folder.
-It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks beside the
-flow through detailed placement, the placed timing, the floorplan and scan check with its
-bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off of
-the placed layout. A trial in a fresh clone with an empty HOME and an empty build folder, at commit
-c5cfe13, passed 7 of 7 in 15 minutes while a sign-off run shared the machine.
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks, and the
+`design` and `bench` checks of the release 1.1 configuration on the patched copy, beside
+the flow through detailed placement, the placed timing, the floorplan and scan check with
+its bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off
+of the placed layout. A trial in a fresh clone with an empty HOME and an empty build
+folder, at commit fa966bc, passed 8 of 8 in 18 minutes while the clean `make signoff-eco`
+shared the machine.
 
-`make signoff` is the whole chain from a clean checkout: synthesis to GDS, the hand-off
-views (`make views`), the project's own checks (`make checks`, `make dft`,
+`make signoff` is the whole chain of release 1.0 from a clean checkout: synthesis to GDS,
+the hand-off views (`make views`), the project's own checks (`make checks`, `make dft`,
 `make dft-cases`, the four-state reset check) and the whole sign-off run with `--record`,
-about 80 minutes. Other targets: `make bench` (every bench run in the simulator),
+about 80 minutes. `make signoff-eco` builds release 1.0 and then release 1.1 on it: the
+patched copy (`make eco-src`), its synthesis, the ECO stage on the routed database, the
+views (`make eco-views`), the own checks on the ECO layout (`make eco-checks`) and the
+whole sign-off run of `signoff/flit_dll_eco.toml` with `--record`. Other targets: `make bench` (every bench run in the simulator),
 `make model` (the Murphi models, outside CI), `make flow`, `make route`, `make gds` and
 `make unit-picture`. `build/` is expected to be a link to a folder outside the work tree,
 for example `ln -s /var/cache/flit_dll/build build`.
