@@ -57,13 +57,14 @@
      acks_on = 1;
      for (int phase = 0; phase < 6; phase++) begin
        cfg_replay_timeout = (phase % 3 == 0) ? 16'd0 : 16'($urandom_range(40, 600));
-@@ -885,6 +889,27 @@
+@@ -885,6 +889,43 @@
      fifo_rate = 0;
      run_cycles(8000);
  
 +    // long releases: windows filled without a clear, each cut by a field deep in it, so that the
 +    // new oldest flit's index comes from the old one across many flits
 +    clear_rate = 0;
++    cfg_index_clear = 1'b0;
 +    nak_weight = 40;
 +    selective_weight = 40;
 +    junk_weight = 0;
@@ -71,6 +72,21 @@
 +    for (int round = 0; round < 48; round++) begin
 +      acks_on = 0;
 +      fifo_rate = 60;
++      run_cycles(1200);
++      acks_on = 1;
++      ack_rate = 100;
++      run_cycles(12);
++    end
++
++    // the same with one clear as each refill starts, so that the nearest flit of index 0 lies
++    // anywhere up to 127 places behind the new oldest flit
++    for (int round = 0; round < 160; round++) begin
++      acks_on = 0;
++      fifo_rate = 60;
++      clear_rate = 10000;
++      run_cycles(1);
++      clear_rate = 0;
++      cfg_index_clear = 1'b0;
 +      run_cycles(1200);
 +      acks_on = 1;
 +      ack_rate = 100;
@@ -85,7 +101,7 @@
      // a line reset in the middle of traffic
      fifo_rate = 30;
      run_cycles(3000);
-@@ -897,8 +922,11 @@
+@@ -897,8 +938,11 @@
               seen_quiet_nak_choice, seen_jump, seen_expiry, seen_force);
      $display("replay_seq: index clears %0d, restarts released %0d, full windows %0d, wraps %0d, selective dropped %0d",
               seen_clear, seen_restart_crossed, seen_full_window, seen_wrap, seen_selective_dropped);

@@ -27,6 +27,10 @@ MUTANTS = [
     ("rotation one place short", "zero_rotated[0] = zero_reversed;", "zero_rotated[0] = {zero_reversed[0], zero_reversed[127:1]};"),
     ("priority to the far flit", "zero_distance[level][place] = zero_found[level - 1][2 * place] ?",
      "zero_distance[level][place] = !zero_found[level - 1][2 * place + 1] ?"),
+    ("distance bit of the pair 96 and 97 inverted",
+     "                                                                          : zero_distance[level - 1][2 * place + 1];\n",
+     "                                                                          : zero_distance[level - 1][2 * place + 1];\n"
+     "          zero_distance[level][place][0] = zero_distance[level][place][0] ^ (level == 1 && place == 48);\n"),
     ("release bound one shorter", "({1'b0, zero_distance[7][0]} < release_count)", "({1'b0, zero_distance[7][0]} + 8'd1 < release_count)"),
     ("search ignored", "assign released_index = zero_in_release ?", "assign released_index = 1'b0 ?"),
     ("empty window not followed", "if (window_count == 8'd0) begin\n        oldest_index <= next_index;",
