@@ -87,9 +87,9 @@ its slot is 0. The top-level bench sees an index only through an armed fault slo
 run releases more than 60 flits at once before a replay. The sequencer's unit test now
 has a phase of long releases that catches it (``tx_flit_index is 60, expected 618``), and the
 hand-made mutant list holds it. Mutant 28 inverts the low distance bit chosen between the
-flags 96 and 97 places back; no test places a clear that far behind a replayed oldest
-flit. The bar (26 of 30) is met, and neither survivor is answered in the top-level bench
-yet.
+flags 96 and 97 places back; a second unit-test phase, with one clear as each refill
+starts before a deep release, catches it (``tx_flit_index is 114, expected 113``). The bar
+(26 of 30) is met, and neither survivor is answered in the top-level bench yet.
 
 Worst paths
 -----------

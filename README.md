@@ -94,11 +94,11 @@ Open, and known weaknesses:
 - Equivalence by the project's binding proves the placed release 1.0 netlist with
   registers free, not paired one to one, and gave no answer on the whole ECO netlist;
   the sign-off's `equiv` and `rtl` checks stand for both.
-- Two of sign-off's 30 drawn mutants survive in the new index logic. One inverts a bit of
-  the rotation after its stage of 32; the unit test now catches it (a phase of long
-  releases), but the top-level bench does not, because an index is seen at the ports only
-  through an armed fault slot. The other inverts one distance bit of the priority tree for
-  a zero-index flit 96 or 97 places back; no test reaches it yet.
+- Two of sign-off's 30 drawn mutants survive the top-level bench in the new index logic:
+  a bit of the rotation after its stage of 32, and one distance bit of the priority tree
+  for a zero-index flit 96 or 97 places back. The sequencer's unit test now catches both
+  (phases of long releases), but the top-level bench, which sees an index at the ports
+  only through an armed fault slot, has no run that reaches them yet.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - The timed OCC runs have timing checks off, so setup and hold inside the OCC rest on
   static timing, and cells that a bad case adds have no delays in them
