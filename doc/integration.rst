@@ -627,6 +627,45 @@ and ``pclk`` covers the OCC muxes, which pass one of them at a time, and leaves
 ``u_occ_pclk.u_scan_en_sync``) untimed. A false path from ``test_mode`` covers a static
 pin. The sign-off modes fix both pins by case analysis instead.
 
+Release 1.1
+-----------
+
+The ECO of release 1.1 adds 2,496 cells beside the replay sequencer (136 of them flops on
+pclk) and removes 276, and moves or resizes no release cell. The outline, the pins and
+their order, the power grid and the clock trees are those of release 1.0, so every view
+keeps its interface, and the timing models and stand-alone SDCs are written again from the
+ECO database by ``make eco-views``. In the clean build of commit 9eed367 the figures that
+differ from the rest of this chapter were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - pclk insertion, func / capture
+     - 285.9 / 325.2 ps
+     - 286.2 / 325.5 ps
+   * - pclk skew
+     - 24.0 ps
+     - 22.9 ps
+   * - pclk sinks
+     - 9,232
+     - 9,348
+   * - pclk scan chains
+     - 4 x 1,842 and 1,840 flops
+     - 1,842, 1,897, 1,897, 1,848 and 1,840 flops
+   * - ``scan_en`` worst slack (pclk SE, fall, slow)
+     - 1,023.1 ps
+     - 1,020.6 ps
+   * - Power at the workload (slow corner)
+     - 104.6 mW
+     - 104.8 mW
+
+The core_clk tree, the OCC pulse widths and the static drop are unchanged. The scan chain
+description in ``build/eco/flow/views`` lists the new flops in chains 4 and 5.
+
 Known limitations
 -----------------
 
