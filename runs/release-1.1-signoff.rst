@@ -201,8 +201,38 @@ compare itself (``between`` and ``not_after`` on 10-bit numbers), by moving the 
 distance into a register a cycle earlier. The packer's scheduler path of release 1.0
 (+46.8 ps) is the next one.
 
-Later runs
-----------
+Run of 309f14d and release run
+------------------------------
 
-The clean ``make signoff-eco`` of commit 309f14d and ``signoff run signoff/flit_dll_eco.toml
---release`` on its build, at commit 011461a, had not ended when this record was written.
+``make signoff-eco`` was run from a fresh clone of commit 309f14d with an empty build folder
+(``FLOW_THREADS=7 make -j 4 signoff-eco``). It built release 1.0, the ECO (now with the 16
+registers renamed), its views, and every own check passed again, the two-step equivalence
+proof among them. Once its build was complete, ``signoff run signoff/flit_dll_eco.toml
+--release -j 7`` was started on the same build, at commit 011461a, which adds the record
+of the run of 9eed367. The kernel stopped the sign-off step of ``make signoff-eco`` for
+memory (13.5 GB resident) while both runs shared the machine, so that run has no verdict.
+The release run ran to its end in 1 h 39 min:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 2245 s
+           error registers: 64 of 13685 registers' next states are undecided: u_rx_line.crc_term[0], u_rx_line.crc_term[10], u_rx_line.crc_term[11], u_rx_line.crc_term[12], u_rx_line.crc_term[13] and 59 more
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=70203 die_area_um2=55185 core_area_um2=54021 cell_area_um2=12214 wire_length_um=6.7154e+05 power_mw=104.85 period_ns=0.8889 setup_slack_ns=0.043674 hold_slack_ns=0.015117 timed_endpoints=88922 exceptions=58 excepted_endpoints=24890 max_delays_ns=7.8889
+   SIGNOFF FAIL flit_dll_eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+The renaming mended the pairing: no register differs any more, and the figures equal
+those of the run of 9eed367. The equiv check now leaves the 64 bits of the receive path's
+CRC term undecided, and an undecided point fails it. The ECO keeps the release logic of
+``u_rx_line``, which comes from the base synthesis, while ``files.synth`` is a fresh
+synthesis of the patched RTL, whose CRC trees synthesis built in another structure
+(11,171 register inputs differ in structure between the two syntheses, almost all of them
+outside the change). The ``rtl`` check passed on the same netlist, with 257 points resting
+on random runs, and the project's register-paired proof of this netlist against the same
+``files.synth`` passed (``make eco-equiv-steps``), but neither is sign-off's equiv.
+
+Release 1.1 is therefore not signed off. The miss stands in ``signoff/pending``. The next
+step is to give the ECO configuration, as its synthesis netlist, the release synthesis
+with the ECO's cones applied (the patched netlist), so that the logic the ECO keeps is the
+same on both sides, and to run ``make signoff-eco`` and the release run again, one at a
+time.

@@ -19,10 +19,14 @@ d6c555a, gave **SIGNOFF PASS** (28 checks passed, none pending), and every one o
 project's own checks passed in each ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)).
 **Release 1.1** adds exact index tracking for replays (a repeated index clear no longer
 gives replays wrong indices) as a functional ECO on the routed release 1.0 layout
-([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is not signed off yet**: the clean
-`make signoff-eco` of commit 9eed367 gave SIGNOFF FAIL with 28 checks passed and one failed
-(`equiv`, 24 registers, from a naming of 16 kept registers that sign-off could not pair),
-mended at 309f14d; see *Release*.
+([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is not signed off.** Its release run,
+`signoff run signoff/flit_dll_eco.toml --release` on the build that `make signoff-eco` made
+from a clean checkout of commit 309f14d, gave SIGNOFF FAIL with 29 checks passed (the
+record among them) and one failed: sign-off's `equiv` left 64 bits of the receive CRC term
+undecided against the fresh synthesis of the patched RTL. The `rtl` check, `gatesim` and
+the project's register-paired proof pass on the same netlist, and every own check of that
+build passed ([runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)). The miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,8 +35,8 @@ clean checkout; figures marked *sign-off* come from the whole sign-off run of th
 ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)). Release 1.1 is that layout with ECO 1,
 built by `make signoff-eco` from a clean checkout of commit 9eed367; its figures come from
 that run ([runs/eco-1.rst](runs/eco-1.rst), [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)),
-whose layout differs from that of commit 309f14d only in the names of 16 registers.
-A dash means the figure is the release 1.0 one, unchanged by the ECO.
+and the release run on the build of commit 309f14d, whose layout differs only in the names
+of 16 registers, gave the same sign-off figures. Release 1.1 is not signed off (see above).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -91,9 +95,14 @@ Open, and known weaknesses:
 - A core reset with pclk stopped leaves the host stream closed until pclk runs. In
   release 1.0 a second index clear while flits sent before the first are still
   outstanding replays them with wrong indices; release 1.1 mends that.
+- Release 1.1 is not signed off: sign-off's `equiv` leaves the receive CRC term undecided
+  between the ECO netlist, whose unchanged logic comes from the release synthesis, and
+  the fresh synthesis of the patched RTL. The planned mend is to sign off against the
+  release synthesis with the ECO's cones applied.
 - Equivalence by the project's binding proves the placed release 1.0 netlist with
-  registers free, not paired one to one, and gave no answer on the whole ECO netlist;
-  the sign-off's `equiv` and `rtl` checks stand for both.
+  registers free, not paired one to one, and gave no answer on the whole ECO netlist in
+  one step; in two steps (synthesis against RTL, ECO netlist against synthesis register
+  by register) it proves release 1.1.
 - Two of sign-off's 30 drawn mutants survive the top-level bench in the new index logic:
   a bit of the rotation after its stage of 32, and one distance bit of the priority tree
   for a zero-index flit 96 or 97 places back. The sequencer's unit test now catches both
@@ -110,7 +119,7 @@ Open, and known weaknesses:
   the flow's fast hold through them can be optimistic; sign-off keeps every arc
   ([runs/fast-library-arcs.rst](runs/fast-library-arcs.rst)).
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row: the undecided equiv of release 1.1.
 
 ## Release
 
@@ -119,7 +128,7 @@ Releases are recorded here by commit. The repository holds no release tags.
 | Release | Commit | Sign-off runs | Verdict |
 |---|---|---|---|
 | 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks) |
-| 1.1 (candidate) | 011461a | clean `make signoff-eco` of 9eed367; clean `make signoff-eco` of 309f14d and `signoff run signoff/flit_dll_eco.toml --release` on its build at 011461a | SIGNOFF FAIL (28 passed, `equiv` failed); both later runs not finished at this commit |
+| 1.1 (candidate, not signed off) | 011461a (ECO and scripts of 309f14d) | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
 
 Release 1.0 rests on the clean `make signoff` of commit 3d09bb8 and on the release run on
 the same build after its figures were committed (runs/signoff.csv), which passed with
