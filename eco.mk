@@ -20,7 +20,7 @@ ifneq ($(FLOW),$(ECO_FLOW))
 
 .PHONY: eco-src eco-synth eco-edits eco-layout eco-views eco-checks eco-clocks eco-dft eco-scan-enable eco-index-mutants eco-cells \
 	eco-xcheck eco-floorplan \
-	eco-equiv eco-equiv-synth eco-equiv-paired eco-equiv-steps eco-cases eco-picture signoff-eco signoff-eco-quick
+	eco-equiv eco-equiv-synth eco-equiv-paired eco-equiv-patched eco-equiv-steps eco-synth-patched eco-cases eco-picture signoff-eco signoff-eco-quick
 
 # patched sources
 $(ECO)/src.hash: FORCE
@@ -47,8 +47,6 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.hash
 	$(SYNTHESIS) $(ECO_FLOW) $(FLOW_SDC) $(ECO_FLOW)/1_synth.files > $(ECO_FLOW)/1_synth.log 2>&1 \
 		|| { tail -20 $(ECO_FLOW)/1_synth.log; exit 1; }
 	@! grep -E $(SYNTHESIS_LOG_ERRORS) $(ECO_FLOW)/1_synth.log
-	mkdir -p $(ECO_FLOW)/synth
-	cp $@ $(ECO_FLOW)/synth/flit_dll.v
 
 # registers outside the changed module keep their names from the base synthesis
 $(ECO_FLOW)/1_synth.names: $(ECO_FLOW)/1_synth.v $(ECO_BASE)/1_synth.v scripts/eco_patch.py
@@ -70,6 +68,25 @@ $(ECO_FLOW)/eco.edits: $(ECO_FLOW)/eco.hash
 	@grep -E 'endpoints|new registers' $(ECO_FLOW)/eco_patch.log
 
 eco-edits: $(ECO_FLOW)/eco.edits
+
+# The synthesis netlist that sign-off compares the ECO layout with: the release's synthesis with
+# the same cones brought in, by an edit list worked out against it as the layout's is against the
+# routed netlist. Logic that the change leaves alone then keeps the structure it has in the layout,
+# where a fresh synthesis restructures it (the receive CRC trees, which the proof could not decide).
+$(ECO_FLOW)/synth.hash: $(ECO_FLOW)/1_synth.v FORCE
+	$(call fingerprint,$(ECO_BASE)/1_synth.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py)
+
+$(ECO_FLOW)/synth/flit_dll.v: $(ECO_FLOW)/synth.hash
+	@mkdir -p $(ECO_FLOW)/synth
+	python3 scripts/eco_patch.py edits --base $(ECO_BASE)/1_synth.v --patched $(ECO_FLOW)/1_synth.v \
+		--routed $(ECO_BASE)/1_synth.v $(addprefix --module ,$(ECO_MODULES)) --out $(ECO_FLOW)/synth/synth.edits \
+		> $(ECO_FLOW)/synth/patch.log 2>&1 || { tail -20 $(ECO_FLOW)/synth/patch.log; exit 1; }
+	python3 scripts/eco_patch.py apply $(ECO_BASE)/1_synth.v $(ECO_FLOW)/synth/synth.edits --out $@.new \
+		>> $(ECO_FLOW)/synth/patch.log 2>&1 || { tail -20 $(ECO_FLOW)/synth/patch.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@grep -E 'new registers|cells added' $(ECO_FLOW)/synth/patch.log
+
+eco-synth-patched: $(ECO_FLOW)/synth/flit_dll.v
 
 # the layout stage on the release database
 $(ECO_FLOW)/final/flit_dll.hash: $(ECO_FLOW)/eco.edits $(ECO_RELEASE).odb FORCE
@@ -182,7 +199,13 @@ eco-equiv-paired: $(ECO_FLOW)/equiv_netlist.v $(ECO_FLOW)/1_synth.v
 	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
 	$(EQUIVALENCE_PAIRED) $(ECO_FLOW)/equiv_paired $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/equiv_netlist.v
 
-eco-equiv-steps: eco-equiv-synth eco-equiv-paired
+# the patched release synthesis against the fresh one, register by register, which joins the
+# netlist that sign-off takes to the proof of the fresh synthesis against the RTL
+eco-equiv-patched: $(ECO_FLOW)/synth/flit_dll.v $(ECO_FLOW)/1_synth.v
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	$(EQUIVALENCE_PAIRED) $(ECO_FLOW)/equiv_patched $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/synth/flit_dll.v
+
+eco-equiv-steps: eco-equiv-synth eco-equiv-paired eco-equiv-patched
 
 # bad inputs of the patch scripts, each of which must fail
 eco-cases:
@@ -201,7 +224,7 @@ runs/eco-cells.png: $(ECO_FINAL).def $(ECO_RELEASE).def scripts/eco_picture.py s
 eco-picture: runs/eco-cells.png
 
 # sign-off of the ECO layout
-signoff-eco: eco-views eco-checks
+signoff-eco: eco-views eco-checks $(ECO_FLOW)/synth/flit_dll.v
 	signoff run signoff/flit_dll_eco.toml -j $(FLOW_THREADS) --record --out build/signoff/eco
 
 signoff-eco-quick: eco-views

@@ -1067,6 +1067,192 @@ class Patch:
               f"{len(self.bridges)} scan links bridged, {len(self.dead)} gates swept")
 
 
+IDENTIFIER = re.compile(r"^[A-Za-z_][\w$]*$")
+TIE_MASTERS = {"H": "TIEHIx1_ASAP7_75t_R", "L": "TIELOx1_ASAP7_75t_R"}
+
+
+class NetlistPatch:
+    """The edit list of the routed database, applied to a synthesis netlist: the same verbs, with
+    the scan and placement lines of the layout stage refused, since a synthesis netlist has no scan."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.cells = {name: [master, dict(netlist.pins[name])] for name, (master, _) in netlist.cells.items()}
+        self.shape = {name: pins for name, (_, pins) in netlist.cells.items()}
+        self.nets = set(netlist.driver) | set(netlist.loads)
+        self.added, self.removed, self.swept, self.renamed, self.ties = [], [], [], 0, 0
+
+    def cell(self, name):
+        if name not in self.cells:
+            fail(f"edit names no cell {name}")
+        return self.cells[name]
+
+    def net(self, name):
+        if name not in self.nets:
+            fail(f"edit names no net {name}")
+        return name
+
+    def pin(self, name, pin):
+        master, pins = self.cell(name)
+        info = self.netlist.pin_info.get(master, {})
+        if pin not in info and not any(bus == pin.split("[")[0] for bus in info):
+            fail(f"{name} ({master}) has no pin {pin}")
+        if pin in INSERTED_PINS:
+            fail(f"edit on scan pin {name}/{pin}: the synthesis netlist has no scan")
+        return pins
+
+    def new_cell(self, name, master):
+        if name in self.cells:
+            fail(f"new cell {name} is already in the netlist")
+        if master not in self.netlist.pin_info:
+            fail(f"no LEF for {master} of new cell {name}")
+        self.cells[name] = [master, {}]
+        self.shape[name] = None
+        self.added.append(name)
+
+    def apply(self, path):
+        renames = {}
+        swept = []
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            words = line.split()
+            if not words or words[0] == "#":
+                continue
+            verb = words[0]
+            if verb in ("cell", "flop") and len(words) == 3:
+                self.new_cell(words[1], words[2])
+            elif verb == "net" and len(words) == 2:
+                if words[1] in self.nets:
+                    fail(f"new net {words[1]} is already in the netlist")
+                self.nets.add(words[1])
+            elif verb in ("connect", "reconnect") and len(words) == 4:
+                pins = self.pin(words[1], words[2])
+                if verb == "connect" and pins.get(words[2]) is not None:
+                    fail(f"line {number}: {words[1]}/{words[2]} is connected already")
+                pins[words[2]] = self.net(words[3])
+            elif verb == "tie" and len(words) == 4 and words[3] in TIE_MASTERS:
+                pins = self.pin(words[1], words[2])
+                name = f"eco_tie_{self.ties}"
+                self.new_cell(name, TIE_MASTERS[words[3]])
+                self.nets.add(f"{name}_net")
+                self.cells[name][1][words[3]] = f"{name}_net"
+                pins[words[2]] = f"{name}_net"
+                self.ties += 1
+            elif verb == "clock" and len(words) == 5:
+                root = self.cell(words[3])[1].get(words[4])
+                if root is None:
+                    fail(f"line {number}: clock root {words[3]}/{words[4]} drives no net")
+                self.pin(words[1], words[2])[words[2]] = root
+            elif verb == "remove" and len(words) == 2:
+                self.cell(words[1])
+                del self.cells[words[1]]
+                self.removed.append(words[1])
+            elif verb == "sweep" and len(words) == 2:
+                self.cell(words[1])
+                swept.append(words[1])
+            elif verb == "rename" and len(words) == 3:
+                self.cell(words[1])
+                renames[words[1]] = words[2]
+            else:
+                fail(f"line {number} of {path} is not an edit of a synthesis netlist: '{line}'")
+        # a swept gate may drive only other swept gates
+        sweeping = set(swept)
+        loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            info = self.netlist.pin_info[master]
+            for pin, net in pins.items():
+                if net is not None and info.get(pin, info.get(pin.split("[")[0], ["INPUT"]))[0] != "OUTPUT":
+                    loads[net].append(name)
+        for name in swept:
+            master, pins = self.cells[name]
+            for pin, net in pins.items():
+                if self.netlist.pin_info[master][pin][0] != "OUTPUT" or net is None:
+                    continue
+                if net in self.netlist.ports:
+                    fail(f"swept gate {name} drives port {net}")
+                staying = [load for load in loads.get(net, []) if load not in sweeping]
+                if staying:
+                    fail(f"swept gate {name} still drives {staying[0]}")
+        for name in swept:
+            del self.cells[name]
+        self.swept = swept
+        for old, new in renames.items():
+            if new in self.cells:
+                fail(f"rename of {old} to {new}, which is already a cell")
+            self.cells[new] = self.cells.pop(old)
+            self.shape[new] = self.shape.pop(old)
+        self.renamed = len(renames)
+
+    @staticmethod
+    def reference(name, ports):
+        if name is None:
+            return ""
+        if re.match(r"^\d+'[bh]", name) or IDENTIFIER.match(name) or name in ports:
+            return name
+        return f"\\{name} "
+
+    def write(self, path, source, edits):
+        ports = self.netlist.ports
+        header = []
+        for line in self.netlist.path.read_text().splitlines():
+            stripped = line.strip()
+            if stripped.startswith(("wire ", "assign ")) or stripped.split(" ", 1)[0] in self.netlist.pin_info:
+                break
+            if stripped.startswith("/*"):
+                continue
+            header.append(line)
+        used = set()
+        body = []
+        for name, (master, pins) in self.cells.items():
+            shape = self.shape.get(name)
+            order = list(shape) if shape else []
+            texts = []
+            written = set()
+            for pin in order:
+                if isinstance(shape[pin], list):
+                    bits = [pins.get(f"{pin}[{len(shape[pin]) - 1 - offset}]") for offset in range(len(shape[pin]))]
+                    used.update(bit for bit in bits if bit is not None)
+                    texts.append(f".{pin}({{ {', '.join(self.reference(bit, ports) for bit in bits)} }})")
+                    written.update(f"{pin}[{index}]" for index in range(len(bits)))
+                else:
+                    texts.append(f".{pin}({self.reference(pins.get(pin), ports)})")
+                    written.add(pin)
+                    if pins.get(pin) is not None:
+                        used.add(pins[pin])
+            for pin, net in pins.items():
+                if pin not in written:
+                    if "[" in pin:
+                        fail(f"{name}: bus pin bit {pin} of a new cell is not written")
+                    texts.append(f".{pin}({self.reference(net, ports)})")
+                    if net is not None:
+                        used.add(net)
+            body.append(f"  {master} {self.reference(name, {})} (\n    " + ",\n    ".join(texts) + "\n  );")
+        wires = sorted(net for net in used if net not in ports and not re.match(r"^\d+'", net))
+        text = [f"/* made by scripts/eco_patch.py apply: {source} with the edits of {edits} */"] + header
+        text += [f"  wire {self.reference(net, ports)};" for net in wires] + body + ["endmodule", ""]
+        Path(path).write_text("\n".join(text))
+
+    def check(self, path):
+        """The patched netlist reads back, every new gate has all its inputs, and no net that a
+        patched pin reads is left without a driver."""
+        lef = (self.netlist.pin_info, self.netlist.blocks)
+        result = Netlist(path, lef)
+        for name in self.added:
+            if name not in result.cells:
+                continue
+            missing = [pin for pin in result.input_pins(name) if result.pins[name].get(pin) is None]
+            if missing:
+                fail(f"new cell {name} has no net on {', '.join(missing)}")
+        undriven = sorted(net for net, loads in result.loads.items() if net not in result.driver
+                          and not re.match(r"^\d+'", net) and any(load[0] != "PORT" for load in loads))
+        before = {net for net in self.netlist.loads if net not in self.netlist.driver}
+        new_undriven = [net for net in undriven if net not in before]
+        if new_undriven:
+            fail(f"{len(new_undriven)} nets are read and driven by nothing after the edits, such as "
+                 f"{', '.join(new_undriven[:5])}")
+        print(f"eco_patch: {len(self.added)} cells added ({self.ties} ties), {len(self.removed)} registers removed, "
+              f"{len(self.swept)} gates swept, {self.renamed} registers renamed: {len(result.cells)} cells in {path}")
+
+
 def failed_items(path):
     """The items that a run of the floorplan check failed, without their details."""
     text = Path(path).read_text() if Path(path).is_file() else ""
@@ -1109,6 +1295,10 @@ def main():
     floorplan = sub.add_parser("floorplan", help="failures of the floorplan check, release against ECO")
     floorplan.add_argument("release")
     floorplan.add_argument("eco")
+    apply = sub.add_parser("apply", help="the edit list applied to a synthesis netlist")
+    apply.add_argument("netlist")
+    apply.add_argument("edits")
+    apply.add_argument("--out", required=True)
     selftest = sub.add_parser("selftest", help="bad inputs that must fail")
     selftest.add_argument("folder")
     args = parser.parse_args()
@@ -1128,6 +1318,11 @@ def main():
         patch.sweep()
         patch.report()
         patch.write(args.out)
+    elif args.command == "apply":
+        patch = NetlistPatch(Netlist(args.netlist, lef))
+        patch.apply(args.edits)
+        patch.write(args.out, args.netlist, args.edits)
+        patch.check(args.out)
     else:
         sys.exit(run_cases(args.folder))
 
