@@ -526,7 +526,7 @@
      line_write(LREG_LINE_CONTROL, 64'h9);
      line_read(LREG_LINE_CONTROL, value);
      if (value[4:0] != 5'h1) fail($sformatf("LINE_CONTROL reads %02h after index_clear", value[4:0]));
-@@ -1769,6 +1792,345 @@
+@@ -1769,6 +1792,405 @@
               transmitter.sent_replayed, receiver.received);
    endtask
  
@@ -696,6 +696,7 @@
 +  endtask
 +
 +  task automatic run_index_clear();
++    int deep_distances[4] = '{60, 96, 97, 124};
 +    longint mark;
 +    logic [9:0] target;
 +    logic [63:0] value;
@@ -704,7 +705,7 @@
 +    line_write(LREG_REPLAY_TIMEOUT, 64'd0);
 +    rx_enabled = 1;
 +    partner.hold_acks = 1;
-+    for (int source = 0; source < 4; source++) add_burst(source, 59, 170, 0);
++    for (int source = 0; source < 4; source++) add_burst(source, 59, 1600, 0);
 +    epoch_first.push_back(10'd1);
 +    start_script(0, next_command - 1);
 +    wait_window_full();
@@ -859,6 +860,33 @@
 +    wait_window_full();
 +    check_markers(8'h08, "selective NAK after the line reset");
 +
++    // deep releases: one Ack releases flits up to the one d places after a clear, so that the
++    // index search finds the clear's first flit d places back. The distances are those of the
++    // rotation's last stages and of the search tree's deepest pairs; four passes at each move
++    // the new oldest flit's store slot on by 32, so that each slot bit is seen at 0 and 1.
++    foreach (deep_distances[i]) begin
++      int distance = deep_distances[i];
++      for (int pass = 0; pass < 4; pass++) begin
++        int epoch;
++        release_flits((32 - distance + 256) % 128);
++        clear_with_window_full();
++        epoch = epoch_first.size() - 1;
++        release_flits(126);
++        release_flits(2 + distance);
++        target = transmitter.states[0].oldest;
++        if (target != epoch_seq(epoch, distance))
++          fail($sformatf("deep release left flit %0d oldest, expected %0d", target, epoch_seq(epoch, distance)));
++        set_replay_marker(0, epoch, target);
++        set_replay_marker(1, epoch, seq_advance(target, 1));
++        arm_markers(8'h03);
++        partner.forced.push_back('{ACK_NAK, seq_previous(target)});
++        wait_window_full();
++        check_markers(8'h03, $sformatf("replay after a release of %0d flits across a clear %0d back", 2 + distance,
++                                       distance));
++      end
++    end
++    $display("index_clear: %0d deep releases replayed with the indices of their first sends", 4 * $size(deep_distances));
++
 +    partner.hold_acks = 0;
 +    wait_script_end(400000);
 +    settle_line(40000);
@@ -867,12 +895,44 @@
 +    check_flit_index();
 +    $display("index_clear: %0d clears, %0d flits sent, %0d replayed since the line reset", clears_written,
 +             transmitter.sent_flits, transmitter.sent_replayed);
++
++    // a clear with the window empty: the oldest index follows the next one, so that a NAK
++    // then replays the first flit sent after the clear with index 0
++    if (outstanding_flits() != 0) fail($sformatf("%0d flits outstanding before the clear", outstanding_flits()));
++    line_write(LREG_LINE_CONTROL, 64'h9);
++    clears_written++;
++    repeat (SEEN_LATEST_PS / CYCLE_PS) @(posedge pclk);
++    partner.hold_acks = 1;
++    epoch_first.push_back(transmitter.next_seq);
++    begin
++      int epoch = epoch_first.size() - 1;
++      int scripted = transmitter.sent_scripted;
++      longint start_ps;
++      longint latency_ps;
++      add_burst(1, 59, 40, 0);
++      start_script(next_command - 1, next_command - 1);
++      wait_scripted(scripted + 40);
++      wait_quiet(24);
++      set_replay_marker(0, epoch, epoch_first[epoch]);
++      set_replay_marker(1, epoch, epoch_seq(epoch, 17));
++      arm_markers(8'h03);
++      start_ps = now_ps();
++      partner.forced.push_back('{ACK_NAK, seq_previous(transmitter.states[0].oldest)});
++      wait_replay(start_ps, latency_ps);
++      wait_quiet(24);
++      check_markers(8'h03, "NAK after a clear with the window empty");
++    end
++    partner.hold_acks = 0;
++    wait_script_end(400000);
++    settle_line(40000);
++    check_tlps_complete();
++    check_flit_index();
 +  endtask
 +
    // watchdog and the run
  
    initial begin
-@@ -1799,6 +2161,7 @@
+@@ -1799,6 +2221,7 @@
        "window": run_window();
        "rx_errors": run_rx_errors();
        "random": run_random();
