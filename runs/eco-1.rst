@@ -28,9 +28,16 @@ sign-off's simulator, and passes on the patched RTL, as do the eleven other runs
    [3325500000 ps] index_clear: transmit: flit (type 1, seq 170, none) is no legal choice; states: oldest 61, next 185, 124 outstanding, pending 0, replaying 1 at 170 to 184, 5 fields applied; a replay of flit 170 has index 1 and transmission 1, which armed slots match: 1
 
 Twelve hand-made mutants of the new logic (``make eco-index-mutants``,
-``tests/cases/index_mutants``) are all caught, eleven of them by both runs and one (the oldest
-index not following ``next_index`` with the window empty) by the unit test alone. Two
-candidates that change no index are left out, with the reason in the script.
+``tests/cases/index_mutants``) were all caught at first, eleven of them by both runs and one
+(the oldest index not following ``next_index`` with the window empty) by the unit test
+alone. Two candidates that change no index are left out, with the reason in the script.
+The list later took the two mutants that survived sign-off's top-level run (below and in
+``runs/release-1.1-signoff.rst``), first caught by new unit-test phases only. From commit
+cd50803 the ``index_clear`` run ends with sixteen deep releases (one Ack releasing flits up
+to the one 60, 96, 97 or 124 places after a clear's first flit, four passes each with the
+new oldest flit's store slot 32 further on, then a NAK with faults armed on its index) and
+a clear with the window empty, and ``make eco-index-mutants`` on that commit gave 14 of 14
+caught, every one by both the unit test and the bench.
 
 The patch
 ---------
@@ -158,6 +165,19 @@ the clean build's (same DEF, netlist and synthesis, by checksum):
 The first line proves the patched synthesis equal to the patched RTL, the second the ECO
 netlist equal to that synthesis, register by register with scan held off. A netlist with
 one gate changed fails the second step (``tests/cases/equiv_paired``, ``make eco-cases``).
+
+Sign-off's own ``equiv`` compares the ECO netlist with ``files.synth``. Against the fresh
+synthesis of the patched RTL it left 64 bits of the receive CRC term undecided (the release
+run of 011461a, ``runs/release-1.1-signoff.rst``), since that synthesis builds the CRC
+trees otherwise than the release synthesis whose logic the layout keeps. From commit
+439e488, ``files.synth`` is the release synthesis with the ECO's edit list applied (69,755
+cells: 2,383 added, 20 registers removed, 249 gates swept, 16 registers renamed), and a
+third step proves it against the fresh synthesis register by register (``make
+eco-equiv-patched``). On the ECO database of 309f14d, ``signoff run
+signoff/flit_dll_eco.toml --only equiv`` then passed, 6 of 6 items in 103 s, and the third
+step gave ``Verdict: EQUIVALENT`` (mode strict, register by register, scan_en=0). A
+synthesis edit list that sweeps a gate still driving a kept register fails
+(``tests/cases/eco/sweep_live_gate``).
 
 A first ECO database copied the next state of ``oldest_index`` wrongly in a rare case:
 the patch had joined a leaf to a routed net that matched on random patterns but had other
