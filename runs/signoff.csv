@@ -26,6 +26,6 @@ flit_dll_eco,max_delays_ns,7.8889
 flit_dll_eco,period_ns,0.8889
 flit_dll_eco,power_mw,104.846
 flit_dll_eco,setup_slack_ns,0.043674
-flit_dll_eco,synth_cells,70203
+flit_dll_eco,synth_cells,69745
 flit_dll_eco,timed_endpoints,88922
 flit_dll_eco,wire_length_um,671543
