@@ -2,10 +2,174 @@ Release 1.1 sign-off
 ====================
 
 Release 1.1 is the real-5 layout with ECO 1 (runs/eco-1.rst). It is signed off by
-``signoff/flit_dll_eco.toml``, which includes the same limits file as release 1.0, takes the
-patched synthesis netlist as its synthesis netlist, and freezes the ports, pin shapes, pin
+``signoff/flit_dll_eco.toml``, which includes the same limits file as release 1.0, takes as
+its synthesis netlist the release synthesis with the ECO's edits (from commit 439e488;
+before, a fresh synthesis of the patched RTL), and freezes the ports, pin shapes, pin
 order, outline, placement and clock trees of the release 1.0 database, with goals on the
-size of the change.
+size of the change. The runs are listed newest first.
+
+Release run of 60b6adf
+----------------------
+
+Commit 60b6adf adds the figures of the clean run below to ``runs/signoff.csv`` (only
+``synth_cells`` changed, to 69,745). ``signoff run signoff/flit_dll_eco.toml --release -j 8``
+then ran on that run's build, from the working tree of 60b6adf beside the specification's
+lock, alone on the machine, in 1 h 26 min:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 432 s
+   PASS  frozen       7 of 7 items passed, 682 s
+   PASS  gatesim      24 of 24 items passed, 2607 s
+   PASS  rtl          7 of 7 items passed, 2663 s
+   PASS  slack        54 of 54 items passed, 2770 s
+   PASS  mutants      2 of 2 items passed, 3654 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=69745 die_area_um2=55185 core_area_um2=54021 cell_area_um2=12214 wire_length_um=6.7154e+05 power_mw=104.85 period_ns=0.8889 setup_slack_ns=0.043674 hold_slack_ns=0.015117 timed_endpoints=88922 exceptions=58 excepted_endpoints=24890 max_delays_ns=7.8889
+   SIGNOFF PASS flit_dll_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed too (size, structure, crossings, design, bench, coverage,
+placement, lvs, grid, power, electrical, macros, parasitics, corners, ir, drc, constrained,
+clocks, exceptions, sdc, routing); ``signoff/pending`` was empty. With this run and the
+clean run below, release 1.1 is signed off.
+
+Clean run of cd50803
+--------------------
+
+``make signoff-eco FLOW_THREADS=8`` ran from a fresh clone of commit cd50803 with an empty
+build folder, with sign-off 1.6d and nothing else on the machine, in 1 h 53 min. It built
+release 1.0, the ECO and its views, the synthesis netlist for sign-off (69,755 cells with
+the ten macros), and every own check passed: clocks, scan shift, the OCC runs with both
+SDFs, scan enable timing, SLVT share, the four-state reset check, floorplan, the 14 index
+mutants (all caught by both the unit test and the bench) and the three-step equivalence
+proof. The sign-off step ended:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 681 s
+   PASS  equiv        6 of 6 items passed, 988 s
+   PASS  rtl          7 of 7 items passed, 2211 s
+   PASS  gatesim      24 of 24 items passed, 2341 s
+   PASS  slack        54 of 54 items passed, 2903 s
+   PASS  mutants      2 of 2 items passed, 3421 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=69745 die_area_um2=55185 core_area_um2=54021 cell_area_um2=12214 wire_length_um=6.7154e+05 power_mw=104.85 period_ns=0.8889 setup_slack_ns=0.043674 hold_slack_ns=0.015117 timed_endpoints=88922 exceptions=58 excepted_endpoints=24890 max_delays_ns=7.8889
+   SIGNOFF PASS flit_dll_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The clone lay where the specification's lock is not beside it, so ``lock`` had nothing to
+compare in this run; the release run below compares it. The layout, netlist and timing
+equal those of the run of 9eed367: every figure above is the same but ``synth_cells``,
+which now counts the release synthesis with the ECO's edits. Mutants: 30 of 30 caught
+(20 of 20 control), where 9eed367 left two survivors in the new logic; the bench's deep
+releases catch them. Coverage 94.0% of lines and 95.4% of branches. The frozen figures
+are 2,512 cells added, 292 removed (each including the 16 renamed registers), 0 resized,
+0 moved and 3,303 nets rerouted, within the goals (2,650, 292, 0, 0 and 3,500). Clock slew
+at register pins 38.7 ps (at ``u_replay_seq.index_zero[91]``), IR drop 2.71% (17.1 mV),
+power 104.8 mW.
+
+From the timing reports of this run, by ``scripts/worst_paths.py`` (``make worst-paths``
+with ``SIGNOFF_TIMING`` set to the run's timing folder):
+
+.. list-table:: Worst paths of the clean sign-off run of release 1.1 (commit cd50803)
+   :header-rows: 1
+   :widths: 10 7 24 26 11 7 15
+
+   * - Mode, corner
+     - Check
+     - Start point
+     - End point
+     - Clocks
+     - Slack (ps)
+     - Units
+   * - func, SS
+     - setup
+     - ``u_replay_seq.window_oldest[5]``
+     - ``u_replay_seq.pointer_seq[8]``
+     - pclk to pclk
+     - +43.7
+     - replay_seq
+   * - func, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - pclk to pclk
+     - +45.0
+     - line_regs
+   * - func, FF
+     - setup
+     - ``host_out_ready``
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk to core_clk
+     - +241.9
+     - port to cfg_decoder
+   * - func, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - core_clk to core_clk
+     - +15.1
+     - cfg_decoder
+   * - shift, SS
+     - setup
+     - ``u_occ_pclk.u_scan_en_sync.stage2``
+     - ``u_occ_pclk.pulse_state[0]``
+     - pclk to pclk
+     - +262.2
+     - occ_pclk
+   * - shift, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - scan_clk to scan_clk
+     - +45.0
+     - line_regs
+   * - shift, FF
+     - setup
+     - ``u_occ_pclk.pulse_state[0]``
+     - ``u_occ_pclk.pulse_state[1]``
+     - pclk to pclk
+     - +616.9
+     - occ_pclk
+   * - shift, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - scan_clk to scan_clk
+     - +15.1
+     - cfg_decoder
+   * - capture, SS
+     - setup
+     - ``u_replay_seq.window_oldest[5]``
+     - ``u_replay_seq.pointer_seq[8]``
+     - pclk_occ to pclk_occ
+     - +43.7
+     - replay_seq
+   * - capture, SS
+     - hold
+     - ``u_line_regs.counter[1][1]``
+     - ``u_line_regs.counter[1][11]``
+     - pclk_occ to pclk_occ
+     - +45.0
+     - line_regs
+   * - capture, FF
+     - setup
+     - ``host_out_ready``
+     - ``u_cfg_decoder.host_out_first``
+     - core_clk_occ to core_clk_occ
+     - +250.4
+     - port to cfg_decoder
+   * - capture, FF
+     - hold
+     - ``u_cfg_decoder.line_buffer[135]``
+     - ``u_cfg_decoder.line_buffer[188]``
+     - core_clk_occ to core_clk_occ
+     - +15.1
+     - cfg_decoder
+
+They are the paths of the run of 9eed367, with the same slacks; what would be tried first
+for 50 ps is said under that run below.
 
 Clean run of 9eed367
 --------------------

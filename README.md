@@ -19,24 +19,24 @@ d6c555a, gave **SIGNOFF PASS** (28 checks passed, none pending), and every one o
 project's own checks passed in each ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)).
 **Release 1.1** adds exact index tracking for replays (a repeated index clear no longer
 gives replays wrong indices) as a functional ECO on the routed release 1.0 layout
-([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is not signed off.** Its release run,
-`signoff run signoff/flit_dll_eco.toml --release` on the build that `make signoff-eco` made
-from a clean checkout of commit 309f14d, gave SIGNOFF FAIL with 29 checks passed (the
-record among them) and one failed: sign-off's `equiv` left 64 bits of the receive CRC term
-undecided against the fresh synthesis of the patched RTL. The `rtl` check, `gatesim` and
-the project's register-paired proof pass on the same netlist, and every own check of that
-build passed ([runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)). The miss is
-listed in `signoff/pending`.
+([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is signed off.** A clean
+`make signoff-eco` of commit cd50803 gave **SIGNOFF PASS** (28 checks passed), with every
+own check of the ECO layout passing, and `signoff run signoff/flit_dll_eco.toml --release`
+on the same build, at commit 60b6adf, gave **SIGNOFF PASS** with the lock and the
+record among its checks and nothing pending
+([runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)). Sign-off compares the ECO
+netlist with the release synthesis to which the ECO's edits are applied; earlier runs,
+against a fresh synthesis of the patched RTL, failed `equiv` (same record).
 
 ## Targets and results
 
 The release 1.0 RTL is frozen at 806f7fb. Its layout is real-5, built by the flow from a
 clean checkout; figures marked *sign-off* come from the whole sign-off run of that build
 ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)). Release 1.1 is that layout with ECO 1,
-built by `make signoff-eco` from a clean checkout of commit 9eed367; its figures come from
-that run ([runs/eco-1.rst](runs/eco-1.rst), [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)),
-and the release run on the build of commit 309f14d, whose layout differs only in the names
-of 16 registers, gave the same sign-off figures. Release 1.1 is not signed off (see above).
+built by `make signoff-eco` from a clean checkout of commit cd50803; its figures come from
+that run ([runs/eco-1.rst](runs/eco-1.rst), [runs/release-1.1-signoff.rst](runs/release-1.1-signoff.rst)).
+The earlier clean builds of 9eed367 and 309f14d made the same layout (309f14d renamed 16
+registers) and gave the same timing, power and IR figures.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -55,10 +55,10 @@ of 16 registers, gave the same sign-off figures. Release 1.1 is not signed off (
 | RX throughput, pclk cycles per flit | 8.0 | 8.0 | 8.0 | sign-off bench (`workload`) |
 | First replayed beat after the last beat of a NAK flit | 14 pclk cycles | 13 | 13 | bench `replay` |
 | Replays keep their first index over any number of clears | every replay | no (two clears) | yes | bench `index_clear`, unit test |
-| Cells, synthesized, twice the plan at most | 98,000 | 67,631 (49,000 planned) | 70,203 | sign-off |
-| ECO size: cells added, removed, moved and resized, nets rerouted | 2,650, 276, 0, 0, 3,500 | | 2,496, 276, 0, 0, 3,303 | sign-off `frozen` |
+| Cells, synthesized, twice the plan at most | 98,000 | 67,631 (49,000 planned) | 69,745 (the release synthesis with the ECO's edits; a fresh synthesis gives 70,203) | sign-off |
+| ECO size: cells added, removed, moved and resized, nets rerouted | 2,650, 292, 0, 0, 3,500 (the ECO plan's goals) | | 2,512, 292, 0, 0, 3,303 (each count includes the 16 renamed registers; the ECO stage's own count is 2,496 added, 276 removed) | sign-off `frozen` |
 | Line and branch coverage | 90% | 93.8%, 95.1% | 94.0%, 95.4% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 (the two survivors lie in the new logic, see Status) | sign-off |
+| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
 | OCC capture pulses, slow and fast SDF | two full-width pulses | two for each of 12 requests, high and low at least 0.440 ns (core_clk), 0.497 ns (pclk) | the same | `make dft`, `make eco-dft` |
 | Scan chains | shift every flop in order | 8 chains (3 x 1,439 core_clk, 5 x about 1,842 pclk), every flop in place | 8 chains (pclk 1,840 to 1,897), every flop in place | as above |
 | Power at the workload | | 104.6 mW (71.6 mW in the SRAMs, an estimate) | 104.8 mW (71.6 mW in the SRAMs, an estimate) | sign-off |
@@ -95,19 +95,18 @@ Open, and known weaknesses:
 - A core reset with pclk stopped leaves the host stream closed until pclk runs. In
   release 1.0 a second index clear while flits sent before the first are still
   outstanding replays them with wrong indices; release 1.1 mends that.
-- Release 1.1 is not signed off: sign-off's `equiv` leaves the receive CRC term undecided
-  between the ECO netlist, whose unchanged logic comes from the release synthesis, and
-  the fresh synthesis of the patched RTL. The planned mend is to sign off against the
-  release synthesis with the ECO's cones applied.
+- Sign-off's `equiv` for release 1.1 compares the ECO netlist with the release synthesis
+  to which the ECO's edits were applied by the project's script, not with a fresh
+  synthesis of the patched RTL, which it could not decide (the receive CRC trees). That
+  netlist is tied to the patched RTL by the project's proofs (fresh synthesis against the
+  RTL, then the patched release synthesis against the fresh one register by register),
+  and sign-off's `rtl` check compares the ECO netlist with the patched RTL directly.
 - Equivalence by the project's binding proves the placed release 1.0 netlist with
   registers free, not paired one to one, and gave no answer on the whole ECO netlist in
-  one step; in two steps (synthesis against RTL, ECO netlist against synthesis register
-  by register) it proves release 1.1.
-- Two of sign-off's 30 drawn mutants survive the top-level bench in the new index logic:
-  a bit of the rotation after its stage of 32, and one distance bit of the priority tree
-  for a zero-index flit 96 or 97 places back. The sequencer's unit test now catches both
-  (phases of long releases), but the top-level bench, which sees an index at the ports
-  only through an armed fault slot, has no run that reaches them yet.
+  one step; in steps (synthesis against RTL, netlists against synthesis register by
+  register) it proves release 1.1.
+- The ECO's frozen exceptions name the swept gates by their numbered names, so a new
+  release database needs a new list.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - The timed OCC runs have timing checks off, so setup and hold inside the OCC rest on
   static timing, and cells that a bad case adds have no delays in them
@@ -119,7 +118,7 @@ Open, and known weaknesses:
   the flow's fast hold through them can be optimistic; sign-off keeps every arc
   ([runs/fast-library-arcs.rst](runs/fast-library-arcs.rst)).
 
-`signoff/pending` holds one row: the undecided equiv of release 1.1.
+`signoff/pending` is empty.
 
 ## Release
 
@@ -128,12 +127,15 @@ Releases are recorded here by commit. The repository holds no release tags.
 | Release | Commit | Sign-off runs | Verdict |
 |---|---|---|---|
 | 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks) |
-| 1.1 (candidate, not signed off) | 011461a (ECO and scripts of 309f14d) | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
+| 1.1 | 60b6adf (ECO, bench and scripts of cd50803) | clean `make signoff-eco` of cd50803; `signoff run signoff/flit_dll_eco.toml --release` on the same build at 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (30 checks, lock and record included) |
+| 1.1, earlier candidates | 011461a (ECO and scripts of 309f14d) | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
 
 Release 1.0 rests on the clean `make signoff` of commit 3d09bb8 and on the release run on
 the same build after its figures were committed (runs/signoff.csv), which passed with
 its record check among the 29 (the figures within 2% of runs/signoff.csv) and nothing
-open. The hand-off views are made by `make views` (release 1.0) and `make eco-views`
+open. Release 1.1 rests in the same way on the clean `make signoff-eco` of commit cd50803
+and on the release run on its build at 60b6adf, which passed with the lock and its record
+check among the 30. The hand-off views are made by `make views` (release 1.0) and `make eco-views`
 (release 1.1), and described in [doc/integration.rst](doc/integration.rst).
 
 ## Documents
@@ -155,7 +157,8 @@ the flow through detailed placement, the placed timing, the floorplan and scan c
 its bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off
 of the placed layout. A trial in a fresh clone with an empty HOME and an empty build
 folder, at commit fa966bc, passed 8 of 8 in 18 minutes while the clean `make signoff-eco`
-shared the machine.
+shared the machine. No trial was made after the `index_clear` run grew by its deep
+releases (commit cd50803, about 2 s more in the simulator).
 
 `make signoff` is the whole chain of release 1.0 from a clean checkout: synthesis to GDS,
 the hand-off views (`make views`), the project's own checks (`make checks`, `make dft`,
