@@ -253,7 +253,8 @@ has a phase of long releases that catches it (``tx_flit_index is 60, expected 61
 hand-made mutant list holds it. Mutant 28 inverts the low distance bit chosen between the
 flags 96 and 97 places back; a second unit-test phase, with one clear as each refill
 starts before a deep release, catches it (``tx_flit_index is 114, expected 113``). The bar
-(26 of 30) is met, and neither survivor is answered in the top-level bench yet.
+(26 of 30) is met, and at 9eed367 neither survivor was answered in the top-level bench;
+the deep releases of commit cd50803 answer both (the clean run above caught 30 of 30).
 
 Worst paths
 -----------
