@@ -268,3 +268,23 @@ pclk SE pins, slow corner), the scan shift of all eight chains, the OCC runs at 
 (narrowest high or low 0.440 ns for ``core_clk``, 0.497 ns for ``pclk``), the four-state reset
 check, and every bad input of these checks, the three-pulse OCC case at zero delay, slow and
 fast among them.
+
+Clean run at the release of 1.1
+-------------------------------
+
+After release 1.1 was signed off, ``make signoff FLOW_THREADS=8`` was run once more from a
+fresh clone of commit 60b6adf with an empty build folder, beside the specification's lock,
+alone on the machine, in 1 h 37 min. Since d6c555a the commits add the ECO's own files and
+make targets, and change nothing that ``make signoff`` builds or runs; the layout came out
+the same.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 2555 s
+   figures: bench_tx_pclk_per_flit=8 bench_rx_pclk_per_flit=8 synth_cells=67631 die_area_um2=55185 core_area_um2=54021 cell_area_um2=11935 wire_length_um=6.5783e+05 power_mw=104.64 period_ns=0.8889 setup_slack_ns=0.046776 hold_slack_ns=0.015117 timed_endpoints=88226 exceptions=58 excepted_endpoints=24866 max_delays_ns=7.8889
+   SIGNOFF PASS flit_dll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its record left runs/signoff.csv unchanged, and every own check passed with the figures
+of the run of d6c555a (clock insertion 285.9 / 325.2 ps for pclk, SLVT 0 of 85,080 cells,
+scan enable worst slack 1,023.1 ps), every bad input of these checks failing as it should.

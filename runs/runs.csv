@@ -14,3 +14,4 @@ release 1.1 sign-off,2026-12-20,9eed367,clean make signoff-eco: SIGNOFF FAIL (eq
 release 1.1 release run,2026-12-21,011461a,signoff --release on make signoff-eco of 309f14d: SIGNOFF FAIL (equiv: 64 registers undecided),43.7,0.0,15.1,0,0,27817.2
 release 1.1 sign-off,2026-12-21,cd50803,clean make signoff-eco: SIGNOFF PASS (28 passed),43.7,0.0,15.1,0,0,27817.2
 release 1.1 release run,2026-12-21,60b6adf,signoff --release on make signoff-eco of cd50803: SIGNOFF PASS (30 passed),43.7,0.0,15.1,0,0,27817.2
+real-5 sign-off at 1.1,2026-12-21,60b6adf,clean make signoff: SIGNOFF PASS (28 passed),46.8,0.0,15.1,0,0,27538.5

@@ -14,9 +14,9 @@ The picture shows the real-5 layout. It is drawn by `make unit-picture`
 and the logic cells that synthesis numbered take the unit of the registers and macros
 they connect to, so the borders between small units are approximate.
 
-**Release 1.0 is signed off.** Two clean `make signoff` runs, of commits 3d09bb8 and
-d6c555a, gave **SIGNOFF PASS** (28 checks passed, none pending), and every one of the
-project's own checks passed in each ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)).
+**Release 1.0 is signed off.** Three clean `make signoff` runs, of commits 3d09bb8,
+d6c555a and 60b6adf, gave **SIGNOFF PASS** (28 checks passed, none pending), and every one
+of the project's own checks passed in each ([runs/real-5-signoff.rst](runs/real-5-signoff.rst)).
 **Release 1.1** adds exact index tracking for replays (a repeated index clear no longer
 gives replays wrong indices) as a functional ECO on the routed release 1.0 layout
 ([runs/eco-1.rst](runs/eco-1.rst)). **Release 1.1 is signed off.** A clean
@@ -126,7 +126,7 @@ Releases are recorded here by commit. The repository holds no release tags.
 
 | Release | Commit | Sign-off runs | Verdict |
 |---|---|---|---|
-| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks) |
+| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a; clean `make signoff` of 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks); SIGNOFF PASS (28 checks, lock included) |
 | 1.1 | 60b6adf (ECO, bench and scripts of cd50803) | clean `make signoff-eco` of cd50803; `signoff run signoff/flit_dll_eco.toml --release` on the same build at 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (30 checks, lock and record included) |
 | 1.1, earlier candidates | 011461a (ECO and scripts of 309f14d) | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
 
