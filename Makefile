@@ -256,4 +256,24 @@ $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 	@echo "$*: $$(grep -E '^PASS$$| passed, 0 failed' build/unit/$*.log | tail -1)"
 include dft.mk
 include scan_enable.mk
-include eco.mk
+
+# hand-made mutants of the replay sequencer's index logic (release 1.1), each of which the
+# sequencer's unit test or the index_clear run must catch
+index-mutants:
+	@mkdir -p build/bench
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(abspath tests/unit/replay_seq_tb.sv) > build/bench/index_unit.files
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(BENCH_CELLS) $(abspath tb/flit_dll_model.sv tb/flit_dll_tb.sv) \
+		> build/bench/index_bench.files
+	python3 tests/cases/index_mutants/mutants.py --simulate $(SIMULATE) --source $(abspath rtl/replay_seq.sv) \
+		--unit-files build/bench/index_unit.files --bench-files build/bench/index_bench.files --out build/bench/index_mutants
+
+# the register-by-register equivalence must fail on a netlist with one wrong gate
+equiv-paired-cases:
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	@mkdir -p build/cases
+	! $(EQUIVALENCE_PAIRED) build/cases/wrong_gate tests/cases/equiv_paired/wrong_gate/golden.v \
+		tests/cases/equiv_paired/wrong_gate/candidate.v > build/cases/wrong_gate.log 2>&1
+	@grep -q 'Verdict: NOT-EQUIVALENT' build/cases/wrong_gate.log || { tail -5 build/cases/wrong_gate.log; exit 1; }
+	@echo "wrong_gate failed as expected: $$(grep -m 1 -o 'Verdict: NOT-EQUIVALENT.*' build/cases/wrong_gate.log)"
+
+.PHONY: index-mutants equiv-paired-cases

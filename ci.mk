@@ -2,24 +2,22 @@
 
 CI_OUT = build/ci
 CI_JOBS = 6
-CI_ECO_JOBS = 2
 CI_FLOW_STEPS = ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-early
 
-.PHONY: ci ci-function ci-eco-function $(CI_FLOW_STEPS)
+.PHONY: ci ci-function $(CI_FLOW_STEPS)
 
 # The function checks use the simulator alone, so they run beside the flow steps, which keeps
 # CI near 20 minutes. Their logs are printed when they end.
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) --no-print-directory ci-eco-function > $(CI_OUT)/eco_function.log 2>&1 & eco_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
-	for job in function:$$checks_pid eco_function:$$eco_pid; do \
+	for job in function:$$checks_pid; do \
 		echo "== ci-$${job%%:*}"; \
 		if wait $${job##*:}; then status=0; else status=1; fi; \
 		cat $(CI_OUT)/$${job%%:*}.log; \
@@ -31,9 +29,6 @@ ci:
 ci-function:
 	signoff run signoff/flit_dll.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
 
-# the release 1.1 ECO: its design and bench checks on the patched copy of the sources
-ci-eco-function: eco-src
-	signoff run signoff/flit_dll_eco.toml --only design,bench -j $(CI_ECO_JOBS) --out $(CI_OUT)/eco_function
 
 ci-place: place
 ci-timing: timing

@@ -81,7 +81,8 @@
       "+test=rx_errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=index_clear"
     ]
   },
   "spec": "doc/specification.rst",

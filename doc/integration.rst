@@ -11,9 +11,11 @@ under Status.
 Release 1.1 is a functional ECO of real-5 (Specification, Scripted flit index), made by a
 script on the routed release 1.0 database. It keeps the outline, the pins and their order,
 the place and size of every release 1.0 cell, and the clock trees, and adds the new logic
-in free sites beside the replay sequencer. ``make eco-views`` writes its views to
-``build/eco/flow/views``, with the same files and formats as below. Where a figure of this
-chapter differs for release 1.1, the section says so.
+in free sites beside the replay sequencer. At commit ee03a73, ``make eco-views`` writes its
+views to ``build/eco/flow/views``, with the same files and formats as below. Where a
+figure of this chapter differs for release 1.1, the section says so. The sources now hold
+release 1.1's RTL, and ``make views`` builds the views of whatever layout the flow last
+made from them.
 
 Hand-off views
 --------------

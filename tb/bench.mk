@@ -3,7 +3,7 @@
 
 BENCH_BUILD = build/bench
 CORE_PERIOD_NS = 0.8889
-BENCH_RUNS = workload replay faults config core_reset pclk_reset window rx_errors random-1 random-2 random-3
+BENCH_RUNS = workload replay faults config core_reset pclk_reset window rx_errors random-1 random-2 random-3 index_clear
 BENCH_SECONDS = 40
 BENCH_THREADS = 4
 VERILATOR ?= verilator

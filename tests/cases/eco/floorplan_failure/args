@@ -1,1 +1,0 @@
-scripts/eco_patch.py floorplan CASE/release.txt CASE/eco.txt

@@ -1,1 +1,0 @@
-floorplan items that the release passes: macro keep-outs

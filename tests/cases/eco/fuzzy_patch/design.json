@@ -1,4 +1,0 @@
-{
-  "top": "gate",
-  "files": ["rtl/gate.sv"]
-}

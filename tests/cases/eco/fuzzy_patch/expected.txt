@@ -1,1 +1,0 @@
-does not apply cleanly

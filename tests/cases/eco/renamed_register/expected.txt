@@ -1,1 +1,0 @@
-registers outside u_replay_seq appear, disappear or are renamed

@@ -1,1 +1,0 @@
-routed endpoints do other than in the base synthesis

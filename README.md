@@ -71,9 +71,13 @@ the lowest value of its range (see the specification, Size).
 ## Status
 
 RTL freeze was declared at 806f7fb, with the outline above, and release 1.0 keeps that
-RTL. Release 1.1 changes the replay sequencer only, by patches in `eco/` that make applies
-to a copy, so `make signoff` still rebuilds and signs off release 1.0, and
-`make signoff-eco` builds release 1.0 and then the ECO on it.
+RTL. Release 1.1 changed the replay sequencer by patches that its commit applied to a
+copy of the sources. The sources now hold release 1.1 (RTL, bench, unit tests and
+`design.json`), so `make signoff` in the current tree builds a fresh layout of release
+1.1's RTL, the start of release 2.0 (clock gating, in progress). Releases 1.0 and 1.1 are
+rebuilt from their own commits (see Release). The bench (`tb/flit_dll_tb.sv`, the
+reference model, its test and the SRAM models) is the one that sign-off's lock holds, and
+stays as it is for release 2.0.
 
 Closed: the specification and interface, the Murphi models of the replay protocol and
 the sequencer pipeline, the RTL of every unit, the bench (eleven runs, twelve in 1.1) with
@@ -124,11 +128,12 @@ Open, and known weaknesses:
 
 Releases are recorded here by commit. The repository holds no release tags.
 
-| Release | Commit | Sign-off runs | Verdict |
-|---|---|---|---|
-| 1.0 | 3d359aa (layout and scripts of 3d09bb8) | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a; clean `make signoff` of 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks); SIGNOFF PASS (28 checks, lock included) |
-| 1.1 | 60b6adf (ECO, bench and scripts of cd50803) | clean `make signoff-eco` of cd50803; `signoff run signoff/flit_dll_eco.toml --release` on the same build at 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (30 checks, lock and record included) |
-| 1.1, earlier candidates | 011461a (ECO and scripts of 309f14d) | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
+| Release | Commit | Rebuilt and signed off from a clean checkout of that commit by | Sign-off runs | Verdict |
+|---|---|---|---|---|
+| 1.0 | 3d359aa (layout and scripts of 3d09bb8); the same layout from ee03a73 | `make signoff` | clean `make signoff` of 3d09bb8; `signoff run signoff/flit_dll.toml --release` on the same build at 3d359aa; clean `make signoff` of d6c555a; clean `make signoff` of 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (29 checks, record included); SIGNOFF PASS (28 checks); SIGNOFF PASS (28 checks, lock included) |
+| 1.1 | 60b6adf (ECO, bench and scripts of cd50803); the same from ee03a73 | `make signoff-eco` | clean `make signoff-eco` of cd50803; `signoff run signoff/flit_dll_eco.toml --release` on the same build at 60b6adf | SIGNOFF PASS (28 checks); SIGNOFF PASS (30 checks, lock and record included) |
+| 1.1, earlier candidates | 011461a (ECO and scripts of 309f14d) | `make signoff-eco` | clean `make signoff-eco` of 9eed367; `make signoff-eco` of 309f14d from a clean checkout, whose sign-off step the kernel stopped for memory; `signoff run signoff/flit_dll_eco.toml --release` on that build at 011461a | SIGNOFF FAIL (28 passed, `equiv`: 24 registers mispaired); own checks all passed, no verdict; SIGNOFF FAIL (29 passed, record included, `equiv`: 64 registers undecided) |
+| 2.0 | in progress in the current tree | `make signoff` | none yet | |
 
 Release 1.0 rests on the clean `make signoff` of commit 3d09bb8 and on the release run on
 the same build after its figures were committed (runs/signoff.csv), which passed with
@@ -151,24 +156,18 @@ listed in [tools/README.rst](tools/README.rst). Run records are in [runs/](runs/
 ## Building and testing
 
 The test command is `make ci`, which [.ci/run](.ci/run) calls from an empty build folder.
-It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks, and the
-`design` and `bench` checks of the release 1.1 configuration on the patched copy, beside
-the flow through detailed placement, the placed timing, the floorplan and scan check with
-its bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off
-of the placed layout. A trial in a fresh clone with an empty HOME and an empty build
-folder, at commit fa966bc, passed 8 of 8 in 18 minutes while the clean `make signoff-eco`
-shared the machine. No trial was made after the `index_clear` run grew by its deep
-releases (commit cd50803, about 2 s more in the simulator).
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks beside the
+flow through detailed placement, the placed timing, the floorplan and scan check with its
+bad cases, the equivalence of the placed netlist with the RTL, and the early sign-off of
+the placed layout. No CI trial has been made since the sources took in release 1.1; the
+last trial, at commit fa966bc, passed 8 of 8 in 18 minutes on a shared machine.
 
-`make signoff` is the whole chain of release 1.0 from a clean checkout: synthesis to GDS,
-the hand-off views (`make views`), the project's own checks (`make checks`, `make dft`,
-`make dft-cases`, the four-state reset check) and the whole sign-off run with `--record`,
-about 80 minutes. `make signoff-eco` builds release 1.0 and then release 1.1 on it: the
-patched copy (`make eco-src`), its synthesis, the ECO stage on the routed database, the
-views (`make eco-views`), the own checks on the ECO layout (`make eco-checks`) and the
-whole sign-off run of `signoff/flit_dll_eco.toml` with `--record`. Other targets: `make bench` (every bench run in the simulator),
-`make model` (the Murphi models, outside CI), `make flow`, `make route`, `make gds` and
-`make unit-picture`. `build/` is expected to be a link to a folder outside the work tree,
+`make signoff` is the whole chain from a clean checkout: synthesis to GDS, the hand-off
+views (`make views`), the project's own checks (`make checks`, `make dft`,
+`make dft-cases`, the four-state reset check) and the whole sign-off run with `--record`.
+Other targets: `make bench` (every bench run in the simulator), `make unit-tests`,
+`make index-mutants`, `make model` (the Murphi models, outside CI), `make flow`,
+`make route`, `make gds` and `make unit-picture`. `build/` is expected to be a link to a folder outside the work tree,
 for example `ln -s /var/cache/flit_dll/build build`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools
