@@ -249,7 +249,7 @@ unit-tests: $(addprefix unit-test-,$(UNIT_TESTS))
 
 $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 	@mkdir -p build/unit
-	@printf '%s\n' $(RTL_FILES) tb/macros/*.sv tests/unit/$*_tb.sv > build/unit/$*.files
+	@printf '%s\n' $(RTL_FILES) tb/macros/*.sv $(BENCH_CELLS) tests/unit/$*_tb.sv > build/unit/$*.files
 	$(SIMULATE) $*_tb build/unit/$*.files > build/unit/$*.log 2>&1 || { tail -5 build/unit/$*.log; exit 1; }
 	@grep -qE '^PASS$$| passed, 0 failed' build/unit/$*.log && ! grep -q 'FAIL' build/unit/$*.log \
 		|| { tail -5 build/unit/$*.log; echo "$*: no pass line"; exit 1; }
@@ -267,6 +267,16 @@ index-mutants:
 	python3 tests/cases/index_mutants/mutants.py --simulate $(SIMULATE) --source $(abspath rtl/replay_seq.sv) \
 		--unit-files build/bench/index_unit.files --bench-files build/bench/index_bench.files --out build/bench/index_mutants
 
+# hand-made mutants of the clock gates' enables (release 2.0), stuck open, widened or stuck
+# shut, each of which the gating unit test must catch
+gating-mutants:
+	@mkdir -p build/gating
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(BENCH_CELLS) $(abspath tests/unit/clock_gates_tb.sv) \
+		> build/gating/mutants.files
+	python3 tests/cases/gating/mutants.py --simulate $(SIMULATE) --files build/gating/mutants.files --out build/gating/mutants
+
+.PHONY: gating-mutants
+
 # the register-by-register equivalence must fail on a netlist with one wrong gate
 equiv-paired-cases:
 	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
@@ -277,3 +287,52 @@ equiv-paired-cases:
 	@echo "wrong_gate failed as expected: $$(grep -m 1 -o 'Verdict: NOT-EQUIVALENT.*' build/cases/wrong_gate.log)"
 
 .PHONY: index-mutants equiv-paired-cases
+
+# Clock gating keeps every register's function: the RTL and that of release 1.1, each
+# synthesized with the gates replaced by a stand-in that passes the clock, are proved equal
+# register by register. Each gated block loads only under its gate's enable, so a cycle
+# in which a gate is shut but release 1.1 would change one of its registers fails the proof.
+GATING = build/gating
+GATING_RELEASE = 3a18483
+GATING_STANDIN = tests/cases/gating/clock_gate_open.sv
+
+$(GATING)/release/rtl.done:
+	rm -rf $(GATING)/release && mkdir -p $(GATING)/release
+	git archive $(GATING_RELEASE) rtl design.json | tar -x -C $(GATING)/release
+	touch $@
+
+$(GATING)/%/1_synth.v: $(GATING)/release/rtl.done $(RTL_FILES) $(GATING_STANDIN) tools/synth.tcl
+	@mkdir -p $(GATING)/$*
+	if [ $* = release ]; then cd $(GATING)/release && python3 -c 'import json; print(*json.load(open("design.json"))["files"], sep="\n")' \
+		| sed 's|^|$(abspath $(GATING))/release/|'; else printf '%s\n' $(abspath $(RTL_FILES)); fi \
+		| sed 's|.*/rtl/clock_gate.sv$$|$(abspath $(GATING_STANDIN))|' > $(GATING)/$*/files
+	@grep -q clock_gate_open $(GATING)/$*/files || { echo "no clock gate to replace in $(GATING)/$*/files"; exit 1; }
+	$(SYNTHESIS) $(GATING)/$* $(FLOW_SDC) $(GATING)/$*/files > $(GATING)/$*/synth.log 2>&1 || { tail -20 $(GATING)/$*/synth.log; exit 1; }
+	@! grep -E $(SYNTHESIS_LOG_ERRORS) $(GATING)/$*/synth.log
+
+gating-equiv: $(GATING)/release/1_synth.v $(GATING)/gated/1_synth.v
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	$(EQUIVALENCE_PAIRED) $(GATING)/equiv $(GATING)/release/1_synth.v $(GATING)/gated/1_synth.v
+
+.PHONY: gating-equiv
+
+# the proof must fail on a gate whose enable leaves out the reset of its bank
+$(GATING)/narrowed/line_regs.sv: rtl/line_regs.sv
+	@mkdir -p $(dir $@)
+	sed 's/assign counter_load = rst | /assign counter_load = /' $< > $@
+	@! cmp -s $< $@ || { echo "the counter gate's enable was not narrowed"; exit 1; }
+
+$(GATING)/narrowed/1_synth.v: $(GATING)/narrowed/line_regs.sv $(RTL_FILES) $(GATING_STANDIN) tools/synth.tcl
+	printf '%s\n' $(abspath $(RTL_FILES)) | sed -e 's|.*/rtl/clock_gate.sv$$|$(abspath $(GATING_STANDIN))|' \
+		-e 's|.*/rtl/line_regs.sv$$|$(abspath $(GATING))/narrowed/line_regs.sv|' > $(GATING)/narrowed/files
+	$(SYNTHESIS) $(GATING)/narrowed $(FLOW_SDC) $(GATING)/narrowed/files > $(GATING)/narrowed/synth.log 2>&1 \
+		|| { tail -20 $(GATING)/narrowed/synth.log; exit 1; }
+
+gating-equiv-case: $(GATING)/release/1_synth.v $(GATING)/narrowed/1_synth.v
+	! $(EQUIVALENCE_PAIRED) $(GATING)/equiv_narrowed $(GATING)/release/1_synth.v $(GATING)/narrowed/1_synth.v \
+		> $(GATING)/equiv_narrowed.log 2>&1
+	@grep -qE 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE).*u_line_regs\.counter\[[0-9]+\]\[[0-9]+\][^ ]*:data differs' $(GATING)/equiv_narrowed.log \
+		|| { tail -5 $(GATING)/equiv_narrowed.log; exit 1; }
+	@echo "narrowed enable failed as expected: $$(grep -m 1 -oE 'Verdict: .*data differs' $(GATING)/equiv_narrowed.log)"
+
+.PHONY: gating-equiv-case

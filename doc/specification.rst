@@ -578,6 +578,143 @@ because the first bound takes the first sample to come no earlier than the pin e
 ``make check-scan-enable`` times these bounds on the extracted final layout at the slow and
 the fast corner.
 
+Clock gating
+------------
+
+Registers that hold in most cycles are clocked through integrated clock gates, to save the
+clock power of their flops and of the tree below the gate. The banks were chosen from the
+power census of release 1.1 at the workload (runs record "Census of release 1.1"): the
+quiet banks that load under one condition of the RTL, and the trace delay line, which
+loads in about 70% of the cycles and holds a quarter of all registers. Every gate is an
+instance of ``clock_gate`` (an ICGx1_ASAP7_75t_R in the RTL, resized by the flow) written
+by hand in the unit that holds its bank, on that unit's clock.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 22 26 8 10 34
+
+   * - Unit
+     - Bank (gate)
+     - Flops
+     - Clock
+     - Enable
+   * - ``u_rx_line.u_trace``
+     - ``stage_data[s]``, one gate each (``g_stage[s].u_gate``), s = 0 to 11
+     - 12 x 256
+     - ``pclk``
+     - ``beat_valid`` for stage 0, ``stage_leave[s-1]`` for the others
+   * - ``u_tx_line.u_fault_inject``
+     - ``shadow`` (``u_shadow_gate``)
+     - 712
+     - ``pclk``
+     - ``rst | fault_write``
+   * - ``u_tx_line.u_fault_inject``
+     - ``live`` (``u_live_gate``)
+     - 712
+     - ``pclk``
+     - ``|load``
+   * - ``u_line_regs``
+     - ``counter`` (``u_counter_gate``)
+     - 384
+     - ``pclk``
+     - ``rst | (|counter_clear) | (|event_count)``
+   * - ``u_replay_seq``
+     - ``transmissions`` (``u_transmission_gate``)
+     - 256
+     - ``pclk``
+     - ``macro_first & (flit_source != SRC_IDLE)``
+   * - ``u_script_engine.u_flit_packer``
+     - ``first_line`` (``u_first_gate``)
+     - 1,024
+     - ``core_clk``
+     - ``rst | (advance & refill2)``
+   * - ``u_script_engine.u_flit_packer``
+     - ``held_line`` (``u_held_gate``)
+     - 256
+     - ``core_clk``
+     - ``rst | (advance & (hold_store2 | (|hold_source2)))``
+   * - ``u_script_engine``
+     - ``tlp_counts``, ``flit_count``, ``drop_count`` (``u_count_gate``)
+     - 192
+     - ``core_clk``
+     - ``rst | taking_start | flit_done | drop``
+   * - ``u_cfg_decoder.u_in_queue``, ``u_out_queue``
+     - ``entries`` (``u_gate``), one gate each
+     - 2 x 260
+     - ``core_clk``
+     - ``rst | push_taken``
+
+The 21 gates hold 7,128 of the 13,685 registers: 5,136 of ``pclk`` and 1,992 of
+``core_clk``. The census puts the clock-pin power of these flops and their share of the
+leaf buffers at 9.5 mW of release 1.1's 33.2 mW of logic power (power less the SRAMs' at
+the workload). The trace stages load in about 70% of the cycles, the held line in about
+70% (its busiest bit changes in 34% of the cycles), the counters in about a quarter, the
+transmission numbers once a flit (9%) and the other banks almost never. The gates then
+save about 6.2 mW, which leaves about 27.0 mW (81%). The goal is 85% of release 1.1's
+logic power, 28.2 mW. The other banks are left ungated for one of three reasons. The pipeline
+registers of the line paths (the transmit stages, the receive stages a to d, the input
+and trace registers) load in every cycle, and gating them would change what they hold
+between flits. The register bridge's held fields are crossing data whose structure the
+crossing checks read. The decoder's state machine loads its data registers under many
+conditions spread over its states.
+
+Enable and timing
+~~~~~~~~~~~~~~~~~
+
+Each enable is the condition under which its bank loads, computed in the cycle before the
+edge that loads it. The gate's latch is transparent while its clock is low and holds the
+enable while the clock is high, so an enable that is high in cycle N passes the rising edge
+that ends cycle N. Each gated block in the RTL also loads only when its enable is high, so
+the gate adds no function: a gate held open gives the same registers, and only more power.
+``make gating-equiv`` proves this for the whole design. The RTL and the RTL of release 1.1
+are synthesized with every ``clock_gate`` replaced by a stand-in that passes the clock
+(``tests/cases/gating/clock_gate_open.sv``), and the two netlists are proved equal
+register by register. A cycle in which a gate is shut while release 1.1 would change one
+of its registers fails the proof.
+
+An enable is launched by registers on the ungated clock and captured by the gate's latch.
+The tree brings the gated and the ungated registers to the same insertion delay, so the
+gate's clock pin leads the launching registers by the delay of the gate and of the subtree
+below it, plus any skew between them. The gate's setup check loses that lead, about
+130 ps in the first layout, and most enables are a few gates deep for that reason. The
+longest is ``stage_leave``, a ripple over the twelve stage valid bits after ``pop``.
+
+Reset, scan and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The enables of banks with a synchronous reset include ``rst``, so their gates are open
+through reset and the registers take their reset values. The banks without a reset (the
+trace stages, the live fault slots and the transmission numbers) have enables made of
+reset registers. These are unknown until the reset, which is synchronized, reaches them
+about four edges after the pin asserts, and low from the first edge of the reset on, so
+every gated clock is known and low from then on. Each gate's test enable is the ``scan_en`` port. In shift it
+opens every gate, so the chains shift through gated and ungated flops alike. In capture
+``scan_en`` is low and every gate works as in functional mode, so the enable paths are
+launched and captured by the two capture pulses and tested at speed. ``test_mode`` does
+not reach the gates. Because each gated block also loads only under its own enable, a
+fault that holds a gate open (its enable or latch stuck at 1) changes no register and is
+untestable by scan. Such faults are redundant, two or more for each gate. A fault that
+shuts a gate is seen in capture.
+
+``scan_en`` reaches the test enable pin of every gate, as it reaches the SE pins of the
+scan flops, and is held to the same bounds (see Scan enable timing) with the gate's own
+setup time on SE added: the falling edge within three fast periods less the setup
+uncertainty, and the rising edge within 3,700 ps. The gate's clock comes later than the
+synchronizer's, because it passes the capture gate, both muxes and the trunk of the tree,
+so the argument of that section holds for the gates too. ``make check-scan-enable`` times
+the gates' test enable pins with the other loads of ``scan_en``.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+A gate sits between the OCC's output and its bank. The tree builder makes one tree from
+the OCC output to the ungated sinks and the gates' clock pins, and one below each gate's
+output to its bank. Before the tree, each gate is placed at the centroid of its bank's
+flops, so the subtree below it is short, and the gate and its subtree replace the leaf
+level that the bank had in release 1.1. The insertion delay target (350 ps, port to sink,
+func and capture) and the skew target (80 ps a domain) count gated and ungated sinks
+alike. The figures of the built trees are in the run records.
+
 Timing targets
 --------------
 

@@ -47,7 +47,9 @@ module cfg_decoder
   input  logic         bridge_ready,
   input  logic         bridge_response,
   input  logic [63:0]  bridge_read_data,
-  input  logic         line_down
+  input  logic         line_down,
+
+  input  logic         test_enable
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -166,7 +168,8 @@ module cfg_decoder
     .pop(in_pop),
     .head(in_head),
     .not_empty(in_not_empty),
-    .count(in_count)
+    .count(in_count),
+    .test_enable(test_enable)
   );
 
   // after a reset the host waits until the FIFO and the bridge have entered their joint
@@ -206,7 +209,8 @@ module cfg_decoder
     .pop(out_pop),
     .head(out_head),
     .not_empty(out_not_empty),
-    .count(out_count)
+    .count(out_count),
+    .test_enable(test_enable)
   );
 
   // host_out_ready only enables the output register, to keep its input path short

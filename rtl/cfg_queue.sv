@@ -9,7 +9,9 @@ module cfg_queue #(
   input  logic                     pop,
   output logic [WIDTH-1:0]         head,
   output logic                     not_empty,
-  output logic [$clog2(DEPTH):0]   count
+  output logic [$clog2(DEPTH):0]   count,
+
+  input  logic                     test_enable
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -49,13 +51,28 @@ module cfg_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        entries[index] <= '0;
+  // entries behind a clock gate that opens in reset and on a push
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = rst | push_taken;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(entry_load),
+    .test_enable(test_enable),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (entry_load) begin
+      if (rst) begin
+        for (int index = 0; index < DEPTH; index++) begin
+          entries[index] <= '0;
+        end
+      end else if (push_taken) begin
+        entries[write_index] <= push_data;
       end
-    end else if (push_taken) begin
-      entries[write_index] <= push_data;
     end
   end
 

@@ -30,7 +30,9 @@ module fault_inject
   // patterns for the flits in T1, T2 and T4
   output logic [SEQ_BITS-1:0]          sequence_xor,
   output logic [63:0]                  crc_xor,
-  output logic [BEAT_BITS-1:0]         fec_xor
+  output logic [BEAT_BITS-1:0]         fec_xor,
+
+  input  logic                         test_enable
 );
 
   localparam int SLOT_INDEX_BITS = $clog2(FAULT_SLOTS);
@@ -80,19 +82,45 @@ module fault_inject
   assign address_word = fault_address[0];
 
   // shadow writes
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
-      if (rst) begin
-        shadow[slot] <= '0;
-      end else if (fault_write && address_slot == SLOT_INDEX_BITS'(slot)) begin
-        if (address_word) begin
-          shadow[slot].pattern <= fault_write_data;
-        end else begin
-          shadow[slot].index <= fault_write_data[15:0];
-          shadow[slot].transmission <= fault_write_data[17:16];
-          shadow[slot].beat <= fault_write_data[20:18];
-          shadow[slot].lane <= fault_write_data[22:21];
-          shadow[slot].fault_class <= fault_write_data[25:24];
+  // the shadows and the live copies each sit behind a clock gate, open in the cycles that
+  // write or load a slot, and for the shadows in reset
+  logic shadow_load;
+  logic live_load;
+  logic shadow_clk;
+  logic live_clk;
+
+  assign shadow_load = rst | fault_write;
+  assign live_load = |load;
+
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_load),
+    .test_enable(test_enable),
+    .gated_clk(shadow_clk)
+  );
+
+  clock_gate u_live_gate (
+    .clk(clk),
+    .enable(live_load),
+    .test_enable(test_enable),
+    .gated_clk(live_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (shadow_load) begin
+      for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+        if (rst) begin
+          shadow[slot] <= '0;
+        end else if (fault_write && address_slot == SLOT_INDEX_BITS'(slot)) begin
+          if (address_word) begin
+            shadow[slot].pattern <= fault_write_data;
+          end else begin
+            shadow[slot].index <= fault_write_data[15:0];
+            shadow[slot].transmission <= fault_write_data[17:16];
+            shadow[slot].beat <= fault_write_data[20:18];
+            shadow[slot].lane <= fault_write_data[22:21];
+            shadow[slot].fault_class <= fault_write_data[25:24];
+          end
         end
       end
     end
@@ -142,10 +170,12 @@ module fault_inject
   // live slots
   // The live copies have no reset: a slot is armed only by a load from its shadow, and the
   // shadows are reset.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
-      if (load[slot]) begin
-        live[slot] <= shadow[slot];
+  always_ff @(posedge live_clk) begin
+    if (live_load) begin
+      for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+        if (load[slot]) begin
+          live[slot] <= shadow[slot];
+        end
       end
     end
   end

@@ -249,7 +249,8 @@ module flit_dll
     .bridge_ready(bridge_ready),
     .bridge_response(bridge_response),
     .bridge_read_data(bridge_read_data),
-    .line_down(line_down)
+    .line_down(line_down),
+    .test_enable(scan_en)
   );
 
   script_engine u_script_engine (
@@ -276,7 +277,8 @@ module flit_dll
     .mem_done(mem_done),
     .fifo_write(fifo_write),
     .fifo_write_data(fifo_write_data),
-    .fifo_room(fifo_room)
+    .fifo_room(fifo_room),
+    .test_enable(scan_en)
   );
 
   // crossings
@@ -351,7 +353,8 @@ module flit_dll
     .event_tx_scripted(event_tx_scripted),
     .event_tx_replayed(event_tx_replayed),
     .event_tx_idle(event_tx_idle),
-    .event_replay_timeout(event_replay_timeout)
+    .event_replay_timeout(event_replay_timeout),
+    .test_enable(scan_en)
   );
 
   replay_store u_replay_store (
@@ -392,7 +395,8 @@ module flit_dll
     .fault_fired(fault_fired),
     .pipe_tx_data(pipe_tx_data),
     .pipe_tx_valid(pipe_tx_valid),
-    .pipe_tx_flit_start(pipe_tx_flit_start)
+    .pipe_tx_flit_start(pipe_tx_flit_start),
+    .test_enable(scan_en)
   );
 
   rx_line u_rx_line (
@@ -420,7 +424,8 @@ module flit_dll
     .event_rx_crc_error(event_rx_crc_error),
     .event_rx_seq_error(event_rx_seq_error),
     .event_rx_duplicate(event_rx_duplicate),
-    .event_rx_nak(event_rx_nak)
+    .event_rx_nak(event_rx_nak),
+    .test_enable(scan_en)
   );
 
   line_regs #(
@@ -464,7 +469,8 @@ module flit_dll
     .event_rx_crc_error(event_rx_crc_error),
     .event_rx_seq_error(event_rx_seq_error),
     .event_rx_duplicate(event_rx_duplicate),
-    .event_rx_nak(event_rx_nak)
+    .event_rx_nak(event_rx_nak),
+    .test_enable(scan_en)
   );
 
   // scan chains are stitched in the layout; the outputs are tied until then

@@ -26,7 +26,9 @@ module flit_packer (
   output logic              flit_done,
   output logic [3:0][4:0]   flit_tlps,
   output logic              drop,
-  output logic [7:0]        drop_tlps
+  output logic [7:0]        drop_tlps,
+
+  input  logic              test_enable
 );
 
   logic             advance;
@@ -269,29 +271,56 @@ module flit_packer (
     end
   end
 
-  // S2 line registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_line <= '0;
-    end else if (advance) begin
-      if (hold_store2) begin
-        held_line <= store_read_data;
-      end else begin
-        for (int source = 0; source < 4; source++) begin
-          if (hold_source2[source]) begin
-            held_line <= first_line[source];
+  // S2 line registers, each group behind a clock gate that opens in reset and in the cycles
+  // that load it
+  logic held_load;
+  logic first_load;
+  logic held_clk;
+  logic first_clk;
+
+  assign held_load = rst | (advance & (hold_store2 | (|hold_source2)));
+  assign first_load = rst | (advance & refill2);
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(held_load),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_load),
+    .test_enable(test_enable),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (held_load) begin
+      if (rst) begin
+        held_line <= '0;
+      end else if (advance) begin
+        if (hold_store2) begin
+          held_line <= store_read_data;
+        end else begin
+          for (int source = 0; source < 4; source++) begin
+            if (hold_source2[source]) begin
+              held_line <= first_line[source];
+            end
           end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < 4; source++) begin
-      if (rst) begin
-        first_line[source] <= '0;
-      end else if (advance && refill2 && (refill_source2 == source[1:0])) begin
-        first_line[source] <= store_read_data;
+  always_ff @(posedge first_clk) begin
+    if (first_load) begin
+      for (int source = 0; source < 4; source++) begin
+        if (rst) begin
+          first_line[source] <= '0;
+        end else if (advance && refill2 && (refill_source2 == source[1:0])) begin
+          first_line[source] <= store_read_data;
+        end
       end
     end
   end

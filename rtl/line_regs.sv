@@ -51,7 +51,9 @@ module line_regs
   input  logic                         event_rx_crc_error,
   input  logic                         event_rx_seq_error,
   input  logic                         event_rx_duplicate,
-  input  logic                         event_rx_nak
+  input  logic                         event_rx_nak,
+
+  input  logic                         test_enable
 );
 
   localparam int COUNTERS = 12;
@@ -144,17 +146,33 @@ module line_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_clear[index]) begin
+  // the counters sit behind one clock gate, open in reset and in the cycles that clear or
+  // count any of them
+  logic counter_load;
+  logic counter_clk;
+
+  assign counter_load = rst | (|counter_clear) | (|event_count);
+
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(counter_load),
+    .test_enable(test_enable),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_load) begin
+      if (rst) begin
+        for (int index = 0; index < COUNTERS; index++) begin
           counter[index] <= '0;
-        end else if (event_count[index]) begin
-          counter[index] <= counter[index] + 32'd1;
+        end
+      end else begin
+        for (int index = 0; index < COUNTERS; index++) begin
+          if (counter_clear[index]) begin
+            counter[index] <= '0;
+          end else if (event_count[index]) begin
+            counter[index] <= counter[index] + 32'd1;
+          end
         end
       end
     end

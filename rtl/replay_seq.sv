@@ -46,7 +46,9 @@ module replay_seq
   output logic        event_tx_scripted,
   output logic        event_tx_replayed,
   output logic        event_tx_idle,
-  output logic        event_replay_timeout
+  output logic        event_replay_timeout,
+
+  input  logic        test_enable
 );
 
   function automatic logic [9:0] successor(input logic [9:0] value);
@@ -518,11 +520,26 @@ module replay_seq
     end
   end
 
-  // the transmission numbers are qualified by the window, so they go without reset
   always_ff @(posedge clk) begin
     macro_beat <= busy ? read_beat : 3'd0;
+  end
 
-    if (macro_first && (flit_source != SRC_IDLE)) begin
+  // The transmission numbers are qualified by the window, so they go without reset. They sit
+  // behind a clock gate that opens when a flit's number is written.
+  logic transmission_load;
+  logic transmission_clk;
+
+  assign transmission_load = macro_first & (flit_source != SRC_IDLE);
+
+  clock_gate u_transmission_gate (
+    .clk(clk),
+    .enable(transmission_load),
+    .test_enable(test_enable),
+    .gated_clk(transmission_clk)
+  );
+
+  always_ff @(posedge transmission_clk) begin
+    if (transmission_load) begin
       transmissions[flit_slot] <= macro_count;
     end
   end

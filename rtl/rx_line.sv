@@ -37,7 +37,9 @@ module rx_line
   output logic         event_rx_crc_error,
   output logic         event_rx_seq_error,
   output logic         event_rx_duplicate,
-  output logic         event_rx_nak
+  output logic         event_rx_nak,
+
+  input  logic         test_enable
 );
 
   localparam logic [249:0][63:0] CRC_WEIGHTS = crc_position_weights();
@@ -549,7 +551,8 @@ module rx_line
     .fix_value(trace_value),
     .trace_data(trace_data),
     .trace_valid(trace_valid),
-    .trace_tag(trace_tag)
+    .trace_tag(trace_tag),
+    .test_enable(test_enable)
   );
 
 endmodule

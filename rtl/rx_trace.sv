@@ -17,7 +17,9 @@ module rx_trace (
 
   output logic [255:0] trace_data,
   output logic         trace_valid,
-  output logic [18:0]  trace_tag
+  output logic [18:0]  trace_tag,
+
+  input  logic         test_enable
 );
 
   // 12 stages hold the 12 beats in flight between the input register and the trace
@@ -25,7 +27,7 @@ module rx_trace (
   localparam int STAGES = 12;
   localparam int HEAD = STAGES - 1;
 
-  logic [STAGES-1:0][255:0] stage_data;
+  logic [255:0]             stage_data [STAGES];
   logic [STAGES-1:0]        stage_valid;
   logic [STAGES-1:0]        stage_open;
   logic [STAGES-1:0]        stage_leave;
@@ -91,12 +93,30 @@ module rx_trace (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
+  // one clock gate for each stage's data, open in the cycles that load it
+  logic [STAGES-1:0] stage_load;
+  logic [STAGES-1:0] stage_clk;
+
+  assign stage_load = {stage_leave[STAGES-2:0], beat_valid};
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_load[stage]),
+      .test_enable(test_enable),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    if (stage_load[0]) begin
       stage_data[0] <= beat_data;
     end
-    for (int stage = 1; stage < STAGES; stage++) begin
-      if (stage_leave[stage - 1]) begin
+  end
+
+  for (genvar stage = 1; stage < STAGES; stage++) begin : g_shift
+    always_ff @(posedge stage_clk[stage]) begin
+      if (stage_load[stage]) begin
         stage_data[stage] <= stage_data[stage - 1];
       end
     end

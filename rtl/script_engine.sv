@@ -28,7 +28,9 @@ module script_engine (
   // FIFO
   output logic          fifo_write,
   output logic [255:0]  fifo_write_data,
-  input  logic          fifo_room
+  input  logic          fifo_room,
+
+  input  logic          test_enable
 );
 
   typedef enum logic [2:0] {
@@ -288,24 +290,39 @@ module script_engine (
     .flit_done(flit_done),
     .flit_tlps(flit_tlps),
     .drop(drop),
-    .drop_tlps(drop_tlps)
+    .drop_tlps(drop_tlps),
+    .test_enable(test_enable)
   );
 
   // counters, cleared when a script starts
-  always_ff @(posedge clk) begin
-    if (rst || taking_start) begin
-      tlp_counts <= 128'd0;
-      flit_count <= 32'd0;
-      drop_count <= 32'd0;
-    end else begin
-      if (flit_done) begin
-        flit_count <= flit_count + 32'd1;
-        for (int source = 0; source < 4; source++) begin
-          tlp_counts[32*source +: 32] <= tlp_counts[32*source +: 32] + {27'd0, flit_tlps[source]};
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = rst | taking_start | flit_done | drop;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (count_load) begin
+      if (rst || taking_start) begin
+        tlp_counts <= 128'd0;
+        flit_count <= 32'd0;
+        drop_count <= 32'd0;
+      end else begin
+        if (flit_done) begin
+          flit_count <= flit_count + 32'd1;
+          for (int source = 0; source < 4; source++) begin
+            tlp_counts[32*source +: 32] <= tlp_counts[32*source +: 32] + {27'd0, flit_tlps[source]};
+          end
         end
-      end
-      if (drop) begin
-        drop_count <= drop_count + {24'd0, drop_tlps};
+        if (drop) begin
+          drop_count <= drop_count + {24'd0, drop_tlps};
+        end
       end
     end
   end

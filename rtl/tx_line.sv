@@ -37,7 +37,9 @@ module tx_line
   // pipe transmit
   output logic [BEAT_BITS-1:0]         pipe_tx_data,
   output logic                         pipe_tx_valid,
-  output logic                         pipe_tx_flit_start
+  output logic                         pipe_tx_flit_start,
+
+  input  logic                         test_enable
 );
 
   // data link fields in beat 7
@@ -120,7 +122,8 @@ module tx_line
     .fec_beat(beat_t4),
     .sequence_xor(sequence_xor),
     .crc_xor(crc_xor),
-    .fec_xor(fec_xor)
+    .fec_xor(fec_xor),
+    .test_enable(test_enable)
   );
 
   // T1 source select and data link bytes

@@ -101,7 +101,8 @@ module cfg_decoder_tb;
     .bridge_ready(bridge_ready),
     .bridge_response(bridge_response),
     .bridge_read_data(bridge_read_data),
-    .line_down(line_down)
+    .line_down(line_down),
+    .test_enable(1'b0)
   );
 
   link_reset u_link_reset (

@@ -99,7 +99,8 @@ module line_regs_tb;
     .event_rx_crc_error(events[7]),
     .event_rx_seq_error(events[8]),
     .event_rx_duplicate(events[9]),
-    .event_rx_nak(events[10])
+    .event_rx_nak(events[10]),
+    .test_enable(1'b0)
   );
 
   always #0.5 clk = ~clk;

@@ -78,7 +78,8 @@ module replay_seq_tb;
     .event_tx_scripted(event_tx_scripted),
     .event_tx_replayed(event_tx_replayed),
     .event_tx_idle(event_tx_idle),
-    .event_replay_timeout(event_replay_timeout)
+    .event_replay_timeout(event_replay_timeout),
+    .test_enable(1'b0)
   );
 
   replay_store store (

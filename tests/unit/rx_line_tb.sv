@@ -46,7 +46,8 @@ module rx_line_tb;
     .event_rx_crc_error(events[3]),
     .event_rx_seq_error(events[4]),
     .event_rx_duplicate(events[5]),
-    .event_rx_nak(events[6])
+    .event_rx_nak(events[6]),
+    .test_enable(1'b0)
   );
 
   initial begin

@@ -92,7 +92,8 @@ module script_engine_tb;
     .mem_done(mem_done),
     .fifo_write(fifo_write),
     .fifo_write_data(fifo_write_data),
-    .fifo_room(fifo_room)
+    .fifo_room(fifo_room),
+    .test_enable(1'b0)
   );
 
   always #0.5 clk = ~clk;

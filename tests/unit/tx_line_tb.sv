@@ -59,7 +59,8 @@ module tx_line_tb;
     .fault_fired(fault_fired),
     .pipe_tx_data(pipe_tx_data),
     .pipe_tx_valid(pipe_tx_valid),
-    .pipe_tx_flit_start(pipe_tx_flit_start)
+    .pipe_tx_flit_start(pipe_tx_flit_start),
+    .test_enable(1'b0)
   );
 
   initial begin
