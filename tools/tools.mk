@@ -27,6 +27,8 @@ STREAM = klayout -zz
 # simulation
 SIMULATE = tools/simulate.sh
 SDF_ANNOTATION = tools/sdf_annotation.sh
-# cells at zero delay; or delays from an SDF (min or max, scope, file) without timing checks
+TIMING_CHECKS = tools/timing_checks.sh
+# cells at zero delay; or delays from an SDF (min or max, scope, file) with the timing checks
+# written to the report file given fourth, or without timing checks when none is given
 SIMULATE_ZERO_DELAY = +nospecify
-simulate_sdf = +notimingchecks -sdf $(1):$(2)=$(3)
+simulate_sdf = -sdf $(1):$(2)=$(3) $(if $(4),-tchk_report $(4),+notimingchecks)
