@@ -5,13 +5,14 @@ DFT_DESCRIPTION ?= $(VIEWS)/flit_dll_scan_chains.txt
 DFT_OCCS = core pclk
 DFT_SDF_slow ?= $(FINAL)_slow.sdf
 DFT_SDF_fast ?= $(FINAL)_fast.sdf
+DFT_CHECKS_OFF ?= tb/timing_checks_off.txt
 # the slow corner runs on its late delays and the fast corner on its early ones
 DFT_DELAYS_slow = max
 DFT_DELAYS_fast = min
 DFT_TIMED = $(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),dft-occ-$(occ)-$(corner)))
 
-.PHONY: dft dft-scan dft-occ dft-occ-zero dft-cases dft-netlist $(addprefix dft-occ-,$(DFT_OCCS)) $(DFT_TIMED) \
-	$(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS)))
+.PHONY: dft dft-scan dft-scan-timed dft-occ dft-occ-zero dft-cases dft-netlist $(addprefix dft-occ-,$(DFT_OCCS)) \
+	$(DFT_TIMED) $(addprefix dft-scan-,$(CORNERS)) $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS)))
 
 # SDF of the final netlist, one corner a session, because with both corners loaded the fast view
 # gets slow delays
@@ -37,12 +38,13 @@ define dft_case
 	@echo "$(2)$(5) failed as expected: $$(grep -m 1 '$(4)' $(DFT)/$(2)$(5).log)"
 endef
 
-# the simulator's SDF summary is read by a script that tools/tools.mk binds
+# the simulator's SDF summary and timing-check report are read by scripts that tools/tools.mk binds
 define dft_sdf_reader
 	@test -n "$(SDF_ANNOTATION)" || { echo 'SDF_ANNOTATION is not set: tools/tools.mk binds the reading of the SDF summary'; exit 1; }
+	@test -n "$(TIMING_CHECKS)" || { echo 'TIMING_CHECKS is not set: tools/tools.mk binds the reading of the timing checks'; exit 1; }
 endef
 
-dft: dft-scan dft-occ
+dft: dft-scan dft-scan-timed dft-occ
 
 # the netlist is read, never built here, so a missing one fails at once
 dft-netlist: $(DFT_DESCRIPTION)
@@ -54,6 +56,7 @@ dft-netlist: $(DFT_DESCRIPTION)
 	@printf '%s\n' $(DFT)/netlist/scan_order.sv tb/scan_shift_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/scan_shift.files
 	@printf '%s\n' tb/occ_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/occ.files
 	python3 scripts/scan_shift.py plusargs $(DFT_DESCRIPTION) > $(DFT)/netlist/chains.plusargs
+	python3 scripts/scan_shift.py checks-off $(DFT_CHECKS_OFF) $(DFT)/netlist/netlist.v $(DFT)/netlist/checks_off.txt
 
 # zero delay: the chains are judged by function alone
 dft-scan: dft-netlist
@@ -62,19 +65,39 @@ dft-scan: dft-netlist
 	$(call dft_check,$(DFT)/scan_shift.log,SCAN)
 	@grep '^SCAN' $(DFT)/scan_shift.log
 
+# with SDF and timing checks, the chains must also shift with no violation off the list
+define dft_scan_timed
+dft-scan-$(1): dft-netlist $$(DFT_SDF_$(1))
+	@test -s "$$(DFT_SDF_$(1))" || { echo "no SDF at '$$(DFT_SDF_$(1))'"; exit 1; }
+	$$(dft_sdf_reader)
+	@rm -f $$(DFT)/scan_shift_$(1).tchk
+	$$(SIMULATE) scan_shift_tb $$(DFT)/netlist/scan_shift.files +timed $$$$(cat $$(DFT)/netlist/chains.plusargs) \
+		$$(call simulate_sdf,$$(DFT_DELAYS_$(1)),scan_shift_tb.dut,$$(DFT_SDF_$(1)),$$(DFT)/scan_shift_$(1).tchk) \
+		> $$(DFT)/scan_shift_$(1).log 2>&1 || { grep -m 20 'SCAN' $$(DFT)/scan_shift_$(1).log; tail -5 $$(DFT)/scan_shift_$(1).log; exit 1; }
+	$$(SDF_ANNOTATION) $$(DFT)/scan_shift_$(1).log
+	$$(TIMING_CHECKS) $$(DFT)/scan_shift_$(1).log $$(DFT)/scan_shift_$(1).tchk $$(DFT)/netlist/checks_off.txt scan_shift_tb.dut
+	$$(call dft_check,$$(DFT)/scan_shift_$(1).log,SCAN)
+	@grep '^SCAN' $$(DFT)/scan_shift_$(1).log
+endef
+$(foreach corner,$(CORNERS),$(eval $(call dft_scan_timed,$(corner))))
+
+dft-scan-timed: $(addprefix dft-scan-,$(CORNERS))
+
 dft-occ: $(addprefix dft-occ-,$(DFT_OCCS))
 
-# the first stage of each synchronizer samples scan_en freely, so timing checks are off. The SDF
-# must time every OCC cell, and the simulator must have matched every cell that the SDF names.
+# The SDF must time every OCC cell, and the simulator must have matched every cell that the SDF
+# names. Timing checks are on, and a violation fails the run unless it falls on a flop of the list.
 define dft_occ_timed
 dft-occ-$(1)-$(2): dft-netlist $$(DFT_SDF_$(2))
 	@test -s "$$(DFT_SDF_$(2))" || { echo "no SDF at '$$(DFT_SDF_$(2))'"; exit 1; }
 	$$(dft_sdf_reader)
 	python3 scripts/scan_shift.py sdf $$(DFT)/netlist/netlist.v $$(DFT_SDF_$(2)) u_occ_$(1)
+	@rm -f $$(DFT)/occ_$(1)_$(2).tchk
 	$$(SIMULATE) occ_tb $$(DFT)/netlist/occ.files +occ=$(1) +timed \
-		$$(call simulate_sdf,$$(DFT_DELAYS_$(2)),occ_tb.dut,$$(DFT_SDF_$(2))) > $$(DFT)/occ_$(1)_$(2).log 2>&1 \
-		|| { grep -m 20 'OCC' $$(DFT)/occ_$(1)_$(2).log; tail -5 $$(DFT)/occ_$(1)_$(2).log; exit 1; }
+		$$(call simulate_sdf,$$(DFT_DELAYS_$(2)),occ_tb.dut,$$(DFT_SDF_$(2)),$$(DFT)/occ_$(1)_$(2).tchk) \
+		> $$(DFT)/occ_$(1)_$(2).log 2>&1 || { grep -m 20 'OCC' $$(DFT)/occ_$(1)_$(2).log; tail -5 $$(DFT)/occ_$(1)_$(2).log; exit 1; }
 	$$(SDF_ANNOTATION) $$(DFT)/occ_$(1)_$(2).log
+	$$(TIMING_CHECKS) $$(DFT)/occ_$(1)_$(2).log $$(DFT)/occ_$(1)_$(2).tchk $$(DFT)/netlist/checks_off.txt occ_tb.dut
 	$$(call dft_check,$$(DFT)/occ_$(1)_$(2).log,OCC)
 	@grep -E '^OCC (u_occ|capture pulses|narrowest|in |PASS)' $$(DFT)/occ_$(1)_$(2).log
 endef
@@ -97,6 +120,8 @@ $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))): dft-occ-%-zero: dft-netlis
 # has no latch. The OCC giving three pulses runs at zero delay and at both corners, where the SDF
 # must annotate in full. The OCC without a latch runs at zero delay and at the fast corner,
 # because at the slow corner its enable settles after the clock has fallen, and it passes there.
+# Then a list of flops with checks off that names a flop the netlist lacks, an SDF whose setup
+# limit on one OCC flop is 10 ns, and the report of that run with a line that cannot be read.
 dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
 	$(dft_sdf_reader)
 	python3 tests/cases/dft/scan_break.py bypass $(DFT)/netlist/scan_shift.files $(DFT_CHAINS) $(DFT)/case_bypass
@@ -135,3 +160,21 @@ dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
 	python3 tests/cases/dft/occ_break.py ungated u_occ_pclk $(DFT)/netlist/occ.files $(DFT)/case_ungated
 	$(call dft_case,occ_tb,case_ungated,$(SIMULATE_ZERO_DELAY) +occ=pclk,high for 0.000 ns only)
 	$(call dft_case,occ_tb,case_ungated,+occ=pclk $(call simulate_sdf,$(DFT_DELAYS_fast),occ_tb.dut,$(DFT_SDF_fast)),in capture: high for,_fast)
+	! python3 scripts/scan_shift.py checks-off tests/cases/dft/checks_off_missing.txt $(DFT)/netlist/netlist.v \
+		$(DFT)/case_checks_off.txt > $(DFT)/case_checks_off.log 2>&1
+	@grep -q 'stage0\* names 0 instances' $(DFT)/case_checks_off.log || { cat $(DFT)/case_checks_off.log; exit 1; }
+	@echo "case_checks_off failed as expected: $$(cat $(DFT)/case_checks_off.log)"
+	python3 tests/cases/dft/sdf_limit.py $(DFT_SDF_slow) u_occ_core.scan_en_last $(DFT)/case_limit/flit_dll_slow.sdf
+	@rm -f $(DFT)/case_limit.tchk
+	$(SIMULATE) occ_tb $(DFT)/netlist/occ.files +occ=core +timed $(call simulate_sdf,$(DFT_DELAYS_slow),occ_tb.dut,$(DFT)/case_limit/flit_dll_slow.sdf,$(DFT)/case_limit.tchk) \
+		> $(DFT)/case_limit.log 2>&1 || { tail -5 $(DFT)/case_limit.log; exit 1; }
+	! $(TIMING_CHECKS) $(DFT)/case_limit.log $(DFT)/case_limit.tchk $(DFT)/netlist/checks_off.txt occ_tb.dut \
+		> $(DFT)/case_limit_checks.log 2>&1
+	@grep -q 'TCHK FAIL .* on u_occ_core.scan_en_last' $(DFT)/case_limit_checks.log || { cat $(DFT)/case_limit_checks.log; exit 1; }
+	@echo "case_limit failed as expected: $$(grep -m 1 'TCHK FAIL' $(DFT)/case_limit_checks.log)"
+	@rm -f $(DFT)/case_limit/flit_dll_slow.sdf
+	(cat $(DFT)/case_limit.tchk; echo 'cut short') > $(DFT)/case_report.tchk
+	! $(TIMING_CHECKS) $(DFT)/case_limit.log $(DFT)/case_report.tchk $(DFT)/netlist/checks_off.txt occ_tb.dut \
+		> $(DFT)/case_report.log 2>&1
+	@grep -q 'TCHK FAIL cannot read report line' $(DFT)/case_report.log || { cat $(DFT)/case_report.log; exit 1; }
+	@echo "case_report failed as expected: $$(grep -m 1 'cannot read' $(DFT)/case_report.log)"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Prepares a flit_dll netlist for the DFT simulations, gives the scan shift bench its chains and
-checks that an SDF times every cell of the OCCs."""
+"""Prepares a flit_dll netlist for the DFT simulations, gives the scan shift bench its chains,
+checks that an SDF times every cell of the OCCs and finds the flops whose timing checks are off."""
 
 import os
 import re
@@ -19,12 +19,13 @@ MACRO_MODELS = sorted(str(path) for path in Path("tb/macros").glob("*.sv"))
 CHAIN_COUNT = 8
 MAX_LENGTH = 4096
 USAGE = ("usage: scan_shift.py netlist NETLIST OUTDIR | plusargs DESCRIPTION | order DESCRIPTION OUTPUT"
-         " | sdf NETLIST SDF OCC...")
+         " | sdf NETLIST SDF OCC... | checks-off LIST NETLIST OUTPUT")
 
 # fill, decap and tap cells have no ports and slow the build down
 EMPTY_CELL = re.compile(r"^\s*(FILLER\w*|DECAP\w*|TAPCELL\w*)_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\s*$")
 CELL_USE = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+\S")
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s+\(", re.M)
 
 
 def fail(message):
@@ -194,6 +195,37 @@ def check_sdf(netlist, sdf, occs):
         print(f"scan_shift: {sdf} times all {len(own)} cells of {occ}")
 
 
+def checks_off(listing, netlist, output):
+    """Every line of the list must name exactly one instance of the netlist. The output gives
+    each instance and its pattern, tab-separated."""
+    listing, netlist = Path(listing), Path(netlist)
+    for path in (listing, netlist):
+        if not path.is_file() or path.stat().st_size == 0:
+            fail(f"no file at {path}")
+    instances = [name for master, name in INSTANCE.findall(netlist.read_text())
+                 if master not in ("module", "input", "output", "wire")]
+
+    rows = []
+    for number, line in enumerate(listing.read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2:
+            fail(f"{listing}:{number}: '{words[0]}' has no reason")
+        pattern = re.compile(".*".join(map(re.escape, words[0].split("*"))))
+        found = [name for name in instances if pattern.fullmatch(name)]
+        if len(found) != 1:
+            fail(f"{listing}:{number}: {words[0]} names {len(found)} instances of {netlist}, not one"
+                 + (": " + ", ".join(sorted(found)[:5]) if found else ""))
+        rows.append(f"{found[0]}\t{words[0]}\n")
+    if not rows:
+        fail(f"{listing} lists no instance")
+
+    Path(output).parent.mkdir(parents=True, exist_ok=True)
+    Path(output).write_text("".join(rows))
+    print(f"scan_shift: timing checks off on {len(rows)} flops of {listing}")
+
+
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "netlist":
         prepare_netlist(sys.argv[2], sys.argv[3])
@@ -203,6 +235,8 @@ def main():
         write_order(sys.argv[2], sys.argv[3])
     elif len(sys.argv) >= 5 and sys.argv[1] == "sdf":
         check_sdf(sys.argv[2], sys.argv[3], sys.argv[4:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "checks-off":
+        checks_off(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
         fail(USAGE)
 

@@ -17,7 +17,7 @@ module occ_tb;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  bit fast_running = 1'b1;
+  bit fast_running = 1'b0;
 
   wire host_in_ready;
   wire host_out_first;
@@ -245,13 +245,23 @@ module occ_tb;
              request, start, high[0], high[1], low, spacing);
   endtask
 
-  // test_mode changes with scan_en high, scan_clk low and the fast clocks stopped low
+  // scan_en and test_mode change only while scan_clk and the fast clocks are stopped low, scan_en
+  // ahead of test_mode on the way in and after it on the way out. Outside test mode every scan
+  // flop samples scan_en on a running functional clock, which a free change would violate.
   task automatic set_test_mode(bit value);
     #(SCAN_QUIET);
     fast_running = 1'b0;
     #(SCAN_QUIET);
+    if (value) begin
+      scan_en = 1'b1;
+      #(SCAN_QUIET);
+    end
     test_mode = value;
     #(SCAN_QUIET);
+    if (!value) begin
+      scan_en = 1'b0;
+      #(SCAN_QUIET);
+    end
     fast_running = 1'b1;
   endtask
 
@@ -269,15 +279,14 @@ module occ_tb;
     $display("OCC u_occ_%s, %s, fast period %0.4f ns, shortest high or low %0.4f ns", occ,
              timed ? "timed" : "zero delay", fast_period, shortest);
 
-    // functional
+    // functional, with the fast clocks held until the tied inputs have settled through the logic
     #5;
+    fast_running = 1'b1;
     settled = 1'b1;
     #20;
 
     for (int round = 0; round < 2; round++) begin
       phase = "entering shift";
-      #(SCAN_QUIET);
-      scan_en = 1'b1;
       set_test_mode(1'b1);
       shift(4);
 
@@ -290,7 +299,6 @@ module occ_tb;
       phase = "leaving shift";
       set_test_mode(1'b0);
       #(SCAN_QUIET);
-      scan_en = 1'b0;
       phase = "functional";
       #20;
     end

@@ -63,9 +63,20 @@ module scan_shift_tb;
   // each described flop's QN, from the scan chain description
   scan_shift_order order ();
 
-  // fast clocks run through shift, as the protocol allows
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-  always #(PCLK_PERIOD / 2) pclk = ~pclk;
+  // fast clocks run through shift, as the protocol allows. They start only once test mode is set,
+  // because outside it they clock every flop, which would then sample the change of scan_en and
+  // the settling of the tied inputs with no timing relation to the clock.
+  bit fast_running = 1'b0;
+
+  initial begin
+    wait (fast_running);
+    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (fast_running);
+    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -156,6 +167,13 @@ module scan_shift_tb;
     void'($value$plusargs("seed=%d", seed));
     shifts = (2 * longest > longest + ORDER_SHIFTS) ? 2 * longest : longest + ORDER_SHIFTS;
 
+    // a run with SDF shifts each chain through once and 64 bits more, in half the time, since the
+    // zero-delay run has already told the offsets apart over twice the longest chain
+    if ($test$plusargs("timed")) begin
+      shifts = longest + ORDER_SHIFTS;
+    end
+    $display("SCAN %0d shifts, %s", shifts, $test$plusargs("timed") ? "timed" : "zero delay");
+
     // patterns
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ (chain << 24) ^ chain;
@@ -165,12 +183,14 @@ module scan_shift_tb;
       end
     end
 
-    // enter shift: scan_en first, then test_mode, both with scan_clk low
+    // enter shift: scan_en first, then test_mode, both with scan_clk low, then the fast clocks
     #20;
     scan_en = 1'b1;
     #10;
     test_mode = 1'b1;
-    #8;
+    #4;
+    fast_running = 1'b1;
+    #4;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][0];
     end
