@@ -319,7 +319,7 @@ gating-equiv: $(GATING)/release/1_synth.v $(GATING)/gated/1_synth.v
 # the proof must fail on a gate whose enable leaves out the reset of its bank
 $(GATING)/narrowed/line_regs.sv: rtl/line_regs.sv
 	@mkdir -p $(dir $@)
-	sed 's/assign counter_load = rst | /assign counter_load = /' $< > $@
+	sed 's/assign counter_load\[index\] = rst | /assign counter_load[index] = /' $< > $@
 	@! cmp -s $< $@ || { echo "the counter gate's enable was not narrowed"; exit 1; }
 
 $(GATING)/narrowed/1_synth.v: $(GATING)/narrowed/line_regs.sv $(RTL_FILES) $(GATING_STANDIN) tools/synth.tcl

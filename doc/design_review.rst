@@ -194,3 +194,82 @@ The rows below are what the review found, with the change that followed.
      - low
      - Table and text corrected.
      - none needed
+
+Release 2.0: clock gating
+-------------------------
+
+The clock gating plan (Specification, Clock gating) was reviewed from the requirements,
+the specification and the power census of release 1.1 alone, by a reviewer who had no
+part in it. The reviewer worked the insertion budget with a gate in each gated path, the
+gate's setup check for the longest enable at the slow corner, each reset and the change
+from shift to capture, ``scan_en`` at the gates' test enables, and the saving against the
+census, from the kit's slow-corner tables. Hold at the gate (about 120 ps of margin at the
+fast corner), the reset and mode cases, the ``core_clk`` insertion and the gates' area held.
+The rows below are what the review found, with the change that followed. The gate count
+of the plan's text (22, against the 21 of its table) was found by the writer of the gating
+unit test and corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - No bank can hang on a gate alone (192 flops are 86 fF of clock pins, an ICGx5 may
+       drive 92 fF), so a leaf level stays below every gate and the gate's 28 to 69 ps
+       add to the gated branch. ``pclk`` capture had 24.5 ps of margin: 353 to 395 ps
+       against 350 ps.
+     - serious
+     - Each gate is placed at its bank's centroid as an ICGx5 in LVT, the trees below the
+       gates are built first so that the trees above reach each gate that much earlier,
+       and the root buffer of each gated tree is taken out, so the gate drives its leaf
+       buffers (flow README, Clock tree).
+     - ``make check-clocks`` on every layout, gated and ungated sinks together
+   * - G2
+     - The plan counted only the subtree (60 ps) as the lead of the gate's clock over the
+       launching registers; with the gate's own delay it is 98 to 129 ps, and a ripple
+       ``stage_leave`` over twelve valid bits closes only up to eleven levels.
+     - moderate
+     - The specification gives the lead as the gate's and the subtree's delay with the skew
+       between them. ``stage_leave`` stays as written, because synthesis builds it as a
+       tree; its slack is reported with the other gates' checks.
+     - sign-off setup at SS with OCV in func and capture; worst clock-gating check in the
+       run record
+   * - G3
+     - ``make gating-equiv`` replaced the gates by wires, so an enable that the block
+       itself did not use (the counters, the shadows, the queues) was never compared: a
+       counter gate without ``rst`` passed.
+     - serious
+     - Every gated block now loads only under its gate's enable, so the stand-in proof
+       compares each enable. A bad case leaves ``rst`` out of the counter gate's enable.
+     - ``make gating-equiv`` (equivalent); ``make gating-equiv-case`` (fails on the
+       counter registers)
+   * - G4
+     - The plan's figures: the gated banks' clock power is 9.5 mW, not 8.9 mW; the held
+       line's gate is open about 70% of the time (its busiest bit changes in 34% of the
+       cycles); the transmission numbers load once a flit. The saving is about 6.2 mW,
+       not 6.3 mW.
+     - minor
+     - Figures corrected in the specification; the goal (28.2 mW) still holds with
+       about 1.2 mW to spare before the cost of balancing the trees.
+     - sign-off power at the workload, logic power against the goal
+   * - G5
+     - ``make check-scan-enable`` timed the SE pins of the scan flops, the OCC test muxes
+       and the synchronizers, not the gates' test enables, and every sign-off mode holds
+       ``scan_en`` constant.
+     - minor
+     - The gates' test enable pins join the check with their own setup times, and the
+       bound goes into the flow constraints.
+     - ``make check-scan-enable`` and its bad cases
+   * - G6
+     - A fault that holds a gate open changes no register, because the block also loads
+       under its own enable, so the plan's claim that capture tests the enable paths holds
+       only for faults that shut a gate.
+     - minor
+     - Stated in the specification: such faults are redundant, two or more for each gate.
+       The gate's enable is checked instead by a unit test that counts gated edges.
+     - ``make unit-test-clock_gates``; ``make gating-mutants`` (29 of 29 caught)

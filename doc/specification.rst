@@ -587,7 +587,10 @@ power census of release 1.1 at the workload (runs record "Census of release 1.1"
 quiet banks that load under one condition of the RTL, and the trace delay line, which
 loads in about 70% of the cycles and holds a quarter of all registers. Every gate is an
 instance of ``clock_gate`` (an ICGx1_ASAP7_75t_R in the RTL, resized by the flow) written
-by hand in the unit that holds its bank, on that unit's clock.
+by hand in the unit that holds its bank, on that unit's clock. A bank is at most 256
+flops, so the tree below its gate needs at most two levels. The fault slots, the packer's
+first lines and the line counters are therefore gated slot by slot, source by source and
+counter by counter.
 
 .. list-table:: Gated banks
    :header-rows: 1
@@ -604,30 +607,30 @@ by hand in the unit that holds its bank, on that unit's clock.
      - ``pclk``
      - ``beat_valid`` for stage 0, ``stage_leave[s-1]`` for the others
    * - ``u_tx_line.u_fault_inject``
-     - ``shadow`` (``u_shadow_gate``)
-     - 712
+     - ``shadow[n]``, one gate each (``g_slot[n].u_shadow_gate``), n = 0 to 7
+     - 8 x 89
      - ``pclk``
-     - ``rst | fault_write``
+     - ``rst | (fault_write & address_slot == n)``
    * - ``u_tx_line.u_fault_inject``
-     - ``live`` (``u_live_gate``)
-     - 712
+     - ``live[n]``, one gate each (``g_slot[n].u_live_gate``)
+     - 8 x 89
      - ``pclk``
-     - ``|load``
+     - ``load[n]``
    * - ``u_line_regs``
-     - ``counter`` (``u_counter_gate``)
-     - 384
+     - ``counter[n]``, one gate each (``g_counter[n].u_counter_gate``), n = 0 to 11
+     - 12 x 32
      - ``pclk``
-     - ``rst | (|counter_clear) | (|event_count)``
+     - ``rst | counter_clear[n] | event_count[n]``
    * - ``u_replay_seq``
      - ``transmissions`` (``u_transmission_gate``)
      - 256
      - ``pclk``
      - ``macro_first & (flit_source != SRC_IDLE)``
    * - ``u_script_engine.u_flit_packer``
-     - ``first_line`` (``u_first_gate``)
-     - 1,024
+     - ``first_line[n]``, one gate each (``g_source[n].u_first_gate``), n = 0 to 3
+     - 4 x 256
      - ``core_clk``
-     - ``rst | (advance & refill2)``
+     - ``rst | (advance & refill2 & refill_source2 == n)``
    * - ``u_script_engine.u_flit_packer``
      - ``held_line`` (``u_held_gate``)
      - 256
@@ -644,7 +647,7 @@ by hand in the unit that holds its bank, on that unit's clock.
      - ``core_clk``
      - ``rst | push_taken``
 
-The 21 gates hold 7,128 of the 13,685 registers: 5,136 of ``pclk`` and 1,992 of
+The 49 gates hold 7,128 of the 13,685 registers: 5,136 of ``pclk`` and 1,992 of
 ``core_clk``. The census puts the clock-pin power of these flops and their share of the
 leaf buffers at 9.5 mW of release 1.1's 33.2 mW of logic power (power less the SRAMs' at
 the workload). The trace stages load in about 70% of the cycles, the held line in about

@@ -82,46 +82,50 @@ module fault_inject
   assign address_word = fault_address[0];
 
   // shadow writes
-  // the shadows and the live copies each sit behind a clock gate, open in the cycles that
-  // write or load a slot, and for the shadows in reset
-  logic shadow_load;
-  logic live_load;
-  logic shadow_clk;
-  logic live_clk;
+  // each slot's shadow and live copy sit behind clock gates of their own, open in the cycles
+  // that write or load the slot, and for the shadows in reset
+  logic [FAULT_SLOTS-1:0] shadow_load;
+  logic [FAULT_SLOTS-1:0] shadow_clk;
+  logic [FAULT_SLOTS-1:0] live_clk;
 
-  assign shadow_load = rst | fault_write;
-  assign live_load = |load;
+  for (genvar slot = 0; slot < FAULT_SLOTS; slot++) begin : g_slot
+    assign shadow_load[slot] = rst | (fault_write & (address_slot == SLOT_INDEX_BITS'(slot)));
 
-  clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(shadow_load),
-    .test_enable(test_enable),
-    .gated_clk(shadow_clk)
-  );
+    clock_gate u_shadow_gate (
+      .clk(clk),
+      .enable(shadow_load[slot]),
+      .test_enable(test_enable),
+      .gated_clk(shadow_clk[slot])
+    );
 
-  clock_gate u_live_gate (
-    .clk(clk),
-    .enable(live_load),
-    .test_enable(test_enable),
-    .gated_clk(live_clk)
-  );
+    clock_gate u_live_gate (
+      .clk(clk),
+      .enable(load[slot]),
+      .test_enable(test_enable),
+      .gated_clk(live_clk[slot])
+    );
 
-  always_ff @(posedge shadow_clk) begin
-    if (shadow_load) begin
-      for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+    always_ff @(posedge shadow_clk[slot]) begin
+      if (shadow_load[slot]) begin
         if (rst) begin
           shadow[slot] <= '0;
-        end else if (fault_write && address_slot == SLOT_INDEX_BITS'(slot)) begin
-          if (address_word) begin
-            shadow[slot].pattern <= fault_write_data;
-          end else begin
-            shadow[slot].index <= fault_write_data[15:0];
-            shadow[slot].transmission <= fault_write_data[17:16];
-            shadow[slot].beat <= fault_write_data[20:18];
-            shadow[slot].lane <= fault_write_data[22:21];
-            shadow[slot].fault_class <= fault_write_data[25:24];
-          end
+        end else if (address_word) begin
+          shadow[slot].pattern <= fault_write_data;
+        end else begin
+          shadow[slot].index <= fault_write_data[15:0];
+          shadow[slot].transmission <= fault_write_data[17:16];
+          shadow[slot].beat <= fault_write_data[20:18];
+          shadow[slot].lane <= fault_write_data[22:21];
+          shadow[slot].fault_class <= fault_write_data[25:24];
         end
+      end
+    end
+
+    // The live copies have no reset: a slot is armed only by a load from its shadow, and the
+    // shadows are reset.
+    always_ff @(posedge live_clk[slot]) begin
+      if (load[slot]) begin
+        live[slot] <= shadow[slot];
       end
     end
   end
@@ -164,19 +168,6 @@ module fault_inject
                && candidate[slot].fault_class != FAULT_OFF
                && candidate[slot].index == flit_index
                && candidate[slot].transmission == flit_count;
-    end
-  end
-
-  // live slots
-  // The live copies have no reset: a slot is armed only by a load from its shadow, and the
-  // shadows are reset.
-  always_ff @(posedge live_clk) begin
-    if (live_load) begin
-      for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
-        if (load[slot]) begin
-          live[slot] <= shadow[slot];
-        end
-      end
     end
   end
 

@@ -80,7 +80,7 @@ module flit_packer (
   logic [3:0][1:0]  ends2;
 
   // line registers and merge
-  logic [3:0][255:0] first_line;
+  logic [255:0]      first_line [4];
   logic [255:0]      held_line;
   logic [511:0]      window;
   logic [255:0]      merged;
@@ -271,28 +271,20 @@ module flit_packer (
     end
   end
 
-  // S2 line registers, each group behind a clock gate that opens in reset and in the cycles
-  // that load it
-  logic held_load;
-  logic first_load;
-  logic held_clk;
-  logic first_clk;
+  // S2 line registers, each source's first line and the held line behind a clock gate of
+  // its own that opens in reset and in the cycles that load it
+  logic       held_load;
+  logic       held_clk;
+  logic [3:0] first_load;
+  logic [3:0] first_clk;
 
   assign held_load = rst | (advance & (hold_store2 | (|hold_source2)));
-  assign first_load = rst | (advance & refill2);
 
   clock_gate u_held_gate (
     .clk(clk),
     .enable(held_load),
     .test_enable(test_enable),
     .gated_clk(held_clk)
-  );
-
-  clock_gate u_first_gate (
-    .clk(clk),
-    .enable(first_load),
-    .test_enable(test_enable),
-    .gated_clk(first_clk)
   );
 
   always_ff @(posedge held_clk) begin
@@ -313,12 +305,21 @@ module flit_packer (
     end
   end
 
-  always_ff @(posedge first_clk) begin
-    if (first_load) begin
-      for (int source = 0; source < 4; source++) begin
+  for (genvar source = 0; source < 4; source++) begin : g_source
+    assign first_load[source] = rst | (advance & refill2 & (refill_source2 == 2'(source)));
+
+    clock_gate u_first_gate (
+      .clk(clk),
+      .enable(first_load[source]),
+      .test_enable(test_enable),
+      .gated_clk(first_clk[source])
+    );
+
+    always_ff @(posedge first_clk[source]) begin
+      if (first_load[source]) begin
         if (rst) begin
           first_line[source] <= '0;
-        end else if (advance && refill2 && (refill_source2 == source[1:0])) begin
+        end else begin
           first_line[source] <= store_read_data;
         end
       end

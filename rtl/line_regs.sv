@@ -146,33 +146,27 @@ module line_regs
     end
   end
 
-  // the counters sit behind one clock gate, open in reset and in the cycles that clear or
-  // count any of them
-  logic counter_load;
-  logic counter_clk;
+  // each counter sits behind a clock gate of its own, open in reset and in the cycles that
+  // clear or count it
+  logic [COUNTERS-1:0] counter_load;
+  logic [COUNTERS-1:0] counter_clk;
 
-  assign counter_load = rst | (|counter_clear) | (|event_count);
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    assign counter_load[index] = rst | counter_clear[index] | event_count[index];
 
-  clock_gate u_counter_gate (
-    .clk(clk),
-    .enable(counter_load),
-    .test_enable(test_enable),
-    .gated_clk(counter_clk)
-  );
+    clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(counter_load[index]),
+      .test_enable(test_enable),
+      .gated_clk(counter_clk[index])
+    );
 
-  always_ff @(posedge counter_clk) begin
-    if (counter_load) begin
-      if (rst) begin
-        for (int index = 0; index < COUNTERS; index++) begin
+    always_ff @(posedge counter_clk[index]) begin
+      if (counter_load[index]) begin
+        if (rst || counter_clear[index]) begin
           counter[index] <= '0;
-        end
-      end else begin
-        for (int index = 0; index < COUNTERS; index++) begin
-          if (counter_clear[index]) begin
-            counter[index] <= '0;
-          end else if (event_count[index]) begin
-            counter[index] <= counter[index] + 32'd1;
-          end
+        end else begin
+          counter[index] <= counter[index] + 32'd1;
         end
       end
     end

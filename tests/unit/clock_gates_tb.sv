@@ -66,7 +66,19 @@ module clock_gates_tb;
   import flit_dll_pkg::*;
 
   localparam int TRACE_STAGES = 12;
-  localparam int GATES = TRACE_STAGES + 9;
+  localparam int FAULT_SLOTS = 8;
+  localparam int SOURCES = 4;
+  localparam int COUNTERS = 12;
+  localparam int SHADOW_GATE = TRACE_STAGES;
+  localparam int LIVE_GATE = SHADOW_GATE + FAULT_SLOTS;
+  localparam int COUNTER_GATE = LIVE_GATE + FAULT_SLOTS;
+  localparam int TRANSMISSION_GATE = COUNTER_GATE + COUNTERS;
+  localparam int FIRST_GATE = TRANSMISSION_GATE + 1;
+  localparam int HELD_GATE = FIRST_GATE + SOURCES;
+  localparam int COUNT_GATE = HELD_GATE + 1;
+  localparam int IN_QUEUE_GATE = COUNT_GATE + 1;
+  localparam int OUT_QUEUE_GATE = IN_QUEUE_GATE + 1;
+  localparam int GATES = OUT_QUEUE_GATE + 1;
   localparam longint LIMIT_NS = 100000;
 
   logic         core_clk = 1'b0;
@@ -80,9 +92,9 @@ module clock_gates_tb;
   logic [255:0] pipe_tx_data;
   logic         pipe_tx_valid;
   logic         pipe_tx_flit_start;
-  logic [255:0] pipe_rx_data = '0;
-  logic         pipe_rx_valid = 1'b0;
-  logic         pipe_rx_flit_start = 1'b0;
+  logic [255:0] pipe_rx_data;
+  logic         pipe_rx_valid;
+  logic         pipe_rx_flit_start;
   logic         pipe_phy_ready = 1'b1;
   logic [255:0] trace_data;
   logic         trace_valid;
@@ -125,6 +137,16 @@ module clock_gates_tb;
     .host_out_first(host_out_first),
     .host_out_ready(host_out_ready)
   );
+
+  // PIPE receive, from the transmitter in loopback
+  bit           loopback = 1'b0;
+  logic [255:0] rx_data = '0;
+  logic         rx_valid = 1'b0;
+  logic         rx_flit_start = 1'b0;
+
+  assign pipe_rx_data = loopback ? pipe_tx_data : rx_data;
+  assign pipe_rx_valid = loopback ? pipe_tx_valid : rx_valid;
+  assign pipe_rx_flit_start = loopback ? pipe_tx_flit_start : rx_flit_start;
 
   // Core edges fall at 130 + 444k ps, never on a multiple of 4 ps as pclk's edges and the
   // window changes do. A window therefore never opens or closes in the time step of an edge,
@@ -169,27 +191,40 @@ module clock_gates_tb;
     end
   end
 
-  `GATE_MONITOR(u_shadow_monitor, 12, dut.u_tx_line.u_fault_inject.u_shadow_gate,
-                dut.u_tx_line.u_fault_inject.rst | dut.u_tx_line.u_fault_inject.fault_write)
-  `GATE_MONITOR(u_live_monitor, 13, dut.u_tx_line.u_fault_inject.u_live_gate, |dut.u_tx_line.u_fault_inject.load)
-  `GATE_MONITOR(u_counter_monitor, 14, dut.u_line_regs.u_counter_gate,
-                dut.u_line_regs.rst | (|dut.u_line_regs.counter_clear) | (|dut.u_line_regs.event_count))
-  `GATE_MONITOR(u_transmission_monitor, 15, dut.u_replay_seq.u_transmission_gate,
+  for (genvar slot = 0; slot < FAULT_SLOTS; slot++) begin : g_slot
+    `GATE_MONITOR(u_shadow_monitor, SHADOW_GATE + slot, dut.u_tx_line.u_fault_inject.g_slot[slot].u_shadow_gate,
+                  dut.u_tx_line.u_fault_inject.rst
+                  | (dut.u_tx_line.u_fault_inject.fault_write & (dut.u_tx_line.u_fault_inject.address_slot == slot)))
+    `GATE_MONITOR(u_live_monitor, LIVE_GATE + slot, dut.u_tx_line.u_fault_inject.g_slot[slot].u_live_gate,
+                  dut.u_tx_line.u_fault_inject.load[slot])
+  end
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    `GATE_MONITOR(u_monitor, COUNTER_GATE + index, dut.u_line_regs.g_counter[index].u_counter_gate,
+                  dut.u_line_regs.rst | dut.u_line_regs.counter_clear[index] | dut.u_line_regs.event_count[index])
+  end
+
+  `GATE_MONITOR(u_transmission_monitor, TRANSMISSION_GATE, dut.u_replay_seq.u_transmission_gate,
                 dut.u_replay_seq.macro_first & (dut.u_replay_seq.flit_source != SRC_IDLE))
-  `GATE_MONITOR(u_first_monitor, 16, dut.u_script_engine.u_flit_packer.u_first_gate,
-                dut.u_script_engine.u_flit_packer.rst
-                | (dut.u_script_engine.u_flit_packer.advance & dut.u_script_engine.u_flit_packer.refill2))
-  `GATE_MONITOR(u_held_monitor, 17, dut.u_script_engine.u_flit_packer.u_held_gate,
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    `GATE_MONITOR(u_first_monitor, FIRST_GATE + source, dut.u_script_engine.u_flit_packer.g_source[source].u_first_gate,
+                  dut.u_script_engine.u_flit_packer.rst
+                  | (dut.u_script_engine.u_flit_packer.advance & dut.u_script_engine.u_flit_packer.refill2
+                     & (dut.u_script_engine.u_flit_packer.refill_source2 == source)))
+  end
+
+  `GATE_MONITOR(u_held_monitor, HELD_GATE, dut.u_script_engine.u_flit_packer.u_held_gate,
                 dut.u_script_engine.u_flit_packer.rst
                 | (dut.u_script_engine.u_flit_packer.advance
                    & (dut.u_script_engine.u_flit_packer.hold_store2
                       | (|dut.u_script_engine.u_flit_packer.hold_source2))))
-  `GATE_MONITOR(u_count_monitor, 18, dut.u_script_engine.u_count_gate,
+  `GATE_MONITOR(u_count_monitor, COUNT_GATE, dut.u_script_engine.u_count_gate,
                 dut.u_script_engine.rst | dut.u_script_engine.taking_start | dut.u_script_engine.flit_done
                 | dut.u_script_engine.drop)
-  `GATE_MONITOR(u_in_queue_monitor, 19, dut.u_cfg_decoder.u_in_queue.u_gate,
+  `GATE_MONITOR(u_in_queue_monitor, IN_QUEUE_GATE, dut.u_cfg_decoder.u_in_queue.u_gate,
                 dut.u_cfg_decoder.u_in_queue.rst | dut.u_cfg_decoder.u_in_queue.push_taken)
-  `GATE_MONITOR(u_out_queue_monitor, 20, dut.u_cfg_decoder.u_out_queue.u_gate,
+  `GATE_MONITOR(u_out_queue_monitor, OUT_QUEUE_GATE, dut.u_cfg_decoder.u_out_queue.u_gate,
                 dut.u_cfg_decoder.u_out_queue.rst | dut.u_cfg_decoder.u_out_queue.push_taken)
 
   `undef GATE_MONITOR
@@ -198,17 +233,26 @@ module clock_gates_tb;
     for (int stage = 0; stage < TRACE_STAGES; stage++) begin
       gate_names[stage] = $sformatf("u_rx_line.u_trace.g_stage[%0d].u_gate", stage);
     end
-    gate_names[12] = "u_tx_line.u_fault_inject.u_shadow_gate";
-    gate_names[13] = "u_tx_line.u_fault_inject.u_live_gate";
-    gate_names[14] = "u_line_regs.u_counter_gate";
-    gate_names[15] = "u_replay_seq.u_transmission_gate";
-    gate_names[16] = "u_script_engine.u_flit_packer.u_first_gate";
-    gate_names[17] = "u_script_engine.u_flit_packer.u_held_gate";
-    gate_names[18] = "u_script_engine.u_count_gate";
-    gate_names[19] = "u_cfg_decoder.u_in_queue.u_gate";
-    gate_names[20] = "u_cfg_decoder.u_out_queue.u_gate";
+    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+      gate_names[SHADOW_GATE + slot] = $sformatf("u_tx_line.u_fault_inject.g_slot[%0d].u_shadow_gate", slot);
+      gate_names[LIVE_GATE + slot] = $sformatf("u_tx_line.u_fault_inject.g_slot[%0d].u_live_gate", slot);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      gate_names[COUNTER_GATE + index] = $sformatf("u_line_regs.g_counter[%0d].u_counter_gate", index);
+    end
+    gate_names[TRANSMISSION_GATE] = "u_replay_seq.u_transmission_gate";
+    for (int source = 0; source < SOURCES; source++) begin
+      gate_names[FIRST_GATE + source] = $sformatf("u_script_engine.u_flit_packer.g_source[%0d].u_first_gate", source);
+    end
+    gate_names[HELD_GATE] = "u_script_engine.u_flit_packer.u_held_gate";
+    gate_names[COUNT_GATE] = "u_script_engine.u_count_gate";
+    gate_names[IN_QUEUE_GATE] = "u_cfg_decoder.u_in_queue.u_gate";
+    gate_names[OUT_QUEUE_GATE] = "u_cfg_decoder.u_out_queue.u_gate";
+
+    // the trace stages, live slots and transmission numbers have no reset
     foreach (reset_opens[gate]) begin
-      reset_opens[gate] = gate inside {12, 14, 16, 17, 18, 19, 20};
+      reset_opens[gate] = !(gate < TRACE_STAGES || (gate >= LIVE_GATE && gate < COUNTER_GATE)
+                            || gate == TRANSMISSION_GATE);
     end
   end
 
@@ -319,9 +363,9 @@ module clock_gates_tb;
   endtask
 
   task automatic host_access(logic [3:0] opcode, logic [3:0] space, int address, logic [63:0] data [$],
-                             output logic [64:0] response [$]);
-    int words = (opcode == OP_READ) ? 1 : data.size();
-    int expected_words = (opcode == OP_READ) ? 2 : 1;
+                             int read_words, output logic [64:0] response [$]);
+    int words = (opcode == OP_READ) ? read_words : data.size();
+    int expected_words = (opcode == OP_READ) ? read_words + 1 : 1;
     int waited = 0;
     host_put({opcode, space, 8'(words - 1), 32'h0, 16'(address)}, 1'b1);
     foreach (data[k]) begin
@@ -342,13 +386,16 @@ module clock_gates_tb;
 
   task automatic host_write(logic [3:0] space, int address, logic [63:0] data [$]);
     logic [64:0] response [$];
-    host_access(OP_WRITE, space, address, data, response);
+    host_access(OP_WRITE, space, address, data, 0, response);
   endtask
 
-  task automatic host_read(logic [3:0] space, int address, output logic [63:0] value);
+  task automatic host_read(logic [3:0] space, int address, int words, output logic [63:0] values [$]);
     logic [64:0] response [$];
-    host_access(OP_READ, space, address, {}, response);
-    value = (response.size() > 1) ? response[1][63:0] : 'x;
+    host_access(OP_READ, space, address, {}, words, response);
+    values = {};
+    for (int word = 0; word < words; word++) begin
+      values.push_back((response.size() > word + 1) ? response[word + 1][63:0] : 'x);
+    end
   endtask
 
   // PIPE receive, beats of any content
@@ -357,15 +404,15 @@ module clock_gates_tb;
     for (int flit = 0; flit < flits; flit++) begin
       for (int beat = 0; beat < FLIT_BEATS; beat++) begin
         @(negedge pclk);
-        pipe_rx_valid = 1'b1;
-        pipe_rx_flit_start = beat == 0;
+        rx_valid = 1'b1;
+        rx_flit_start = beat == 0;
         for (int word = 0; word < 8; word++) begin
-          pipe_rx_data[32 * word +: 32] = $urandom();
+          rx_data[32 * word +: 32] = $urandom();
         end
       end
       @(negedge pclk);
-      pipe_rx_valid = 1'b0;
-      pipe_rx_flit_start = 1'b0;
+      rx_valid = 1'b0;
+      rx_flit_start = 1'b0;
       repeat (gap) @(negedge pclk);
     end
   endtask
@@ -376,11 +423,9 @@ module clock_gates_tb;
     return {2'd0, 2'(source), 8'd0, 7'(length), 16'(count), 12'(gap), 17'd0};
   endfunction
 
-  task automatic run_script();
+  task automatic load_script();
     logic [63:0] templates [$];
     logic [63:0] commands [$];
-    logic [63:0] status;
-    int polls = 0;
     for (int word = 0; word < 32; word++) begin
       templates.push_back({$urandom() | 32'h1, $urandom() | 32'h1});
     end
@@ -389,20 +434,17 @@ module clock_gates_tb;
       commands.push_back(burst(command % 4, 3 + (command * 7) % 20, 2, 0));
     end
     host_write(SPACE_COMMAND, 0, commands);
-    host_write(SPACE_CORE, REG_SCRIPT_RANGE, {64'h3F00});
+  endtask
 
-    // the line held off until the FIFO is full, so that the packer stalls
-    host_write(SPACE_LINE, LREG_LINE_CONTROL, {64'h0});
-    host_write(SPACE_CORE, REG_SCRIPT_CONTROL, {64'h1});
-    repeat (300) @(posedge core_clk);
-    host_write(SPACE_LINE, LREG_LINE_CONTROL, {64'h1});
-
+  task automatic wait_script();
+    logic [63:0] status [$];
+    int polls = 0;
     do begin
       repeat (100) @(posedge core_clk);
-      host_read(SPACE_CORE, REG_SCRIPT_STATUS, status);
+      host_read(SPACE_CORE, REG_SCRIPT_STATUS, 1, status);
       polls++;
-    end while (status[0] !== 1'b0 && polls < 100);
-    expect_true(status[0] === 1'b0, "script ended");
+    end while (status[0][0] !== 1'b0 && polls < 100);
+    expect_true(status[0][0] === 1'b0, "script ended");
   endtask
 
   task automatic wait_line_quiet(int cycles);
@@ -414,6 +456,37 @@ module clock_gates_tb;
       calm = (pipe_tx_valid === 1'b0 && trace_valid === 1'b0 && pipe_rx_valid === 1'b0) ? calm + 1 : 0;
     end
     expect_true(calm >= cycles, "line quiet");
+  endtask
+
+  // fault slots, for the receive counters in loopback
+
+  function automatic logic [63:0] fault_word(logic [1:0] fault_class, int index, int beat, int lane);
+    return {38'h0, fault_class, 1'b0, 2'(lane), 3'(beat), 2'd0, 16'(index)};
+  endfunction
+
+  task automatic write_fault_slots();
+    logic [63:0] words [$];
+    words = {fault_word(FAULT_OFF, 0, 0, 0), 64'h0,
+             fault_word(FAULT_SEQ, 4, 7, 0), 64'h1,
+             fault_word(FAULT_CRC, 9, 7, 0), 64'hFF,
+             fault_word(FAULT_FEC, 13, 2, 1), 64'h5A,
+             fault_word(FAULT_FEC, 17, 0, 0), 64'h0100_0001,
+             fault_word(FAULT_OFF, 1, 0, 0), 64'h0,
+             fault_word(FAULT_OFF, 2, 0, 0), 64'h0,
+             fault_word(FAULT_OFF, 3, 0, 0), 64'h0};
+    host_write(SPACE_FAULT, 0, words);
+  endtask
+
+  task automatic check_counters();
+    logic [63:0] counts [$];
+    logic [63:0] zeros [$];
+    host_read(SPACE_LINE, LREG_TX_FLITS, COUNTERS, counts);
+    foreach (counts[index]) begin
+      $display("counter %0d: %0d events", index, counts[index]);
+      expect_true(counts[index] > 0, $sformatf("counter %0d saw no event", index));
+      zeros.push_back(64'h0);
+    end
+    host_write(SPACE_LINE, LREG_TX_FLITS, zeros);
   endtask
 
   task automatic hold_reset();
@@ -457,15 +530,48 @@ module clock_gates_tb;
     count_window(300);
     check_quiet("shifted");
 
-    // traffic: fault slot write and arm, counter clear, received flits, then a script
     open_window();
     repeat (50) @(posedge pclk);
-    host_write(SPACE_LINE, LREG_REPLAY_TIMEOUT, {64'd0});
-    host_write(SPACE_FAULT, 0, {{38'h0, FAULT_CRC, 24'h0}, 64'hFF});
-    host_write(SPACE_LINE, LREG_FAULT_ARM, {64'h1});
-    host_write(SPACE_LINE, LREG_RX_FLITS, {64'd0});
+    load_script();
+
+    // Slot 0 is armed alone and the rest later, so that the slots load in different cycles.
+    write_fault_slots();
+    host_write(SPACE_LINE, LREG_FAULT_ARM, {64'h01});
     receive_flits(6, 20);
-    run_script();
+    wait_line_quiet(100);
+
+    @(negedge pclk);
+    loopback = 1'b1;
+    host_write(SPACE_LINE, LREG_FAULT_ARM, {64'hFE});
+
+    // the line held off until the FIFO is full, so that the packer stalls
+    host_write(SPACE_CORE, REG_SCRIPT_RANGE, {64'h3F00});
+    host_write(SPACE_LINE, LREG_LINE_CONTROL, {64'h0});
+    host_write(SPACE_CORE, REG_SCRIPT_CONTROL, {64'h1});
+    repeat (300) @(posedge core_clk);
+    host_write(SPACE_LINE, LREG_LINE_CONTROL, {64'h1});
+    wait_script();
+    wait_line_quiet(100);
+
+    // a flit that no acknowledgment reaches, replayed on the timer until the loop is closed
+    @(negedge pclk);
+    loopback = 1'b0;
+    host_write(SPACE_LINE, LREG_REPLAY_TIMEOUT, {64'd150});
+    host_write(SPACE_CORE, REG_SCRIPT_RANGE, {64'h0000});
+    host_write(SPACE_CORE, REG_SCRIPT_CONTROL, {64'h1});
+    wait_script();
+
+    // Slots 1 to 7 are armed again one at a time, each loading at its own replay, because
+    // they first loaded together.
+    for (int slot = 1; slot < FAULT_SLOTS; slot++) begin
+      host_write(SPACE_LINE, LREG_FAULT_ARM, {64'(1) << slot});
+      repeat (300) @(posedge pclk);
+    end
+    @(negedge pclk);
+    loopback = 1'b1;
+    wait_line_quiet(300);
+
+    check_counters();
     wait_line_quiet(100);
     close_window();
     check_traffic("traffic");
@@ -473,6 +579,8 @@ module clock_gates_tb;
     count_window(300);
     check_quiet("after");
 
+    @(negedge pclk);
+    loopback = 1'b0;
     hold_reset();
 
     $display("clock_gates: %0d passed, %0d failed", passed, failed);
