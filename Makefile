@@ -52,7 +52,7 @@ unit-cells: $(FLOW)/1_synth.files
 # layout stages: name, script, input
 define layout_stage
 $(FLOW)/$(1).hash: $(3) FORCE
-	$$(call fingerprint,$(3) flow/$(2).tcl flow/setup.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+	$$(call fingerprint,$(3) flow/$(2).tcl flow/setup.tcl flow/settings.tcl $(wildcard flow/*.tsv) $(FLOW_SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).hash
 	@date +%s > $(FLOW)/$(1).seconds
@@ -216,8 +216,19 @@ check-cells: $(FINAL).odb
 check-cells-cases:
 	python3 scripts/check_cells.py --selftest tests/cases/cells
 
-checks: check-floorplan check-clocks check-cells check-scan-enable check-floorplan-cases check-clocks-cases check-cells-cases \
-	check-scan-enable-cases
+# pins, order and outline of the abstract against release 1.1
+PIN_PLACEMENT = flow/pins_release_1.1.tsv
+
+check-pins: $(VIEWS)/flit_dll.lef $(VIEWS)/flit_dll.pins
+	python3 scripts/check_pins.py --placement $(PIN_PLACEMENT) --lef $(VIEWS)/flit_dll.lef --pins $(VIEWS)/flit_dll.pins
+
+check-pins-cases:
+	python3 scripts/check_pins.py --placement $(PIN_PLACEMENT) --selftest tests/cases/pins
+
+.PHONY: check-pins check-pins-cases
+
+checks: check-floorplan check-clocks check-cells check-scan-enable check-pins check-floorplan-cases check-clocks-cases check-cells-cases \
+	check-scan-enable-cases check-pins-cases
 
 # sign-off: the whole run on the final layout, or slack and electrical alone between layouts
 signoff-quick: gds

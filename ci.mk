@@ -2,7 +2,7 @@
 
 CI_OUT = build/ci
 CI_JOBS = 6
-CI_FLOW_STEPS = ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-early
+CI_FLOW_STEPS = ci-units ci-place ci-timing ci-floorplan-cases ci-floorplan ci-equiv ci-early
 
 .PHONY: ci ci-function $(CI_FLOW_STEPS)
 
@@ -29,7 +29,8 @@ ci:
 ci-function:
 	signoff run signoff/flit_dll.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
 
-
+# the unit testbenches, the clock gates' among them, take under a minute
+ci-units: unit-tests
 ci-place: place
 ci-timing: timing
 ci-floorplan-cases: check-floorplan-cases

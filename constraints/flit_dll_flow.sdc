@@ -58,8 +58,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {host_in_ready host_out_data
 
 # scan ports and scan enable
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 4000 [get_ports {scan_in* scan_en}]
+set scan_input_latest 4000
+set_input_delay {*}$scan_outside -max $scan_input_latest [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 1000 [get_ports {scan_in* scan_en}]
+# The latest scan_en edge counts from the scan_clk edge at the port, not at the registers, so
+# that its bounds below leave the clock tree out.
+set_input_delay -clock scan_clk -max $scan_input_latest [get_ports scan_en]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
@@ -70,6 +74,28 @@ set_false_path -from [get_ports test_mode]
 # gating checks and does not read the command
 if {![info exists flow_stage] || $flow_stage ne "synthesis"} {
     set_disable_inferred_clock_gating [get_cells {u_occ_core.u_test_mux.u_cell u_occ_pclk.u_test_mux.u_cell}]
+}
+
+# scan enable against the capture protocol
+# A falling scan_en must reach every SE pin and OCC test mux select of a domain within three
+# periods of its fast clock less the setup uncertainty, and a rising one within 3,700 ps,
+# because the capture pulses and the next shift edge follow that closely. The bounds count
+# from the scan_clk edge like the input delay, so its 4,000 ps are added. The SE pins of the
+# functional clock gates are found behind each OCC output. The synchronizer first stages get
+# no bound here, since the clock groups cut scan_clk from the fast clocks, and check-scan-enable
+# holds them to theirs.
+proc scan_enable_loads {clock occ} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" [get_fanout -from [get_pins $occ.u_mode_mux.u_cell/Y] -only_cells]]
+    concat [get_pins -quiet -of_objects [concat [all_registers -clock $clock] $gates] -filter "name == SE"] \
+        [get_pins [list $occ.u_test_mux.u_cell/A2 $occ.u_test_mux.u_cell/B2]]
+}
+if {![info exists flow_stage] || $flow_stage ne "synthesis"} {
+    set core_scan_enable [scan_enable_loads core_clk u_occ_core]
+    set_max_delay [expr {$scan_input_latest + 2639.7}] -ignore_clock_latency -fall_from [get_ports scan_en] -to $core_scan_enable
+    set_max_delay [expr {$scan_input_latest + 3700}] -ignore_clock_latency -rise_from [get_ports scan_en] -to $core_scan_enable
+    set pclk_scan_enable [scan_enable_loads pclk u_occ_pclk]
+    set_max_delay [expr {$scan_input_latest + 2970}] -ignore_clock_latency -fall_from [get_ports scan_en] -to $pclk_scan_enable
+    set_max_delay [expr {$scan_input_latest + 3700}] -ignore_clock_latency -rise_from [get_ports scan_en] -to $pclk_scan_enable
 }
 
 # resets

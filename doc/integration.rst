@@ -481,8 +481,40 @@ SRAM estimates
 The SRAM timing views are typical only. They serve both corners and are derated by 10%
 early and late in the constraints of each mode. The paths into and out of the SRAMs, the
 arcs of the timing models through one, and the SRAM power are therefore estimates. Of the
-104.6 mW in the real-5 sign-off run, 71.6 mW is SRAM power taken from the stated macro
-powers, and the static drop rests on it as well. The FIFO macros are written under
+104.8 mW in the release 1.1 sign-off run, 71.6 mW is SRAM power, in two parts (runs
+record "Census of release 1.1"). 41.1 mW is the kit's Liberty power of the ten macros at
+the workload. Nearly all of it (39.7 mW) is clock pin power, because the kit's SRAM models
+charge 1.345 pJ on every edge of a macro clock, enabled or not, and the SRAM clocks are
+not gated. The other 30.5 mW is the macro power that the specification states for the
+drop analysis (5.0 mW for each fakeram7_256x256, 1.5 mW for the fakeram_256x64 and 1.0 mW
+for each fakeregfile_64x64), which sign-off adds to each instance on top of its Liberty
+power. Both parts estimate the same power, so the SRAM figure is high, and the static drop
+rests on it as well.
+
+.. list-table:: SRAM power in the release 1.1 sign-off run (mW)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Macros
+     - Liberty
+     - Added
+     - Sign-off
+   * - fakeram7_256x256, replay store (4, ``pclk``)
+     - 11.29
+     - 20.00
+     - 31.29
+   * - fakeram7_256x256, template store (``core_clk``)
+     - 3.26
+     - 5.00
+     - 8.26
+   * - fakeram_256x64, command list (``core_clk``)
+     - 3.16
+     - 1.50
+     - 4.66
+   * - fakeregfile_64x64, transmit FIFO (4, both clocks)
+     - 23.44
+     - 4.00
+     - 27.44 The FIFO macros are written under
 ``core_clk`` and read under ``pclk``. Their view has no arc from the write clock to the
 read data, and ``pclk`` reads a word only under a synchronized write pointer that covers
 it, so the words need no exception.

@@ -23,15 +23,23 @@ foreach {clock occ} $clock_roots {
     lappend roots [$root_net($clock) getName]
 }
 
-# Each OCC moves, with its controller, to the centroid of the sinks that it clocks. Left at its
-# clock pin on the die's edge, its tree needs a level more to reach the far side of the core.
+# Each OCC moves, with its controller, to the centroid of the sinks that it clocks, those
+# behind its clock gates included. Left at its clock pin on the die's edge, its tree needs a
+# level more to reach the far side of the core.
 foreach {clock occ} $clock_roots {
     set sum_x 0
     set sum_y 0
     set sinks 0
-    foreach term [$root_net($clock) getITerms] {
+    set terms [$root_net($clock) getITerms]
+    for {set index 0} {$index < [llength $terms]} {incr index} {
+        set term [lindex $terms $index]
+        if {[$term isOutputSignal]} continue
         if {![$term isInputSignal] && [$term getSigType] ne "CLOCK"} continue
         if {[[$term getInst] getName] eq "$occ.u_mode_mux.u_cell"} continue
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+            lappend terms {*}[[[[$term getInst] findITerm GCLK] getNet] getITerms]
+            continue
+        }
         lassign [[$term getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -51,6 +59,31 @@ foreach {clock occ} $clock_roots {
     }
     puts [format "clock tree: %s and its %d cells moved %.1f um, %.1f um to the centroid of %d sinks" $occ [llength $members] \
         [expr {$shift_x / double($micron)}] [expr {$shift_y / double($micron)}] $sinks]
+}
+# Each functional clock gate moves to the centroid of the bank it clocks, as the strongest
+# gate of the kit, and its output gets a tree of its own. Left where placement put it, a gate sits
+# by its enable logic, and the wire to its bank adds a level below it.
+set gate_master [$db findMaster $clock_gate_cell]
+set gated_roots {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    if {!$sinks} { error "clock gate [$inst getName] clocks nothing" }
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setDoNotTouch 1
+    lappend gated_roots [$net getName]
+    puts [format "clock tree: %s at the centroid of %d sinks" [$inst getName] $sinks]
 }
 detailed_placement
 
@@ -74,6 +107,62 @@ foreach inst [$block getInsts] {
 # trees
 set tree_options {}
 hook clock_tree
+# The trees below the gates come first, so that the trees above them see the time behind each
+# gate and reach its clock pin that much earlier than the ungated registers.
+if {![llength $gated_roots]} { error "no functional clock gates" }
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $gated_roots \
+    -sink_clustering_enable {*}$tree_options
+
+# Below a gate the builder makes a root buffer and one or two levels above the leaf buffers.
+# The gate drives the leaf buffers itself, at most eight for a bank of 256 flops, which takes
+# those levels out of every gated branch and so out of the tree above. A tree whose buffers
+# drive both buffers and registers is left as built.
+set flattened 0
+foreach name $gated_roots {
+    set net [$block findNet $name]
+    set leaves {}
+    set inner {}
+    set mixed 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set below [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$below getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            set buffers 0
+            set others 0
+            foreach load [$output getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[regexp {^BUF} [[[$load getInst] getMaster] getName]]} { incr buffers } else { incr others }
+            }
+            if {$buffers && $others} { set mixed 1 }
+            if {$buffers} {
+                lappend inner $inst
+                lappend nets $output
+            } else {
+                lappend leaves $inst
+            }
+        }
+    }
+    if {$mixed || ![llength $inner]} continue
+    foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+    }
+    foreach inst $inner {
+        set output [[$inst findITerm Y] getNet]
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    incr flattened
+}
+puts "clock tree: $flattened of [llength $gated_roots] gated trees flattened to their leaf buffers"
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $roots \
     -sink_clustering_enable {*}$tree_options
 
@@ -88,7 +177,7 @@ proc tree_leaves {root} {
         foreach term [$net getITerms] {
             if {![$term isInputSignal] && [$term getSigType] ne "CLOCK"} continue
             set master [[$term getInst] getMaster]
-            if {[$master isSequential]} {
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 incr registers
             } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
                 set output [[$term getInst] findITerm Y]

@@ -38,6 +38,40 @@ initialize_floorplan -site $site \
 source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
+# pin placement of release 1.1: outline, then one shape a pin
+set placement {}
+set handle [open $pin_placement]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+        units { set placement_units [lindex $fields 1] }
+        die { set placement_die [lrange $fields 1 end] }
+        core { set placement_core [lrange $fields 1 end] }
+        order {
+            if {$fields ne {order pin direction use edge layer x_min y_min x_max y_max}} {
+                error "floorplan: unknown columns in $pin_placement: $fields"
+            }
+        }
+        default { lappend placement $fields }
+    }
+}
+close $handle
+foreach name {units die core} {
+    if {![info exists placement_$name]} { error "floorplan: no $name in $pin_placement" }
+}
+
+# the outline must be release 1.1's, since the pins sit on its edges
+foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    set made [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {round($value * $placement_units / double($micron))}
+    }]
+    if {$made ne [set placement_$name]} {
+        error "floorplan: $name $made differs from $pin_placement ([set placement_$name])"
+    }
+}
+puts "floorplan: outline as in $pin_placement"
+
 # macros
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
@@ -112,27 +146,41 @@ puts "floorplan: template channel $template_channel um, pair channel $pair_chann
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-foreach {group spec} $pin_groups {
-    lassign $spec edge start end patterns
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+# pins, each at its place in release 1.1
+set ports {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} { dict set ports [$term getName] [$term getIoType] }
+}
+set pins {}
+set unknown {}
+foreach row $placement {
+    lassign $row order name direction use edge layer x_min y_min x_max y_max
+    if {$use in {POWER GROUND}} continue
+    if {![dict exists $ports $name]} {
+        lappend unknown $name
+    } elseif {[dict exists $pins $name]} {
+        error "floorplan: $name has more than one shape in $pin_placement"
+    } elseif {[dict get $ports $name] ne $direction} {
+        error "floorplan: $name is [dict get $ports $name] in the netlist and $direction in $pin_placement"
+    } else {
+        dict set pins $name [list $layer $x_min $y_min $x_max $y_max]
     }
-    set extent [expr {$edge in {top bottom} ? $die_width : $die_height}]
-    set_io_pin_constraint -pin_names $names \
-        -region $edge:[expr {$start * $extent}]-[expr {$end * $extent}]
 }
-foreach {name spec} $clock_pins {
-    lassign $spec edge start end
-    set x [snap [expr {($start + $end) / 2 * $die_width}] 0.048]
-    set y [expr {$edge eq "top" ? $die_height : 0}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4}
+set missing {}
+foreach name [dict keys $ports] {
+    if {![dict exists $pins $name]} { lappend missing $name }
 }
-lassign $pin_layers horizontal vertical
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 0.096
+if {[llength $unknown] || [llength $missing]} {
+    error "floorplan: [llength $missing] ports missing from $pin_placement ([lrange $missing 0 4]),\
+        [llength $unknown] of its pins not in the netlist ([lrange $unknown 0 4])"
+}
+dict for {name shape} $pins {
+    lassign $shape layer x_min y_min x_max y_max
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_min + $x_max) / 2.0 / $placement_units}] [expr {($y_min + $y_max) / 2.0 / $placement_units}]] \
+        -pin_size [list [expr {($x_max - $x_min) / double($placement_units)}] [expr {($y_max - $y_min) / double($placement_units)}]]
+}
+puts "floorplan: [dict size $pins] pins placed from $pin_placement"
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -3,47 +3,46 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# domains: every sink of an OCC output, found on the placed netlist
+# domains: every scan flop behind an OCC output, found on the placed netlist
 set domains {core u_occ_core pclk u_occ_pclk}
 foreach {clock occ} $domains {
     set root [[$block findInst $occ.u_mode_mux.u_cell] findITerm Y]
     set flops($clock) {}
-    set sum_x 0.0
-    set sinks 0
-    foreach term [[$root getNet] getITerms] {
+    set terms [[$root getNet] getITerms]
+    for {set index 0} {$index < [llength $terms]} {incr index} {
+        set term [lindex $terms $index]
+        if {[$term isOutputSignal]} continue
         set inst [$term getInst]
         if {![$term isInputSignal] && [$term getSigType] ne "CLOCK"} continue
         if {[$inst getName] eq "$occ.u_mode_mux.u_cell"} continue
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        incr sinks
+        # the banks behind a functional clock gate belong to its domain
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend terms {*}[[[$inst findITerm GCLK] getNet] getITerms]
+            continue
+        }
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend flops($clock) $inst
         }
     }
-    if {$sinks == 0} { error "no sinks on $occ" }
-    set centroid($clock) [expr {$sum_x / $sinks / $micron}]
+    if {![llength $flops($clock)]} { error "no scan flops on $occ" }
 }
 
-# clock pins at the centroid of their sinks, each OCC beside its pin
+# each OCC beside its clock pin, which the floorplan placed as in release 1.1
 foreach {name spec} $clock_pins {
     lassign $spec edge
     set clock [expr {$name eq "core_clk" ? "core" : "pclk"}]
     set occ [dict get $domains $clock]
-    set die [$block getDieArea]
-    set x [expr {round($centroid($clock) / 0.048) * 0.048}]
-    set y [expr {$edge eq "top" ? [$die yMax] / double($micron) : 0}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
-    set inside [expr {$edge eq "top" ? $y - 4.0 : $y + 4.0}]
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$edge eq "top" ? [$box yMin] - 4 * $micron : [$box yMax] + 4 * $micron}]
     foreach inst [$block getInsts] {
         if {[string match $occ.* [$inst getName]]} {
-            $inst setLocation [expr {round($x * $micron)}] [expr {round($inside * $micron)}]
+            $inst setLocation $x $y
         }
     }
-    puts "scan stitch: $name at x $x um"
+    puts [format "scan stitch: %s beside %s at x %.3f um" $occ $name [expr {$x / double($micron)}]]
 }
-lassign $pin_layers horizontal vertical
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 0.096
 
 # chains: split between the domains so that the longest is shortest, each ordered in a snake
 # across its domain

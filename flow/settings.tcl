@@ -26,6 +26,9 @@ set replay_share 0.295
 set channel_tracks_per_um 51.0
 set macro_halo 1.0
 
+# every pin at its place in release 1.1, from scripts/pin_placement.py
+set pin_placement [file join [file dirname [info script]] pins_release_1.1.tsv]
+
 # pin sides: edge, then the share of the edge width where the group starts and ends
 set pin_groups {
     core_clk_side {top 0.00 0.228 {host_in_* host_out_*}}
@@ -58,6 +61,7 @@ set scan_exclude {*u_occ_*.pulse_state* *u_occ_*.scan_en_last* *.stage1* *.stage
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_roots {core_clk u_occ_core pclk u_occ_pclk}
 set insertion_limit 350

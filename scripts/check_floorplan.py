@@ -271,7 +271,7 @@ def check_chains(design, chains_wanted, findings):
     """Follows each chain from scan_in[i] to scan_out[i] through SI pins, buffers and inverters."""
     nets = design["nets"]
     components = design["components"]
-    loads, drivers, clock_of = {}, {}, {}
+    loads, drivers, clock_of, gate_of = {}, {}, {}, {}
     outputs = {"QN", "Y", "QN", "Q"}
     for net, terms in nets.items():
         for inst, pin in terms:
@@ -279,6 +279,8 @@ def check_chains(design, chains_wanted, findings):
                 continue
             if pin in outputs:
                 drivers[(inst, pin)] = net
+            if pin == "GCLK":
+                gate_of[net] = inst
             loads.setdefault(net, []).append((inst, pin))
             if pin == "CLK":
                 clock_of[inst] = net
@@ -328,7 +330,13 @@ def check_chains(design, chains_wanted, findings):
                 net = drivers.get((step[1], "QN"))
         ends = net is not None and ("PIN", f"scan_out[{chain}]") in nets.get(net, [])
         findings.check(ends and flops, f"chain {chain}", f"does not reach scan_out[{chain}] ({len(flops)} flops)")
-        domains = {domain_net.get(clock_of.get(flop)) for flop in flops}
+        domains = set()
+        for flop in flops:
+            # a bank behind a clock gate takes the domain of the gate's clock
+            clock, hops = clock_of.get(flop), 0
+            while clock in gate_of and hops < 4:
+                clock, hops = clock_of.get(gate_of[clock]), hops + 1
+            domains.add(domain_net.get(clock))
         findings.check(len(domains) == 1 and None not in domains, f"chain {chain} in one domain", f"{domains}")
         if flops:
             findings.check(".stage1" not in flops[-1], f"chain {chain} end", f"ends on the synchronizer stage {flops[-1]}")

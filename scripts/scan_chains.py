@@ -115,7 +115,7 @@ def trace_chain(index, cells, drivers):
 
 
 def clock_domain(flop, cells, drivers, roots, known):
-    """The OCC whose output clocks a flop, through the buffers and inverters of its tree."""
+    """The OCC whose output clocks a flop, through the buffers, inverters and clock gates of its tree."""
     net = cells[flop][1].get("CLK")
     seen = []
     while net is not None and net not in known:
@@ -128,6 +128,9 @@ def clock_domain(flop, cells, drivers, roots, known):
             known[net] = roots[name]
             break
         master, pins = cells[name]
+        if master.startswith("ICG") and len(seen) <= 64:
+            net = pins.get("CLK")
+            continue
         if not (is_buffer(master) or is_inverter(master)) or len(seen) > 64:
             known[net] = None
             break

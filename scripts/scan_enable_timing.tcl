@@ -1,4 +1,5 @@
-# scan_en from its pin to every scan flop, OCC synchronizer and OCC test mux, at one corner
+# scan_en from its pin to every scan flop, functional clock gate, OCC synchronizer and OCC test
+# mux, at one corner
 
 set failures 0
 proc fail {text} {
@@ -21,6 +22,11 @@ set corners $corner
 # Placement estimates are left out, so that a net missing from the SPEF shows as unannotated.
 set ::clock_tree_built 0
 source [file join [file dirname [info script]] .. flow setup.tcl]
+# the bad inputs of the own cases edit the layout before its parasitics are read
+if {[info exists ::env(SCAN_ENABLE_EDIT)] && $::env(SCAN_ENABLE_EDIT) ne ""} {
+    puts "scan_en $corner: editing the layout with $::env(SCAN_ENABLE_EDIT)"
+    source $::env(SCAN_ENABLE_EDIT)
+}
 read_spef $spef
 set_propagated_clock [all_clocks]
 
@@ -74,11 +80,39 @@ dict for {name found} $scan_flops {
 }
 if {$stray > 10} { fail "$corner: [expr {$stray - 10}] more scan flops outside exactly one domain" }
 
+# Functional clock gates are the ICG cells and the cells of a u_gate instance outside the OCCs.
+# The OCC capture gates are ICGs as well, but their SE is tied low. A gate belongs to the
+# domain whose capture clock reaches its CLK pin.
+set gate_cells {}
+foreach {domain setting} $domains { dict set gate_cells $domain {} }
+set gates_seen {}
+foreach cell [concat [get_cells -quiet -filter "ref_name =~ ICG*" *] [get_cells -quiet *u_gate*]] {
+    set name [get_full_name $cell]
+    if {[string match u_occ_* $name] || [dict exists $gates_seen $name]} continue
+    dict set gates_seen $name 1
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {![llength [get_pins -quiet -of_objects $cell -filter "name == SE"]] || ![llength $clock_pin]} continue
+    with_output_to_variable text { report_arrival -digits 3 $clock_pin }
+    set found {}
+    foreach {domain setting} $domains {
+        lassign $setting capture_clock
+        if {[regexp "\\($capture_clock \\^\\) r" $text]} { lappend found $domain }
+    }
+    if {[llength $found] != 1} {
+        fail "$corner: clock gate $name is in the domains {$found}, not in exactly one"
+        continue
+    }
+    dict lappend gate_cells [lindex $found 0] $cell
+}
+foreach {domain setting} $domains {
+    puts "scan_en $corner: [llength [dict get $gate_cells $domain]] functional clock gates in the $domain domain"
+}
+
 # The bounds take a capture pulse to reach every scan flop after the controller's own edge.
 foreach {domain setting} $domains {
     lassign $setting capture_clock controller_clock
     set earliest {}
-    foreach pin [get_pins -quiet -of_objects [dict get $scan_cells $domain] -filter "name == CLK"] {
+    foreach pin [get_pins -quiet -of_objects [concat [dict get $scan_cells $domain] [dict get $gate_cells $domain]] -filter "name == CLK"] {
         with_output_to_variable text { report_arrival -digits 3 $pin }
         if {![regexp "\\($capture_clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
             fail "$corner: no $capture_clock arrival at [get_full_name $pin]"
@@ -91,15 +125,16 @@ foreach {domain setting} $domains {
         fail "$corner: $domain clock arrivals not found"
         continue
     }
-    puts [format "scan_en %s: %s capture clock at the scan flops from %.1f ps, controller clock at the synchronizer by %.1f ps" \
+    puts [format "scan_en %s: %s capture clock at the scan flops and gates from %.1f ps, controller clock at the synchronizer by %.1f ps" \
         $corner $domain $earliest $late]
     if {$earliest < $late} {
-        fail "$corner: $domain capture clock reaches a scan flop at $earliest ps, before the synchronizer's clock at $late ps"
+        fail "$corner: $domain capture clock reaches a scan flop or gate at $earliest ps, before the synchronizer's clock at $late ps"
     }
 }
 
 # the scan_en net, its buffers and inverters, all extracted
 set tree_drivers {}
+set tree_loads {}
 set levels 0
 set level [list [$block findNet scan_en]]
 while {[llength $level]} {
@@ -108,7 +143,10 @@ while {[llength $level]} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                dict set tree_loads [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+                continue
+            }
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend tree_drivers [string map {\\ {}} [$inst getName]]/[[$out getMTerm] getName]
@@ -140,6 +178,8 @@ foreach {domain setting} $domains {
     set pins [get_pins -quiet -of_objects [dict get $scan_cells $domain] -filter "name == SE"]
     if {![llength $pins]} { fail "$corner: no SE pins in the $domain domain" }
     lappend groups "$domain SE" $pins $request_bound $shift_bound
+    set pins [get_pins -quiet -of_objects [dict get $gate_cells $domain] -filter "name == SE"]
+    lappend groups "$domain gate SE" $pins $request_bound $shift_bound
     set pins [get_pins -quiet u_occ_$domain.u_scan_en_sync.stage1*/D]
     if {[llength $pins] != 1} { fail "$corner: $domain synchronizer: [llength $pins] first-stage D pins" }
     lappend groups "$domain synchronizer" $pins [expr {$low_time - $pair_cycles * $period - $uncertainty}] {}
@@ -147,6 +187,18 @@ foreach {domain setting} $domains {
     if {[llength $pins] != 2} { fail "$corner: $domain test mux: [llength $pins] select pins" }
     lappend groups "$domain test mux" $pins $request_bound $shift_bound
 }
+
+# every load of the scan_en tree in a group, so that no new load goes unbounded
+set bounded {}
+foreach {group pins fall_bound rise_bound} $groups {
+    foreach pin $pins { dict set bounded [get_full_name $pin] 1 }
+}
+set unbounded {}
+foreach load [dict keys $tree_loads] {
+    if {![dict exists $bounded $load]} { lappend unbounded $load }
+}
+foreach load [lrange $unbounded 0 9] { fail "$corner: scan_en reaches $load, which is in no group" }
+if {[llength $unbounded] > 10} { fail "$corner: [expr {[llength $unbounded] - 10}] more loads of scan_en in no group" }
 
 # scan_en leaves its case analysis and starts at its pin edge, behind the driver of the SDC
 unset_case_analysis [get_ports scan_en]

@@ -101,3 +101,13 @@ reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# Logic power at the workload, the SRAMs' left out: at most 85% of release 1.1's
+# (104.846 - 71.648 = 33.199 mW in its release run), which the clock gating must recover.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.218
+
+[[goal]]
+figure = "clock_power_mw"

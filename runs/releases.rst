@@ -1,0 +1,53 @@
+Releases
+========
+
+Each release is recorded by commit. The repository holds no release tags. The README's
+release table gives, for each release, the commit and the command that rebuilds and signs
+it off from a clean checkout of that commit.
+
+Release 1.0
+-----------
+
+Release 1.0 keeps the RTL frozen at 806f7fb. Its layout is real-5, built by the flow from a
+clean checkout. Three clean ``make signoff`` runs, of commits 3d09bb8, d6c555a and 60b6adf,
+gave SIGNOFF PASS with 28 checks passed and none pending, and every one of the project's
+own checks passed in each (runs record "Sign-off of real-5"). The release run
+(``signoff run signoff/flit_dll.toml --release``) on the build of 3d09bb8, at commit
+3d359aa after its figures were committed to ``runs/signoff.csv``, passed with its record
+check among the 29 (the figures within 2% of the committed ones) and nothing open. The run
+of 60b6adf was the first with the lock beside the clone and passed it. The hand-off views
+are made by ``make views``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds exact index tracking for replays, so a repeated index clear no longer
+gives replays wrong indices (Specification, Scripted flit index). It was made as a
+functional ECO on the routed release 1.0 layout: patches in ``eco/`` to a copy of the
+sources, an edit list of the changed cones worked out between the base and the patched
+synthesis, and a layout stage that applied it with every release 1.0 cell in place (runs
+record "ECO 1"). A clean ``make signoff-eco`` of cd50803 gave SIGNOFF PASS with 28 checks
+passed and every own check of the ECO layout passing, and ``signoff run
+signoff/flit_dll_eco.toml --release`` on the same build, at 60b6adf, gave SIGNOFF PASS
+with the lock and the record among its 30 checks and nothing pending (runs record
+"Sign-off of release 1.1").
+
+Sign-off compared the ECO netlist with the release synthesis to which the ECO's edits were
+applied by the project's script, not with a fresh synthesis of the patched RTL, which its
+equivalence could not decide (the receive CRC trees). That netlist was tied to the patched
+RTL by the project's own proofs: the fresh synthesis against the RTL, then the patched
+release synthesis against the fresh one register by register. Earlier candidates, clean
+runs of 9eed367 and of 309f14d, failed ``equiv`` (24 registers mispaired, then 64
+undecided) and are recorded in the same record. The ECO's frozen exceptions named the
+swept gates by their numbered names, so they served that database alone.
+
+From commit 3a18483 on, the sources hold release 1.1's RTL, bench, unit tests and
+``design.json``, and the ECO machinery is gone from the tree. ``make signoff-eco`` at
+ee03a73 still rebuilds release 1.1 and signs it off.
+
+Release 2.0
+-----------
+
+Release 2.0 adds functional clock gating to release 1.1's RTL (Specification, Clock
+gating) and is laid out again from synthesis, on release 1.1's outline and pins. Its runs
+are recorded in "Release 2.0".
