@@ -234,7 +234,10 @@ checks: check-floorplan check-clocks check-cells check-scan-enable check-pins ch
 signoff-quick: gds
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --only slack,electrical --out build/signoff/quick
 
-signoff: gds views checks dft dft-cases bench-xcheck bench-xcheck-case
+SIGNOFF_OWN = gds views checks dft dft-cases bench-xcheck bench-xcheck-case unit-tests gating-equiv gating-equiv-case \
+	gating-mutants index-mutants
+
+signoff: $(SIGNOFF_OWN)
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
 
 # the worst path of each mode, corner and check in a sign-off run's reports, for the run records;
@@ -272,7 +275,7 @@ include scan_enable.mk
 # sequencer's unit test or the index_clear run must catch
 index-mutants:
 	@mkdir -p build/bench
-	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(abspath tests/unit/replay_seq_tb.sv) > build/bench/index_unit.files
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(BENCH_CELLS) $(abspath tests/unit/replay_seq_tb.sv) > build/bench/index_unit.files
 	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(BENCH_CELLS) $(abspath tb/flit_dll_model.sv tb/flit_dll_tb.sv) \
 		> build/bench/index_bench.files
 	python3 tests/cases/index_mutants/mutants.py --simulate $(SIMULATE) --source $(abspath rtl/replay_seq.sv) \

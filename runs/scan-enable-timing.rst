@@ -219,8 +219,10 @@ Not checked
   was not analysed.
 * The rising edge at the synchronizers has no bound and is only reported.
 * The OCC synchronizers' metastability settling time is not analysed.
-* The flow constraints do not hold ``scan_en`` to these bounds. As a scan input it may take
-  about 5.6 ns to an SE pin (the 10 ns ``scan_clk`` period less its 4 ns input delay, the
-  300 ps uncertainty and the setup time), so repair would not react if a later layout
-  missed the 2,639.7 ps bound. The margin here is 1,023.1 ps on the falling edge at the
-  slow corner.
+* On the release 1.0 layout the flow constraints did not hold ``scan_en`` to these bounds.
+  As a scan input it could take about 5.6 ns to an SE pin (the 10 ns ``scan_clk`` period
+  less its 4 ns input delay, the 300 ps uncertainty and the setup time), so repair would
+  not have reacted if a later layout missed the 2,639.7 ps bound. The margin here was
+  1,023.1 ps on the falling edge at the slow corner. From release 2.0 on the flow
+  constraints carry the bounds to the SE pins, the clock gates' test enables and the test
+  muxes, and this check also times the gates' test enables (flow README, Scan enable).
