@@ -194,13 +194,31 @@ of ``u_occ_core.scan_en_last`` are 10 ns. In a separate run, hold limits of 5 ns
 address and data pins of one SRAM gave 224,096 violations in the timed scan shift
 simulation, which shows that the checks of the macros reach the report too.
 
+On the release 2.0 layout
+-------------------------
+
+The same runs on the first gated layout (commit 69a1def, ``make dft`` in the build of the
+first whole sign-off of release 2.0), where 49 clock gates clock 7,128 of the flops and
+every gate and gated flop is timed with its checks on:
+
+.. code-block:: text
+
+   TCHK build/dft/occ_core_slow.tchk: 2 violations on 1 instances, 2 of them on 1 flops with checks off
+   TCHK build/dft/occ_core_fast.tchk: 5 violations on 3 instances, 5 of them on 3 flops with checks off
+   TCHK build/dft/occ_pclk_slow.tchk: 2 violations on 1 instances, 2 of them on 1 flops with checks off
+   TCHK build/dft/occ_pclk_fast.tchk: 5 violations on 3 instances, 5 of them on 3 flops with checks off
+   TCHK build/dft/scan_shift_slow.tchk: 0 violations on 0 instances, 0 of them on 0 flops with checks off
+   TCHK build/dft/scan_shift_fast.tchk: 0 violations on 0 instances, 0 of them on 0 flops with checks off
+
+Every violation lies on a listed synchronizer first stage (the OCC ``scan_en``
+synchronizer, a FIFO read-pointer synchronizer and the bridge's acknowledge synchronizer),
+none on an OCC cell, a clock gate or a flop that one clocks. Each OCC gave two pulses for
+each of 12 requests, the narrowest 0.442 ns (``core_clk``) and 0.498 ns (``pclk``) wide, and
+the scan shift runs found every flop of the eight chains in its described place.
+
 Not done
 --------
 
-- The runs were not repeated on the next layout, which will add the functional clock gates.
-  The targets keep their defaults (``build/flow/final``). Their ICG cells are checked like
-  every other cell, and a synchronizer renamed there will fail ``dft-netlist`` until the list
-  follows.
 - The OCC testbench captures a state of zeros with the resets held, so little data moves at
   speed, and crossings between ``core_clk`` and ``pclk`` in capture are not exercised.
 - The simulator has no switch for the checks of one instance. The checks of the listed flops

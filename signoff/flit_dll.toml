@@ -111,3 +111,10 @@ max = 28.218
 
 [[goal]]
 figure = "clock_power_mw"
+
+# Release 2.0 takes the slot of release 1.1, so its pin order, with each pin's edge, layer
+# and place, must equal release 1.1's as its flow wrote it; make check-pins holds the
+# outline and the pin shapes of the abstract to the same release
+[[rebuilt]]
+committed = "flow/release-1.1/flit_dll.pins"
+built = "build/flow/views/flit_dll.pins"
