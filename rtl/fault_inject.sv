@@ -47,8 +47,8 @@ module fault_inject
     logic [63:0]           pattern;
   } slot_t;
 
-  slot_t shadow [FAULT_SLOTS];
-  slot_t live [FAULT_SLOTS];
+  slot_t [FAULT_SLOTS-1:0] shadow;
+  slot_t [FAULT_SLOTS-1:0] live;
 
   logic [FAULT_SLOTS-1:0] armed;
   logic [FAULT_SLOTS-1:0] pending;

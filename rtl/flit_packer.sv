@@ -80,7 +80,7 @@ module flit_packer (
   logic [3:0][1:0]  ends2;
 
   // line registers and merge
-  logic [255:0]      first_line [4];
+  logic [3:0][255:0] first_line;
   logic [255:0]      held_line;
   logic [511:0]      window;
   logic [255:0]      merged;

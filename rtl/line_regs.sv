@@ -65,7 +65,7 @@ module line_regs
   logic [15:0]            replay_timeout;
   logic [COUNTERS-1:0]    event_count;
   logic [COUNTERS-1:0]    counter_clear;
-  logic [31:0]            counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   logic                   scripted_delayed;
   logic [15:0]            last_flit_index;
   logic                   fault_in_range;

@@ -27,7 +27,7 @@ module rx_trace (
   localparam int STAGES = 12;
   localparam int HEAD = STAGES - 1;
 
-  logic [255:0]             stage_data [STAGES];
+  logic [STAGES-1:0][255:0] stage_data;
   logic [STAGES-1:0]        stage_valid;
   logic [STAGES-1:0]        stage_open;
   logic [STAGES-1:0]        stage_leave;
