@@ -216,6 +216,25 @@ none on an OCC cell, a clock gate or a flop that one clocks. Each OCC gave two p
 each of 12 requests, the narrowest 0.442 ns (``core_clk``) and 0.498 ns (``pclk``) wide, and
 the scan shift runs found every flop of the eight chains in its described place.
 
+The first clean build of release 2.0 (commit cf5effa) then failed the core OCC run at the
+slow corner with 74 violations on 19 flops, every one a ``u_cfg_bridge.lreg_*`` flop, 2 ns
+after the pulse pair of the third request:
+
+.. code-block:: text
+
+   TCHK FAIL $setup on u_cfg_bridge.lreg_write_data[50]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R): reference at 217.302 ns, data at 217.289 ns, limit 22 ps, short by 9 ps
+   TCHK FAIL 60 violations of SDFHx1_ASAP7_75t_R $hold on 15 instances
+   TCHK FAIL 14 violations of SDFHx1_ASAP7_75t_R $setup on 4 instances
+
+These flops take the bridge's held request fields across from ``core_clk`` to ``pclk``.
+Both OCCs answer a capture request, and the bench ran both fast clocks, so the two pulse
+pairs came at unrelated phases, and on this layout a ``core_clk`` pulse changed the held
+fields within the window of a ``pclk`` pulse. The capture constraints cut the paths between
+the two domains, so this was the bench's stimulus, not the design. The bench now holds the
+other domain's fast clock low while one domain captures, as a tester may. On the same
+layout the four timed OCC runs then passed with at most one violation, on a listed
+synchronizer first stage, and ``make dft-cases`` failed every bad case as expected.
+
 Not done
 --------
 

@@ -65,28 +65,34 @@ module occ_tb;
   realtime pclk_rise = 0;
   realtime scan_rise = 0;
 
-  // the tester stops a fast clock only after a whole pulse, and starts it with one
+  // The tester stops a fast clock only after a whole pulse, and starts it with one. While one
+  // domain captures, the other domain's fast clock is held low, because the capture
+  // constraints cut the paths between the two asynchronous domains, and data crossing at
+  // the two pulse pairs would land inside the flops' setup and hold windows.
+  bit use_pclk;
+  bit other_stopped = 1'b0;
+
   always begin
-    if (fast_running) begin
+    if (fast_running && !(other_stopped && use_pclk)) begin
       core_clk = 1'b1;
       core_rise = $realtime;
       #(CORE_PERIOD / 2);
       core_clk = 1'b0;
       #(CORE_PERIOD / 2);
     end else begin
-      @(fast_running);
+      @(fast_running or other_stopped);
     end
   end
 
   always begin
-    if (fast_running) begin
+    if (fast_running && !(other_stopped && !use_pclk)) begin
       pclk = 1'b1;
       pclk_rise = $realtime;
       #(PCLK_PERIOD / 2);
       pclk = 1'b0;
       #(PCLK_PERIOD / 2);
     end else begin
-      @(fast_running);
+      @(fast_running or other_stopped);
     end
   end
 
@@ -94,7 +100,6 @@ module occ_tb;
   wire core_occ_out = dut.\u_occ_core.u_mode_mux.u_cell .Y;
   wire pclk_occ_out = dut.\u_occ_pclk.u_mode_mux.u_cell .Y;
 
-  bit use_pclk;
   bit timed;
   real fast_period;
   real shortest;
@@ -212,11 +217,14 @@ module occ_tb;
     occ_before = occ_rises;
     capture_rises.delete();
     capture_falls.delete();
+    other_stopped = 1'b1;
+    #(SCAN_QUIET);
     start = $realtime;
     scan_en = 1'b0;
     #(CAPTURE_LOW);
     scan_en = 1'b1;
     #(SCAN_QUIET);
+    other_stopped = 1'b0;
     if (occ_rises - occ_before != 2 || capture_rises.size() != 2 || capture_falls.size() != 2) begin
       fail($sformatf("request %0d gave %0d pulses", request, occ_rises - occ_before));
       return;
