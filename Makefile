@@ -281,6 +281,17 @@ index-mutants:
 	python3 tests/cases/index_mutants/mutants.py --simulate $(SIMULATE) --source $(abspath rtl/replay_seq.sv) \
 		--unit-files build/bench/index_unit.files --bench-files build/bench/index_bench.files --out build/bench/index_mutants
 
+# mutants that survived the top-level testbench: the unit tests must catch those that change
+# an output of their unit, and the proofs show that the others change none
+SURVIVORS ?= build/survivors
+
+survivor-mutants:
+	@mkdir -p $(SURVIVORS)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(wildcard tb/macros/*.sv)) $(BENCH_CELLS) > $(SURVIVORS)/rtl.files
+	python3 tests/cases/survivors/mutants.py --simulate $(SIMULATE) --files $(SURVIVORS)/rtl.files --out $(SURVIVORS)
+
+.PHONY: survivor-mutants
+
 # hand-made mutants of the clock gates' enables (release 2.0), stuck open, widened or stuck
 # shut, each of which the gating unit test must catch
 gating-mutants:

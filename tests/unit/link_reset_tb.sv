@@ -354,6 +354,29 @@ module link_reset_tb;
     end
   end
 
+  // request fields cleared four cycles into a line hold, reported once a hold
+  int line_hold_cycles = 0;
+  int cleared_checks = 0;
+  logic hold_reported = 1'b0;
+
+  always @(posedge line_clk) begin
+    if (line_hold_cycles > 4) begin
+      cleared_checks++;
+      if (lreg_valid || lreg_write || lreg_space || lreg_address != 8'd0 || lreg_write_data != 64'd0) begin
+        if (!hold_reported) begin
+          $error("line cycle %0d: request fields %b %b %0d %h still set %0d cycles into the hold", line_cycle,
+                 lreg_valid, lreg_write, lreg_address, lreg_write_data, line_hold_cycles);
+          errors++;
+        end
+        hold_reported <= 1'b1;
+      end
+    end
+    if (!line_link_rst) begin
+      hold_reported <= 1'b0;
+    end
+    line_hold_cycles <= line_link_rst ? line_hold_cycles + 1 : 0;
+  end
+
   // pointers and toggles seen by a running half move one step at a time
   logic [3:0] read_gray_last;
   logic [3:0] write_gray_last;
@@ -472,10 +495,15 @@ module link_reset_tb;
       $error("too little traffic: %0d flits read, %0d requests", flits_read, requests_done);
       errors++;
     end
+    if (cleared_checks == 0) begin
+      $error("no line hold lasted long enough to check the cleared request fields");
+      errors++;
+    end
     $display("link_reset_tb: %0d core resets, %0d line resets, %0d joint holds", core_resets,
              line_resets, joint_holds);
     $display("link_reset_tb: %0d flits written, %0d read, %0d requests done, %0d answered line down",
              flits_written, flits_read, requests_done, requests_down);
+    $display("link_reset_tb: %0d line cycles checked for cleared request fields", cleared_checks);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

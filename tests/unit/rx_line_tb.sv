@@ -650,6 +650,30 @@ module rx_line_tb;
         count["reset"]++;
       end
     end
+
+    // a flit that starts in the last cycle of a reset is ignored, since its later beats
+    // have no start
+    begin
+      flit_t flit;
+      make_flit(flit);
+      @(posedge clk);
+      #1;
+      pipe_rx_valid = 0;
+      rst = 1;
+      @(posedge clk);
+      for (int beat_index = 0; beat_index < 8; beat_index++) begin
+        @(posedge clk);
+        #1;
+        rst = (beat_index == 0);
+        pipe_rx_valid = 1;
+        pipe_rx_flit_start = (beat_index == 0);
+        pipe_rx_data = beat_of(flit, beat_index);
+        ack_out_taken = 0;
+        phy_ready = 1;
+      end
+      send_seq = 10'd0;
+      count["start in reset"]++;
+    end
     repeat (30) drive_idle();
 
     foreach (count[name]) begin
