@@ -15,3 +15,5 @@ release 1.1 release run,2026-12-21,011461a,signoff --release on make signoff-eco
 release 1.1 sign-off,2026-12-21,cd50803,clean make signoff-eco: SIGNOFF PASS (28 passed),43.7,0.0,15.1,0,0,27817.2
 release 1.1 release run,2026-12-21,60b6adf,signoff --release on make signoff-eco of cd50803: SIGNOFF PASS (30 passed),43.7,0.0,15.1,0,0,27817.2
 real-5 sign-off at 1.1,2026-12-21,60b6adf,clean make signoff: SIGNOFF PASS (28 passed),46.8,0.0,15.1,0,0,27538.5
+release 2.0 first whole run,2026-12-21,69a1def,signoff run without --record: SIGNOFF FAIL (rtl: gated arrays read as memories; record: release 1.0 figures),62.1,0.0,14.5,0,0,27989.7
+release 2.0 sign-off,2026-12-21,f55ea54,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),66.8,0.0,14.8,0,0,28008.5
