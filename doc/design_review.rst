@@ -224,10 +224,11 @@ unit test and corrected.
        add to the gated branch. ``pclk`` capture had 24.5 ps of margin: 353 to 395 ps
        against 350 ps.
      - serious
-     - Each gate is placed at its bank's centroid as an ICGx5 in LVT, the trees below the
-       gates are built first so that the trees above reach each gate that much earlier,
-       and the root buffer of each gated tree is taken out, so the gate drives its leaf
-       buffers (flow README, Clock tree).
+     - Banks of at most 256 flops (the fault slots, packer lines and counters gated one
+       by one, 49 gates), each gate an ICGx8DC at its bank's centroid, the trees below the
+       gates built first so that the trees above reach each gate that much earlier, and
+       each gate driving its leaf buffers itself (flow README, Clock trees). ``pclk``
+       capture insertion 338.4 ps.
      - ``make check-clocks`` on every layout, gated and ungated sinks together
    * - G2
      - The plan counted only the subtree (60 ps) as the lead of the gate's clock over the
@@ -238,7 +239,7 @@ unit test and corrected.
        between them. ``stage_leave`` stays as written, because synthesis builds it as a
        tree; its slack is reported with the other gates' checks.
      - sign-off setup at SS with OCV in func and capture; worst clock-gating check in the
-       run record
+       run record (setup 154.3 ps at SS, hold 101.3 ps at FF)
    * - G3
      - ``make gating-equiv`` replaced the gates by wires, so an enable that the block
        itself did not use (the counters, the shadows, the queues) was never compared: a

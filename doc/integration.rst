@@ -700,6 +700,54 @@ differ from the rest of this chapter were:
 The core_clk tree, the OCC pulse widths and the static drop are unchanged. The scan chain
 description in ``build/eco/flow/views`` lists the new flops in chains 4 and 5.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function with 49 clock gates (Specification, Clock gating),
+laid out again from synthesis. Its abstract is release 1.1's: the outline, every pin's
+shape, layer and place, and the pin order are equal, and the LEF and ``.pins`` that
+``make views`` writes were equal to release 1.1's byte for byte. The power grid and the
+macro places follow from the same floorplan scripts. Every view is written again by
+``make views`` from the release 2.0 database. The figures that differ from the rest of
+this chapter come from the clean ``make signoff`` of commit f55ea54:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - pclk insertion, func / capture
+     - 286.2 / 325.5 ps
+     - 298.2 / 338.4 ps
+   * - core_clk insertion, func / capture
+     - 221.7 / 262.2 ps
+     - 255.0 / 294.6 ps
+   * - Skew, pclk / core_clk
+     - 22.9 / 11.2 ps
+     - 31.3 / 9.5 ps
+   * - Clock gates, clock buffers
+     - none, 355
+     - 49 ICGx8DC, 629
+   * - pclk scan chains
+     - 1,842, 1,897, 1,897, 1,848 and 1,840 flops
+     - 1,865, 1,865, 1,865, 1,865 and 1,864 flops
+   * - ``scan_en`` worst slack (pclk SE, fall, slow)
+     - 1,020.6 ps
+     - 913.7 ps (the gates' test enables 1,020.8 ps)
+   * - Power at the workload (slow corner), of which SRAMs
+     - 104.8 mW, 71.6 mW
+     - 99.5 mW, 71.6 mW
+   * - Static drop, worst rail
+     - 2.71%
+     - 2.68%
+
+A gate's clock pin is reached earlier than its bank by the gate and the leaf buffers below
+it, about 80 ps, which the insertion figures count to the registers. The OCC pulse widths
+and the timed OCC and scan shift simulations are in the runs record "Timed DFT runs with
+timing checks on".
+
 Known limitations
 -----------------
 

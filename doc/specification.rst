@@ -679,7 +679,8 @@ An enable is launched by registers on the ungated clock and captured by the gate
 The tree brings the gated and the ungated registers to the same insertion delay, so the
 gate's clock pin leads the launching registers by the delay of the gate and of the subtree
 below it, plus any skew between them. The gate's setup check loses that lead, about
-130 ps in the first layout, and most enables are a few gates deep for that reason. The
+80 ps in the release layout (the gate and one leaf buffer), and most enables are a few
+gates deep for that reason. The worst gate's setup slack was 154.3 ps at the slow corner. The
 longest is ``stage_leave``, a ripple over the twelve stage valid bits after ``pop``.
 
 Reset, scan and capture
@@ -710,11 +711,12 @@ the gates' test enable pins with the other loads of ``scan_en``.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-A gate sits between the OCC's output and its bank. The tree builder makes one tree from
-the OCC output to the ungated sinks and the gates' clock pins, and one below each gate's
-output to its bank. Before the tree, each gate is placed at the centroid of its bank's
-flops, so the subtree below it is short, and the gate and its subtree replace the leaf
-level that the bank had in release 1.1. The insertion delay target (350 ps, port to sink,
+A gate sits between the OCC's output and its bank. The tree builder makes one tree below
+each gate's output to its bank, then one from the OCC output to the ungated sinks and the
+gates' clock pins, which reaches each gate's clock pin early by the time behind it. Before
+the trees, each gate becomes an ICGx8DC and is placed at the centroid of its bank's flops,
+and after the first trees each gate drives its bank's leaf buffers directly, so that a
+gated branch is the gate and one leaf buffer (flow README, Clock trees). The insertion delay target (350 ps, port to sink,
 func and capture) and the skew target (80 ps a domain) count gated and ungated sinks
 alike. The figures of the built trees are in the run records.
 

@@ -49,5 +49,12 @@ Release 2.0
 -----------
 
 Release 2.0 adds functional clock gating to release 1.1's RTL (Specification, Clock
-gating) and is laid out again from synthesis, on release 1.1's outline and pins. Its runs
-are recorded in "Release 2.0".
+gating) and is laid out again from synthesis, on release 1.1's outline and pins. The banks
+were chosen from a power census of release 1.1 (runs record "Census of release 1.1"), and
+the plan was reviewed before the layout (Design review, rows G1 to G6). The first whole
+sign-off run failed ``rtl`` on the gated arrays, and the first clean ``make signoff``
+stopped in the OCC simulations on a crossing that the bench's stimulus made. The clean
+``make signoff`` of f55ea54 gave SIGNOFF PASS with 29 checks passed, every own check
+passing and the logic power at 83.8% of release 1.1's against a goal of 85% (runs record
+"Release 2.0"). Its figures were committed at bfca3ec, on whose build the release run
+followed.
