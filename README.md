@@ -118,8 +118,9 @@ The test command is `make ci`, which [.ci/run](.ci/run) calls from an empty buil
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks beside the
 unit testbenches, the flow through detailed placement, the placed timing, the floorplan
 and scan check with its bad cases, the equivalence of the placed netlist with the RTL and
-the early sign-off of the placed layout. A trial in a fresh clone with an empty HOME and
-an empty build folder, at commit cf5effa, passed 8 of 8 in 15 min (897 s).
+the early sign-off of the placed layout. Trials in a fresh clone with an empty HOME and an
+empty build folder passed 8 of 8 at commit cf5effa in 15 min (897 s) and at commit 678e181
+in 14 min (865 s), the second beside the release run of release 2.0.
 
 `make signoff` is the whole chain from a clean checkout: synthesis to GDS, the hand-off
 views, the project's own checks (`make checks`, `make dft`, `make dft-cases`, the
