@@ -173,6 +173,11 @@ buffers below a shut gate do not switch. The census expected about 6.2 mW, the r
 5.38 mW. The trace stages load in more cycles than the census assumed, and the 49 gates
 and the balancing buffers of the trees cost their own power.
 
+.. figure:: flit_dll-placed.png
+
+   The release layout's placed cells coloured by unit (``make unit-picture`` on the final DEF
+   of the clean build of f55ea54), with the ten SRAM macros and the pin groups.
+
 .. list-table:: Clock trees, ``make check-clocks`` (extracted, slow corner, ps)
    :header-rows: 1
    :widths: 40 30 30
