@@ -303,6 +303,34 @@ parasitics, the worst gate enable has 154.3 ps of setup slack at the slow corner
 counter's gate, from ``u_cfg_bridge.lreg_write``) and 101.3 ps of hold slack at the fast
 corner, in func and capture alike.
 
+Release run
+-----------
+
+The release run on the build of f55ea54 (at bfca3ec) was cut off with its machine about
+1,450 s in, with every check ended by then passed (``grid`` the last), and gave no verdict. The build was lost with the machine.
+
+On a new machine (15 cores, 47 GB), a clean ``make signoff`` of commit 3203982 (a fresh
+clone beside the lock, an empty build folder, 8 threads; the commits after f55ea54 change
+only records, documents, unit tests and the survivor target) took 1 h 15 min, the flow
+stages about 3 min of it, beside a CI trial for its first 14 min. It gave SIGNOFF PASS with
+29 checks passed and every own check passing, and wrote the same 16 figures:
+``runs/signoff.csv`` came out unchanged. Then ``signoff run signoff/flit_dll.toml -j 8
+--release`` on that build, at 3203982, took 53 min:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1638 s
+   PASS  mutants      2 of 2 items passed, 2293 s
+   PASS  clocks       21 of 21 items passed, 2834 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS flit_dll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant check reports the same one survivor (``u_line_regs.last_flit_index[15]`` stuck
+at 0, rtl/line_regs.sv:178). Release 2.0 is the layout of this build.
+
 Not done
 --------
 

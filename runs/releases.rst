@@ -56,5 +56,10 @@ sign-off run failed ``rtl`` on the gated arrays, and the first clean ``make sign
 stopped in the OCC simulations on a crossing that the bench's stimulus made. The clean
 ``make signoff`` of f55ea54 gave SIGNOFF PASS with 29 checks passed, every own check
 passing and the logic power at 83.8% of release 1.1's against a goal of 85% (runs record
-"Release 2.0"). Its figures were committed at bfca3ec, on whose build the release run
-followed.
+"Release 2.0"). Its figures were committed at bfca3ec. The release run on that build was
+cut off with its machine, before its verdict. On a new machine, a clean ``make signoff`` of
+3203982 (the layout and scripts of f55ea54, with later commits that change only records,
+documents and unit tests) gave SIGNOFF PASS with the same 29 checks and the same figures
+(``runs/signoff.csv`` unchanged), and ``signoff run signoff/flit_dll.toml --release`` on
+its build, at 3203982, gave SIGNOFF PASS with 30 checks passed, the lock and the record
+(18 of 18) among them, and nothing pending (runs record "Release 2.0", "Release run").

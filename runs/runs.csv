@@ -17,3 +17,5 @@ release 1.1 release run,2026-12-21,60b6adf,signoff --release on make signoff-eco
 real-5 sign-off at 1.1,2026-12-21,60b6adf,clean make signoff: SIGNOFF PASS (28 passed),46.8,0.0,15.1,0,0,27538.5
 release 2.0 first whole run,2026-12-21,69a1def,signoff run without --record: SIGNOFF FAIL (rtl: gated arrays read as memories; record: release 1.0 figures),62.1,0.0,14.5,0,0,27989.7
 release 2.0 sign-off,2026-12-21,f55ea54,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),66.8,0.0,14.8,0,0,28008.5
+release 2.0 sign-off repeat,2026-12-21,3203982,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed; figures unchanged),66.8,0.0,14.8,0,0,28008.5
+release 2.0 release run,2026-12-21,3203982,signoff --release on make signoff of 3203982: SIGNOFF PASS (30 passed),66.8,0.0,14.8,0,0,28008.5

@@ -16,14 +16,15 @@ between small units are approximate.
 
 ## Status
 
-**Release 1.0 and release 1.1 are signed off** (see Release). **Release 2.0** adds clock
+**Releases 1.0, 1.1 and 2.0 are signed off** (see Release). **Release 2.0** adds clock
 gating to release 1.1's function: 49 hand-written gates, chosen from a power census of
 release 1.1 at the workload, laid out again on release 1.1's outline and pins. **A clean
 `make signoff` of commit f55ea54 gave SIGNOFF PASS** (29 checks passed, the lock and the
 rebuilt pin order among them), with every own check of the chain passing and the logic
-power goal met. The release run (`signoff run signoff/flit_dll.toml --release`) on that
-build, at commit bfca3ec, had not ended when this was written, so release 2.0 is not yet
-released.
+power goal met. A second clean `make signoff`, of commit 3203982 (same layout and scripts),
+gave the same verdict and figures, and the release run (`signoff run signoff/flit_dll.toml
+--release`) on its build, at commit 3203982, gave **SIGNOFF PASS** with 30 checks passed,
+the lock and the record (18 of 18 figures) among them: **release 2.0 is signed off**.
 
 RTL freeze for release 2.0 was declared at bd6ba52, once the gating passed the bench, and
 the RTL changed after it only to hold the gated banks as packed arrays (cf5effa), which
@@ -110,7 +111,7 @@ that commit by the command given. The history of each release, with its runs, is
 |---|---|---|---|---|
 | 1.0 | 3d359aa (layout and scripts of 3d09bb8); the same layout from ee03a73 | `make signoff` | clean `make signoff` of 3d09bb8, d6c555a and 60b6adf; release run at 3d359aa | SIGNOFF PASS (28 checks each, lock included at 60b6adf); SIGNOFF PASS (29, record included) |
 | 1.1 | 60b6adf (ECO, bench and scripts of cd50803); the same from ee03a73 | `make signoff-eco` | clean `make signoff-eco` of cd50803; release run at 60b6adf | SIGNOFF PASS (28); SIGNOFF PASS (30, lock and record included) |
-| 2.0 | bfca3ec (layout and scripts of f55ea54) | `make signoff` | clean `make signoff` of f55ea54; release run at bfca3ec | SIGNOFF PASS (29 checks); release run not yet ended |
+| 2.0 | 3203982 (layout and scripts of f55ea54, figures committed at bfca3ec) | `make signoff` | clean `make signoff` of f55ea54 and of 3203982; release run at 3203982 | SIGNOFF PASS (29 checks each); SIGNOFF PASS (30, lock and record included) |
 
 ## Building and testing
 
@@ -120,7 +121,8 @@ unit testbenches, the flow through detailed placement, the placed timing, the fl
 and scan check with its bad cases, the equivalence of the placed netlist with the RTL and
 the early sign-off of the placed layout. Trials in a fresh clone with an empty HOME and an
 empty build folder passed 8 of 8 at commit cf5effa in 15 min (897 s) and at commit 678e181
-in 14 min (865 s), the second beside the release run of release 2.0.
+in 14 min (865 s), the second beside the release run of release 2.0, and at commit 3203982
+in 14 min (840 s) on a new machine, beside the flow stages of a clean `make signoff`.
 
 `make signoff` is the whole chain from a clean checkout: synthesis to GDS, the hand-off
 views, the project's own checks (`make checks`, `make dft`, `make dft-cases`, the
