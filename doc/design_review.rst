@@ -274,3 +274,119 @@ unit test and corrected.
      - Stated in the specification: such faults are redundant, two or more for each gate.
        The gate's enable is checked instead by a unit test that counts gated edges.
      - ``make unit-test-clock_gates``; ``make gating-mutants`` (29 of 29 caught)
+
+Releases 2.1 and 2.2: spare cells
+---------------------------------
+
+Rows P1 to P7 come from a review of the spare cell plan (Specification, Spare cells) for
+releases 2.1 and 2.2, made from the requirements and the plan alone. Slacks were read with
+the router's timer on the routed layouts of release 2.0 and of the 2.1 build with 156
+clusters (setup at the slow corner, hold at the fast one), the cost of each fix as the
+change that placement estimates show with its spares connected, and the logic of each fix
+was proved on its cones, but no layout with a fix was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - Release 2.2 ``script_done`` fix. The plan judges it by ``script_done``'s D (274.6 ps,
+       a cluster 3.6 um away), but the gates go in front of ``state[2]``'s D, which has
+       170.3 ps on release 2.0 and 195.3 ps on the 2.1 build. Synthesis folded the stop
+       override into the register's enable as well as its data, so a single NOR2 of
+       ``state[1]`` and ``state[0]`` at the override fails. Stopped in STATE_FINISH while
+       the packer is busy, the engine would then go idle with no ``script_done``. Two gates
+       are needed, an INVx2 and an OA21x2 that give D = D(old) and (not next ``script_done``
+       or not ``source_clear``), from the cluster beside the state register (``spare_137``
+       on the 2.1 build, 14.4 um in the path, 4.7 um from the ``source_clear`` gate, 35.2 um
+       from the driver of ``script_done``'s D and 2.4 um from that flop). The fix costs
+       52 ps (the table gives 40 ps), which leaves 143 ps on 2.1 and 118 ps on 2.0. Hold at
+       the fast corner gains 17 ps on 56.0 ps. Shift does not change.
+     - minor
+     - The specification names ``state[2]``'s D with its slack and the two gates. The
+       scripted ECO chose an INVx2 and a NOR2x1 of ``spare_143``, 6.8 um from the
+       register, giving D = D(old) and not h with h a routed net of the finishing logic,
+       which the equivalence proof of the ECO layout accepts.
+     - ``make eco-test-first``, ``make eco-unit-tests``, ``make eco-equiv`` and
+       ``make signoff-metal`` (equivalence, setup and hold on the ECO layout)
+   * - P2
+     - ``EVENT_ENABLE[0]`` resetting to 1. Every control register is a scan flop without a
+       reset pin, its reset being in the D logic, so no asynchronous cell is needed. One
+       AO21x1 of the same cluster gives D = D(old) or reset, with its second input on the
+       cluster's TIEHI and the third on a reset buffer beside the register (5.8 um in the
+       path, 3.1 um from the reset buffer). The fix costs 42 ps of the 320.4 ps, which
+       leaves 279 ps. Hold gains 17 ps on 55.8 ps, and the reset path has 134.3 ps. In test
+       mode the reset comes from ``core_rst_n`` as before.
+     - none
+     - None needed.
+     - a decoder unit test that reads ``EVENT_ENABLE`` after each reset;
+       ``make signoff-metal``
+   * - P3
+     - ``TX_STATUS[29]`` reading ``full_active`` of the replay sequencer. The read mux of
+       ``held_read_data[29]`` is a product of sums, so one OA21x2 adds the term (TX_STATUS
+       not selected, or ``full_active`` low) in front of its AO32. ``full_active`` lies
+       55.4 um from the AO32, and the nearest cluster (``spare_07``) puts 29.2 um and
+       26.2 um in the new path. The new path has 559 ps (estimate) and the endpoint keeps
+       143.2 ps. Hold on the new path is 111.8 ps, and shift does not change.
+     - none
+     - None needed.
+     - a line register test that reads ``TX_STATUS`` during a full replay;
+       ``make signoff-metal``
+   * - P4
+     - The reach bounds and the count of 7,543 endpoints that can take a one-gate fix take d
+       from the endpoint to its nearest spare. A fix that brings in a signal from elsewhere
+       has at least the driver-to-load distance in its path. For P3 the plan's way gives
+       d = 3.7 um and about 29 ps, while the path holds 55.4 um, about 107 ps on the table.
+       The tap also loads the driver, and the other paths of ``full_active`` lose 48 ps
+       (351.7 ps on 2.1). The table's NAND2 is also 12 to 15 ps quicker than the OA21 and
+       AO21 of P1 and P2.
+     - moderate
+     - The Reach section counts a fix's wire as driver to spare plus spare to load, at least
+       the driver-to-load distance, and adds the loss on the tapped driver's own paths. Each
+       fix is timed with its spares connected before it is routed.
+     - ``make signoff-metal`` (setup and hold at both corners)
+   * - P5
+     - The spare register. Held in reset with a constant clock, it is not timed, since no
+       path starts or ends at it. The router's check lists 156 register clock pins with no
+       clock in every mode, but sign-off's constrained check passes (an early run on the 2.1
+       placed layout found 0 register clock pins without a clock and passed 26 of 26 items).
+       Put to use, the register takes its clock from a leaf of the tree, which adds a sink
+       that the metal ECO's frozen ``clock_tree`` item does not allow. It is not a scan
+       flop, so it stays outside the chains, and its reset is asynchronous where every
+       control register has a synchronous one.
+     - moderate
+     - A fix that uses the register lists it under the ECO's frozen exceptions with its
+       reason, puts SETN and RESETN on the cluster's TIEHI, builds a synchronous reset from
+       spare gates and checks the leaf's skew. Its faults are not covered by scan.
+     - ``make signoff-metal`` (frozen, clocks); ``make eco-clocks``
+   * - P6
+     - The spare stage counts the port pins as members of the coarse grid, while the plan
+       says standard cells. Box (0,2) holds only ``scan_clk`` and ``test_mode`` at
+       x = 0.042 um. The template store's halo starts at x = 0.08 um, so their centroid
+       passes the test and the cluster is set at x = 1.08 um on the template store. Detailed
+       placement then moves ``spare_25`` 15.1 um away, below the macro, and the floorplan
+       check fails its site item (bound 10 um).
+     - minor
+     - The stage puts each cluster at the nearest place where its whole row keeps clear of
+       every macro and its halo, and counts ports as members of the coarse grid, which the
+       specification now says. A box without cells but with free rows also gets a cluster.
+     - the floorplan check's spare site items, which ``make check-floorplan`` gives the
+       spare stage's list
+   * - P7
+     - Floorplan gives a routed utilization of 51.4%, but the Cost table gives 52.2% for
+       release 2.0, which its routed layout shows (52.19%). The other figures hold. A
+       cluster is 103 sites, 1.5017 um2 and 18,247 pW (the Liberty leakage of the tied
+       state), and 154 clusters add 0.43 points. The 2.1 build has 156 clusters (53 and
+       103), 51.33% placed and 52.60% routed. Its farthest cell is 35.2 um from a spare and
+       its farthest control register 15.7 um. At one gate the table is within 2 ps of a test
+       netlist (22.3, 49.9 and 150.7 ps at 1, 10 and 40 um), and at three gates the plan is
+       10 to 14 ps the safer.
+     - minor
+     - Floorplan gives 52.2% routed for release 2.0. Release 2.1's figures are in its run
+       record.
+     - ``make check-cells`` (utilization)

@@ -361,7 +361,9 @@ to 0 unless stated.
    * - 4
      - ``EVENT_ENABLE``
      - RW
-     - [0] send an event record when the script ends.
+     - [0] send an event record when the script ends. Exactly one record is sent for every
+       script, whether it ends by itself or is stopped, also when the stop arrives in the
+       cycle in which the script finishes.
    * - 5 to 8
      - ``TLP_COUNT0`` to ``TLP_COUNT3``
      - RO

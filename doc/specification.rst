@@ -385,6 +385,20 @@ one line a cycle.
 
 A script ends after its last command once every source is idle, or on an end command, or
 when stopped. ``SCRIPT_STATUS.running`` is then 0, and an event record is sent if enabled.
+The engine marks the end with a single-cycle ``script_done`` pulse to the decoder, exactly
+one for every script, whether the script ends by itself or by a stop. This holds also for a
+stop that arrives in the cycle in which the script finishes, and such a stop must not change
+the state that the finishing step chose.
+
+Release 2.1's netlist still gives a second ``script_done`` pulse in the next cycle when the
+stop arrives in the finishing cycle, and the metal-only ECO of release 2.2 removes it. The
+ports show no difference. The decoder keeps one pending event, which a pulse sets and the
+sent record clears, and where both happen in one cycle the clear wins. The second pulse
+comes one cycle after the first, no later than the record can leave, so the two pulses give
+one event record. Both see the same ``EVENT_ENABLE``, because the earliest write to it after
+the stop, three words later in the same packet, takes effect only after the second pulse. A
+start cannot fall into the extra cycle either, since the decoder issues a start only once
+``SCRIPT_STATUS.running`` is 0.
 
 Resets
 ------
@@ -767,7 +781,7 @@ of standard cells (taps and tie cells included, fill and decap not) and macros o
 core area, read on the placed database after scan insertion and before the clock tree,
 and the core is sized to 50% by that reading. The outline was fixed at RTL freeze: the
 core is 402.57 x 134.19 um (497 rows of 0.27 um, 7,455 sites of 0.054 um) inside a die of
-404.73 x 136.35 um, 55,185 um2. The routed utilization is 51.4%.
+404.73 x 136.35 um, 55,185 um2. The routed utilization was 52.2% in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -796,3 +810,301 @@ core is 402.57 x 134.19 um (497 rows of 0.27 um, 7,455 sites of 0.054 um) inside
 
 Signals route on M1 to M7. M8 and M9 carry only the power grid, whose top straps are the
 block's supply pins. Static IR drop is at most 3% per rail.
+
+Spare cells
+-----------
+
+Release 2.1 carries clusters of spare cells in the base layers, so that a later logic fix
+can be made by changing metal alone. The clusters are placed after global placement and
+are never used by synthesis, repair or the clock tree builder. The figures in this section
+come from the clean build of release 2.0 at 3203982, from its placed layout and from its
+routed layout with extracted parasitics.
+
+Clusters
+~~~~~~~~
+
+A cluster is 14 RVT cells side by side in one row, 5.562 um (103 sites) long. Leakage is
+given at the slow corner (SS, 0.63 V, 100 C) in the tied state described below.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 28 8 12 12 40
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Leakage a cell (pW)
+     - Use in a fix
+   * - INVx2_ASAP7_75t_R
+     - 2
+     - 0.0583
+     - 906
+     - inversion, or the select of a 2:1 mux
+   * - BUFx2_ASAP7_75t_R
+     - 1
+     - 0.0729
+     - 2,224
+     - buffer
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - 0.0875
+     - 361
+     - NAND
+   * - NOR2x1_ASAP7_75t_R
+     - 2
+     - 0.0875
+     - 908
+     - NOR
+   * - AO21x1_ASAP7_75t_R
+     - 1
+     - 0.0875
+     - 1,596
+     - AND-OR
+   * - OA21x2_ASAP7_75t_R
+     - 1
+     - 0.1021
+     - 2,152
+     - OR-AND
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 0.1312
+     - 1,203
+     - 2:1 mux with one of the inverters, since the kit has no MUX2 cell
+   * - XOR2x1_ASAP7_75t_R
+     - 1
+     - 0.1750
+     - 2,832
+     - compare, parity
+   * - DFFASRHQNx1_ASAP7_75t_R
+     - 1
+     - 0.3791
+     - 3,887
+     - register with asynchronous set and reset (pins CLK, D, RESETN, SETN, QN), the
+       kit's only register with a reset
+   * - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 0.0437
+     - 1
+     - the cluster's high tie
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.0437
+     - 2
+     - the cluster's low tie
+   * - Cluster
+     - 14
+     - 1.5017
+     - 18,247
+     -
+
+Every logic input of a cluster is tied to the cluster's own TIELO net. The register's D,
+CLK and RESETN are on that net too, so it is held in reset with QN high, and SETN is on
+TIEHI. The outputs are left open. The gates are marked dont_touch, so repair and sizing
+leave them alone. The register has a constant clock pin, so the tree builder does not
+count it as a sink. Note that DFFASRHQN* is on the flow's dont-use list, which keeps the
+cell out of synthesis and repair but not out of the clusters, which are placed as
+instances. A fix that uses the register must take its clock from a nearby leaf of the tree
+and be timed on that branch, with the leaf's skew checked. It adds a sink to the tree, so
+the ECO's sign-off lists it as an exception to the frozen clock tree, with the reason. Its
+SETN and RESETN then go to the cluster's TIEHI and a reset is built from spare gates in
+front of D, as every other control register has a synchronous reset, and it stays outside
+the scan chains, so its faults are not covered by scan.
+
+Placement
+~~~~~~~~~
+
+Two grids of boxes are laid over the core, with the origin at the core's lower left. A box
+gets a cluster when it holds at least one of the grid's members. The cluster's row is
+centred on the centroid of those members. Where the centroid falls on a macro or within
+its 1 um halo, the member nearest to it is taken instead. The row is then put at the
+nearest place inside the core where the whole row keeps clear of every macro and its halo,
+since a row that reaches into a macro would be moved far by legalization. Detailed
+placement legalizes it with the other cells and can move it by a few sites.
+
+.. list-table:: Grids, with the clusters on the release 2.0 placement
+   :header-rows: 1
+   :widths: 14 12 22 36 16
+
+   * - Grid
+     - Boxes
+     - Box (um)
+     - Members
+     - Clusters
+   * - coarse
+     - 13 x 5
+     - 30.97 x 26.84
+     - standard cells, taps excluded, and ports
+     - 53 of 65
+   * - control
+     - 26 x 10
+     - 15.48 x 13.42
+     - registers of the control units below
+     - 101
+   * - total
+     -
+     -
+     -
+     - 154 (2,156 cells)
+
+The 12 coarse boxes without a cluster hold no cells. They lie on macros or in the free
+strip along the east edge. The control grid covers the densest control logic, where fixes
+are most likely. A single cluster at each unit's register centroid would not serve it,
+because a unit's registers lie a median of 17 to 37 um from their centroid. The trace
+delay line (``u_rx_line.u_trace``, 3,376 registers) is data only and has at least 218 ps
+of setup slack at its 1st percentile, so it is not counted as control logic.
+
+.. list-table:: Control units, with the setup slack of their register D pins (func mode,
+   slow corner, extracted)
+   :header-rows: 1
+   :widths: 26 16 10 14 10 24
+
+   * - Registers under
+     - Logic
+     - Registers
+     - Centroid (um)
+     - Farthest register from a cluster (um)
+     - Slack min / 1st percentile / median (ps)
+   * - ``u_script_engine``
+     - script engine
+     - 2,417
+     - 63.5, 50.7
+     - 15.8
+     - 83.7 / 97.1 / 206.3
+   * - ``u_cfg_decoder``
+     - configuration decoder
+     - 1,737
+     - 68.2, 104.2
+     - 17.0
+     - 71.7 / 87.5 / 200.9
+   * - ``u_replay_seq``
+     - replay sequencer
+     - 656
+     - 249.8, 36.2
+     - 13.4
+     - 56.5 / 64.3 / 145.5
+   * - ``u_tx_line.u_fault_inject``
+     - fault slots
+     - 1,480
+     - 193.5, 23.7
+     - 14.2
+     - 122.7 / 146.2 / 303.1
+   * - ``u_rx_line``, less ``u_rx_line.u_trace``
+     - receive status
+     - 1,253
+     - 326.0, 44.7
+     - 14.1
+     - 58.6 / 73.1 / 249.4
+
+Reach
+~~~~~
+
+A metal fix takes the net from its driver to a spare's input and brings the spare's output
+back to the sink, so a spare at distance d adds 2d of wire as well as its own delay. The
+added delay below is the loss of setup slack that the router's static timing measured on a
+test netlist at the slow corner with the 5% late derate. An INVx1 drives the net, the
+spares are the cluster's x1 cells, and each wire is a distributed RC of the kit's signal
+average (0.0323 kOhm/um, 0.173 fF/um). The wire's capacitance on the x1 drivers dominates,
+so a fix loses about 3.3 ps for each um of d, and the routing layer (M2 and M3, or M4 and
+M5) changes the figures by less than 3 ps.
+
+.. list-table:: Added delay of a fix against the distance of its spares
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - d (um)
+     - One gate, NAND2x1 (ps)
+     - Three gates, NAND2x1, NOR2x1, AO22x1 (ps)
+   * - 1
+     - 21
+     - 86
+   * - 10
+     - 49
+     - 113
+   * - 20
+     - 82
+     - 146
+   * - 30
+     - 115
+     - 178
+   * - 40
+     - 149
+     - 210
+   * - 60
+     - 219
+     - 275
+
+The two grids are sized so that a fix fits the slack where it is needed. Distances are
+Manhattan, between cell centres, to the nearest spare of each kind.
+
+.. list-table:: Reach bounds
+   :header-rows: 1
+   :widths: 26 10 18 18 28
+
+   * - Cells
+     - Bound (um)
+     - Release 2.0, placed / routed (um)
+     - Fix at the bound
+     - Control endpoints with more slack
+   * - standard cells
+     - 40
+     - 33.3 / 34.9
+     - one gate, 149 ps
+     - 85% (90% of all register endpoints)
+   * - registers of the control units
+     - 20
+     - 17.0 / 17.0
+     - three gates, 146 ps
+     - 86%
+
+The farthest cells are buffers at the core's edges, a port buffer on the west edge when
+placed and a repair buffer on the south edge when routed. Three gates at 20 um add less
+than the median slack of each control unit except ``u_replay_seq`` (145.5 ps), whose
+registers all lie within 13.4 um of a cluster, where three gates add 124 ps.
+
+At the distance to its nearest cluster, each of the 7,543 control endpoints can take a
+one-gate fix, and 7,222 (95.7%) a three-gate fix. Of the other 321, none of them in the
+fault slots, 101 have less slack than three adjacent gates take (86 ps), most of them in
+``u_rx_line`` and ``u_replay_seq``. These need a fix of fewer levels wherever the spares
+are.
+
+A fix whose new input comes from elsewhere carries at least the distance from that driver
+to the load, whatever the spare's distance, and the tap loads the driver's other paths.
+Each fix is therefore timed with its spares connected before it is routed, and its
+sign-off times it again on the routed layout.
+
+The release 2.2 fix of a second ``script_done`` pulse changes the next state of
+``u_script_engine.state[2]``, not ``script_done`` itself. Synthesis folded the stop into the
+register's enable as well as its data, so a single gate at the stop does not serve: the fix
+takes an inverter and a NOR2 (D = D(old) and not h, with h a net of the engine's finishing
+logic), from the cluster 6.8 um from the register on the release 2.1 layout. ``state[2]``
+had 170.3 ps of setup slack in release 2.0.
+
+The count of each kind is its count in a cluster times the number of clusters, which
+follows the placement (154 on release 2.0's, 162 on release 2.1's). Until a fix uses them, every input of a spare
+is on a tie cell of its cluster and no output of a spare has a load.
+
+Cost
+~~~~
+
+The outline is unchanged, and the spares raise the utilization by 0.4 points against the
+50% target. They only leak, 18.2 nW a cluster at the slow corner.
+
+.. list-table:: Cost of the spares (utilization as defined in Floorplan)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - With 154 clusters
+   * - Cells, routed (taps included, fill and decap not)
+     - 88,314
+     - 90,470
+   * - Utilization, placed
+     - 50.9%
+     - 51.3%
+   * - Utilization, routed
+     - 52.2%
+     - 52.6%
+   * - Leakage, slow corner
+     - 1.52 mW
+     - 1.52 mW (+2.8 uW)
