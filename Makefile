@@ -69,7 +69,8 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,$(FLOW)/1_synth.v))
 $(eval $(call layout_stage,3_scan,scan_swap,$(FLOW)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global,global_place,$(FLOW)/3_scan.odb))
-$(eval $(call layout_stage,5_stitch,scan_stitch,$(FLOW)/4_global.odb))
+$(eval $(call layout_stage,4_spares,spares,$(FLOW)/4_global.odb))
+$(eval $(call layout_stage,5_stitch,scan_stitch,$(FLOW)/4_spares.odb))
 $(eval $(call layout_stage,6_placed,detail_place,$(FLOW)/5_stitch.odb))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(FLOW)/6_placed.odb))
 $(eval $(call layout_stage,8_repaired,tree_repair,$(FLOW)/7_clock_tree.odb))
@@ -173,10 +174,18 @@ equiv: $(FLOW)/6_placed.v $(FLOW)/1_synth.v
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(FLOW)/6_placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW)/6_placed.def --chains $(FLOW)/5_stitch.chains --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW)/6_placed.def --chains $(FLOW)/5_stitch.chains --settings flow/settings.tcl \
+		--spares $(FLOW)/reports/spares.txt
 
-check-floorplan-cases:
+# bad layouts: the hand-made cases, and the placed layout with the spare cluster nearest to the
+# script engine's state register left out
+check-floorplan-cases: $(FLOW)/6_placed.def
 	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan
+	python3 tests/cases/spares/remove_cluster.py $(FLOW)/6_placed.def 'u_script_engine.state[2]$$_DFFE_PP_' $(FLOW)/cases/spares/layout.def
+	! python3 scripts/check_floorplan.py --def $(FLOW)/cases/spares/layout.def --settings flow/settings.tcl \
+		--spares $(FLOW)/reports/spares.txt > $(FLOW)/cases/spares/check.txt
+	@grep -E '^FAIL spare_[0-9]+ in the layout: missing' $(FLOW)/cases/spares/check.txt \
+		|| { cat $(FLOW)/cases/spares/check.txt; echo 'the check missed the removed cluster'; exit 1; }
 
 # constraints and taps on the placed layout, before routing
 signoff-early: $(FLOW)/6_placed.def

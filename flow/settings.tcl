@@ -50,6 +50,22 @@ set top_strap_pitch 21.6
 # global placement
 set place_density 0.62
 
+# spare cells: a cluster in each box of a coarse grid that holds cells or ports, and in each
+# box of a finer grid that holds registers of the control units
+set spare_cluster {
+    INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    DFFASRHQNx1_ASAP7_75t_R 1
+}
+set spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_grid {13 5}
+set spare_box_cells 1
+set spare_control_grid {26 10}
+set spare_control_units {u_script_engine u_cfg_decoder u_replay_seq u_tx_line.u_fault_inject u_rx_line}
+set spare_control_exclude {u_rx_line.u_trace}
+set spare_reach 40
+set spare_control_reach 20
+
 # detailed placement
 set port_buffer BUFx4_ASAP7_75t_R
 set port_clock_buffer BUFx16f_ASAP7_75t_L

@@ -58,7 +58,7 @@ def tcl_list(text):
 def read_lef_sizes(paths):
     sizes, pins = {}, {}
     for path in paths:
-        macro = None
+        macro = pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
@@ -66,7 +66,12 @@ def read_lef_sizes(paths):
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[:1] == ["PIN"] and macro:
-                pins.setdefault(macro, []).append(words[1])
+                pin = words[1]
+                pins.setdefault(macro, {})[pin] = None
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                pins[macro][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
     return sizes, pins
 
 
@@ -267,6 +272,133 @@ def check(def_path, settings_path, findings):
     return design
 
 
+SPARE = re.compile(r"^(spare_\d+)_")
+
+
+def check_spares(design, settings, findings, used_wanted, plan_path):
+    """Spare clusters: every kind in each, inputs tied, outputs open, and a cluster of each kind near every cell."""
+    sizes, pins = read_lef_sizes([KIT / "lef" / name for name in CELL_LEFS])
+    components = design["components"]
+    unit = design.get("units", 1000)
+    wanted = tcl_list(settings["spare_cluster"])
+    wanted = dict(zip(wanted[0::2], (int(count) for count in wanted[1::2])))
+    for tie in tcl_list(settings["spare_ties"]):
+        wanted[tie] = 1
+    ties = set(tcl_list(settings["spare_ties"]))
+    reach = float(settings["spare_reach"])
+
+    net_of, drivers, loads = {}, {}, {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            direction = pins.get(components.get(inst, {}).get("master"), {}).get(pin)
+            if direction == "OUTPUT":
+                drivers.setdefault(net, []).append(inst)
+            elif inst == "PIN" or direction == "INPUT":
+                loads.setdefault(net, []).append((inst, pin))
+
+    clusters = {}
+    for name, comp in components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), []).append(name)
+    findings.check(bool(clusters), "spare clusters", "the layout has none")
+
+    # every cluster that the spare stage placed, near its site
+    if plan_path:
+        planned = {}
+        for line in Path(plan_path).read_text().splitlines():
+            words = line.split()
+            if len(words) < 4 or not re.match(r"spare_\d+$", words[0]):
+                findings.check(False, "spare plan", f"cannot read '{line}'")
+                continue
+            planned[words[0]] = (float(words[1]), float(words[2]))
+        findings.check(bool(planned), "spare plan", f"{plan_path} lists no cluster")
+        for cluster, (x, y) in sorted(planned.items()):
+            members = clusters.get(cluster, [])
+            findings.check(bool(members), f"{cluster} in the layout", "missing")
+            if members:
+                centre_x = sum(components[name]["x"] for name in members) / len(members) / unit
+                centre_y = sum(components[name]["y"] for name in members) / len(members) / unit
+                far = abs(centre_x - x) + abs(centre_y - y)
+                findings.check(far <= 10.0, f"{cluster} at its site", f"{far:.1f} um from ({x:.1f}, {y:.1f})")
+        findings.check(set(clusters) <= set(planned), "spare clusters planned", f"{sorted(set(clusters) - set(planned))[:3]}")
+        total = {kind: count * len(planned) for kind, count in wanted.items()}
+        counted = {}
+        for members in clusters.values():
+            for name in members:
+                counted[components[name]["master"]] = counted.get(components[name]["master"], 0) + 1
+        findings.check(counted == total, "spare count by kind", f"{counted} against {total}")
+
+    # kinds and ties
+    used, free = [], {}
+    for cluster, members in sorted(clusters.items()):
+        kinds = {}
+        for name in members:
+            kinds[components[name]["master"]] = kinds.get(components[name]["master"], 0) + 1
+        short = {kind: wanted[kind] - kinds.get(kind, 0) for kind in wanted if kinds.get(kind, 0) < wanted[kind]}
+        findings.check(not short, f"kinds of {cluster}", f"missing {short}")
+        for name in members:
+            master = components[name]["master"]
+            if master in ties:
+                continue
+            outputs = [pin for pin, direction in pins.get(master, {}).items() if direction == "OUTPUT"]
+            inputs = [pin for pin, direction in pins.get(master, {}).items() if direction == "INPUT"]
+            loaded = [pin for pin in outputs if loads.get(net_of.get((name, pin)))]
+            if loaded:
+                used.append(name)
+                continue
+            untied = [pin for pin in inputs
+                      if not any(components.get(driver, {}).get("master") in ties for driver in drivers.get(net_of.get((name, pin)), []))]
+            findings.check(not untied, f"inputs of {name} tied", f"{untied} not on a tie cell")
+            if not untied:
+                free.setdefault(master, []).append(name)
+    findings.check(len(used) == used_wanted, "spares in use", f"{len(used)} ({used[:6]}), expected {used_wanted}")
+
+    counts = {kind: len(names) for kind, names in free.items()}
+    print("spares free by kind: " + ", ".join(f"{kind.split('_')[0]} {counts.get(kind, 0)}" for kind in wanted if kind not in ties))
+
+    # reach: the farthest standard cell, and the farthest control register, from the nearest free
+    # spare of each kind, centre to centre
+    def centre(name):
+        comp = components[name]
+        width, height = sizes[comp["master"]]
+        return comp["x"] / unit + width / 2, comp["y"] / unit + height / 2
+
+    control_units = tcl_list(settings["spare_control_units"])
+    control_exclude = tcl_list(settings["spare_control_exclude"])
+    cells, registers = [], []
+    for name, comp in components.items():
+        master = comp["master"]
+        if SPARE.match(name) or master not in sizes or comp["x"] is None or re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            continue
+        cells.append((*centre(name), name))
+        if (re.match(r"(SDFH|DFF)", master) and any(name.startswith(u + ".") for u in control_units)
+                and not any(name.startswith(u + ".") for u in control_exclude)):
+            registers.append((*centre(name), name))
+    findings.check(bool(registers), "control registers", "none found")
+    farthest = {}
+    for title, members, bound in (("reach", cells, reach), ("control reach", registers, float(settings["spare_control_reach"]))):
+        for kind in wanted:
+            if kind in ties:
+                continue
+            sites = sorted({centre(name) for name in free.get(kind, [])})
+            if not sites:
+                findings.check(False, f"{title} of {kind}", "no free spare of this kind")
+                continue
+            key = (title, tuple(sites))
+            if key not in farthest:
+                worst, worst_cell = 0.0, None
+                for x, y, name in members:
+                    nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in sites)
+                    if nearest > worst:
+                        worst, worst_cell = nearest, name
+                farthest[key] = (worst, worst_cell)
+            worst, worst_cell = farthest[key]
+            findings.check(worst <= bound, f"{title} of {kind}", f"{worst:.1f} um from {worst_cell} to the nearest one, bound {bound:g} um")
+            print(f"spare {title} {kind.split('_')[0]}: {worst:.1f} um (at {worst_cell})")
+
+
 def check_chains(design, chains_wanted, findings):
     """Follows each chain from scan_in[i] to scan_out[i] through SI pins, buffers and inverters."""
     nets = design["nets"]
@@ -345,12 +477,13 @@ def check_chains(design, chains_wanted, findings):
     findings.check(counted == len(scan_flops), "every scan flop in a chain", f"{counted} of {len(scan_flops)}")
 
 
-def run(def_path, settings_path, verbose):
+def run(def_path, settings_path, verbose, spares_used=0, spares_plan=None):
     findings = Findings()
     design = check(def_path, settings_path, findings)
     if design is not None:
         settings = read_settings(settings_path)
         check_chains(design, int(settings["scan_chains"]), findings)
+        check_spares(design, settings, findings, spares_used, spares_plan)
     for line in findings.failures:
         print(f"FAIL {line}")
     if verbose:
@@ -384,6 +517,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", help="the stitch stage's listing, for reference only")
     parser.add_argument("--selftest", help="a folder of bad layouts that must fail")
+    parser.add_argument("--spares", help="the spare stage's list of clusters and their sites")
+    parser.add_argument("--spares-used", type=int, default=0, help="spare cells that a metal fix has put in use")
     parser.add_argument("-v", action="store_true")
     args = parser.parse_args()
     if args.selftest:
@@ -391,7 +526,7 @@ def main():
     if not args.def_path or not Path(args.def_path).exists():
         print(f"FAIL no layout at {args.def_path}")
         sys.exit(1)
-    findings = run(args.def_path, args.settings, args.v)
+    findings = run(args.def_path, args.settings, args.v, args.spares_used, args.spares)
     sys.exit(1 if findings.failures else 0)
 
 

@@ -9,6 +9,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [get_name [$pin instance]]
     # the OCC's own controller runs on the clock ahead of the OCC, not on its tree
     if {[string match u_occ_* $inst]} continue
+    # a spare register keeps its clock pin on its cluster's low tie until a metal fix uses it
+    if {[regexp {^(spare_\d+)_} $inst -> cluster]} {
+        set net [[[[ord::get_db_block] findInst $inst] findITerm CLK] getNet]
+        if {$net ne "NULL" && [$net getName] eq "${cluster}_low"} continue
+    }
     set kind [expr {[[[[ord::get_db_block] findInst $inst] getMaster] isBlock] ? "macro" : "register"}]
     with_output_to_variable text { report_arrival -digits 3 $pin }
     set found 0
