@@ -1,0 +1,1 @@
+scripts/eco_patch.py floorplan CASE/release.txt CASE/eco.txt

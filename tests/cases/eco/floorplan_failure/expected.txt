@@ -1,0 +1,1 @@
+floorplan items that the release passes: macro keep-outs

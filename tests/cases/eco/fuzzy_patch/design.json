@@ -1,0 +1,4 @@
+{
+  "top": "gate",
+  "files": ["rtl/gate.sv"]
+}

@@ -1,0 +1,1 @@
+does not apply cleanly

@@ -1,0 +1,4 @@
+{
+  "top": "gate",
+  "files": ["rtl/spare.sv", "rtl/gate.sv"]
+}

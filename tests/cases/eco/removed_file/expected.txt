@@ -1,0 +1,1 @@
+which the copy does not hold

@@ -1,0 +1,8 @@
+module spare (
+  input  logic a,
+  output logic y
+);
+
+  assign y = ~a;
+
+endmodule
