@@ -6,13 +6,18 @@ DFT_OCCS = core pclk
 DFT_SDF_slow ?= $(FINAL)_slow.sdf
 DFT_SDF_fast ?= $(FINAL)_fast.sdf
 DFT_CHECKS_OFF ?= tb/timing_checks_off.txt
+DFT_MASKS ?= tb/capture_masks.txt
+DFT_UNKNOWN = $(shell awk '!/^#/ && NF { print $$1 }' $(DFT_MASKS))
 # the slow corner runs on its late delays and the fast corner on its early ones
 DFT_DELAYS_slow = max
 DFT_DELAYS_fast = min
 DFT_TIMED = $(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),dft-occ-$(occ)-$(corner)))
+DFT_CAPTURE = $(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),dft-capture-$(occ)-$(corner)))
 
 .PHONY: dft dft-scan dft-scan-timed dft-occ dft-occ-zero dft-cases dft-netlist $(addprefix dft-occ-,$(DFT_OCCS)) \
-	$(DFT_TIMED) $(addprefix dft-scan-,$(CORNERS)) $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS)))
+	$(DFT_TIMED) $(addprefix dft-scan-,$(CORNERS)) $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))) \
+	dft-capture dft-capture-netlist $(addprefix dft-capture-,$(DFT_OCCS)) $(DFT_CAPTURE) \
+	$(addsuffix -zero,$(addprefix dft-capture-,$(DFT_OCCS)))
 
 # SDF of the final netlist, one corner a session, because with both corners loaded the fast view
 # gets slow delays
@@ -44,7 +49,7 @@ define dft_sdf_reader
 	@test -n "$(TIMING_CHECKS)" || { echo 'TIMING_CHECKS is not set: tools/tools.mk binds the reading of the timing checks'; exit 1; }
 endef
 
-dft: dft-scan dft-scan-timed dft-occ
+dft: dft-scan dft-scan-timed dft-occ dft-capture
 
 # the netlist is read, never built here, so a missing one fails at once
 dft-netlist: $(DFT_DESCRIPTION)
@@ -114,6 +119,54 @@ $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))): dft-occ-%-zero: dft-netlis
 	$(call dft_check,$(DFT)/occ_$*_zero.log,OCC)
 	@grep -E '^OCC (u_occ|capture pulses|narrowest|PASS)' $(DFT)/occ_$*_zero.log
 
+# capture of one pattern through each OCC, loaded and unloaded through the chains
+dft-capture: $(addprefix dft-capture-,$(DFT_OCCS))
+
+$(addprefix dft-capture-,$(DFT_OCCS)): dft-capture-%: $(addprefix dft-capture-%-,$(CORNERS))
+
+dft-capture-netlist: dft-netlist
+	python3 scripts/capture.py taps $(DFT_MASKS) $(DFT)/netlist/netlist.v $(DFT_DESCRIPTION) \
+		$(DFT)/netlist/capture_taps.sv $(DFT)/netlist/capture_banks.txt
+	@printf '%s\n' $(DFT)/netlist/capture_taps.sv tb/capture_tb.sv | cat $(DFT)/netlist/design.files - > $(DFT)/netlist/capture.files
+
+# zero delay: the expected capture, then one run for each group of unknown sources, whose X bits
+# are masked
+$(addsuffix -zero,$(addprefix dft-capture-,$(DFT_OCCS))): dft-capture-%-zero: dft-capture-netlist
+	@test -n "$(DFT_UNKNOWN)" || { echo "no groups of unknown sources in '$(DFT_MASKS)'"; exit 1; }
+	for group in none $(DFT_UNKNOWN); do \
+		run=$(DFT)/capture_$*_zero$$(test $$group = none || echo _$$group); \
+		$(SIMULATE) capture_tb $(DFT)/netlist/capture.files +occ=$* $(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs) \
+			$$(test $$group = none || echo +unknown=$$group) +captured=$$run.txt > $$run.log 2>&1 \
+			|| { grep -m 20 'CAPTURE' $$run.log; tail -5 $$run.log; exit 1; }; \
+		grep -qx 'CAPTURE PASS.*' $$run.log && ! grep -q 'CAPTURE FAIL' $$run.log || { echo "FAIL $$run.log"; exit 1; }; \
+	done
+	python3 scripts/capture.py masks $(DFT_DESCRIPTION) $(DFT)/netlist/capture_banks.txt $(DFT_MASKS) $* \
+		$(DFT)/capture_$*_zero $(DFT)/capture_$*_masked.txt
+	@grep -E '^CAPTURE clock gates' $(DFT)/capture_$*_zero.log
+
+# The timed run must capture every bit that no group masks as the zero-delay run did, with the same
+# policy on timing checks as the OCC runs.
+define dft_capture_timed
+dft-capture-$(1)-$(2): dft-capture-$(1)-zero $$(DFT_SDF_$(2))
+	@test -s "$$(DFT_SDF_$(2))" || { echo "no SDF at '$$(DFT_SDF_$(2))'"; exit 1; }
+	$$(dft_sdf_reader)
+	python3 scripts/scan_shift.py sdf $$(DFT)/netlist/netlist.v $$(DFT_SDF_$(2)) u_occ_$(1)
+	@rm -f $$(DFT)/capture_$(1)_$(2).tchk $$(DFT)/capture_$(1)_$(2).txt
+	$$(SIMULATE) capture_tb $$(DFT)/netlist/capture.files +occ=$(1) +timed $$$$(cat $$(DFT)/netlist/chains.plusargs) \
+		+captured=$$(DFT)/capture_$(1)_$(2).txt \
+		$$(call simulate_sdf,$$(DFT_DELAYS_$(2)),capture_tb.dut,$$(DFT_SDF_$(2)),$$(DFT)/capture_$(1)_$(2).tchk) \
+		> $$(DFT)/capture_$(1)_$(2).log 2>&1 || { grep -m 20 'CAPTURE' $$(DFT)/capture_$(1)_$(2).log; tail -5 $$(DFT)/capture_$(1)_$(2).log; exit 1; }
+	$$(SDF_ANNOTATION) $$(DFT)/capture_$(1)_$(2).log
+	$$(TIMING_CHECKS) $$(DFT)/capture_$(1)_$(2).log $$(DFT)/capture_$(1)_$(2).tchk $$(DFT)/netlist/checks_off.txt capture_tb.dut
+	$$(call dft_check,$$(DFT)/capture_$(1)_$(2).log,CAPTURE)
+	python3 scripts/capture.py compare $$(DFT_DESCRIPTION) $$(DFT)/netlist/capture_banks.txt $$(DFT)/capture_$(1)_masked.txt $(1) \
+		$$(DFT)/capture_$(1)_zero.txt $$(DFT)/capture_$(1)_$(2).txt > $$(DFT)/capture_$(1)_$(2)_compare.log 2>&1 \
+		|| { grep -m 30 'COMPARE\|capture:' $$(DFT)/capture_$(1)_$(2)_compare.log; exit 1; }
+	@grep -E '^CAPTURE clock gates' $$(DFT)/capture_$(1)_$(2).log
+	@grep -E '^COMPARE (u_occ|PASS)' $$(DFT)/capture_$(1)_$(2)_compare.log
+endef
+$(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),$(eval $(call dft_capture_timed,$(occ),$(corner)))))
+
 # bad inputs, each of which must fail: a chain one stage short, a pclk chain listed in core,
 # two chain links swapped, a description with two neighbouring flops swapped, an SDF without the mode mux of an OCC and
 # with its test mux under another cell type, an OCC giving three pulses and an OCC whose gate
@@ -122,7 +175,12 @@ $(addsuffix -zero,$(addprefix dft-occ-,$(DFT_OCCS))): dft-occ-%-zero: dft-netlis
 # because at the slow corner its enable settles after the clock has fallen, and it passes there.
 # Then a list of flops with checks off that names a flop the netlist lacks, an SDF whose setup
 # limit on one OCC flop is 10 ns, and the report of that run with a line that cannot be read.
-dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
+# Last, for the capture bench, the OCC giving three pulses at zero delay, a list of unknown
+# sources without the group sram against a zero-delay run whose SRAM read data is unknown, and an
+# SDF in which the enable of one pclk clock gate comes a whole period late, so that the bank
+# misses the second capture pulse. The gate is one whose enable rises between the pulses in the
+# zero-delay capture, since a late clock at the gate itself would break the shift as well.
+dft-cases: dft-netlist dft-capture-core-zero dft-capture-pclk-zero $(DFT_SDF_slow) $(DFT_SDF_fast)
 	$(dft_sdf_reader)
 	python3 tests/cases/dft/scan_break.py bypass $(DFT)/netlist/scan_shift.files $(DFT_CHAINS) $(DFT)/case_bypass
 	$(call dft_case,scan_shift_tb,case_bypass,$(SIMULATE_ZERO_DELAY) $$(cat $(DFT)/netlist/chains.plusargs),SCAN FAIL chain 3:)
@@ -178,3 +236,25 @@ dft-cases: dft-netlist $(DFT_SDF_slow) $(DFT_SDF_fast)
 		> $(DFT)/case_report.log 2>&1
 	@grep -q 'TCHK FAIL cannot read report line' $(DFT)/case_report.log || { cat $(DFT)/case_report.log; exit 1; }
 	@echo "case_report failed as expected: $$(grep -m 1 'cannot read' $(DFT)/case_report.log)"
+	python3 tests/cases/dft/occ_break.py three u_occ_core $(DFT)/netlist/capture.files $(DFT)/case_capture_three
+	$(call dft_case,capture_tb,case_capture_three,$(SIMULATE_ZERO_DELAY) +occ=core $$(cat $(DFT)/netlist/chains.plusargs) \
+		+captured=$(DFT)/case_capture_three.txt,CAPTURE FAIL 3 pulses of core_clk_occ)
+	@mkdir -p $(DFT)/case_masks
+	grep -v '^sram ' $(DFT_MASKS) > $(DFT)/case_masks/masks.txt
+	cp $(DFT)/capture_core_zero_sram.txt $(DFT)/case_masks/run.txt
+	for group in $(filter-out sram,$(DFT_UNKNOWN)); do cp $(DFT)/capture_core_zero_$$group.txt $(DFT)/case_masks/run_$$group.txt; done
+	! python3 scripts/capture.py masks $(DFT_DESCRIPTION) $(DFT)/netlist/capture_banks.txt $(DFT)/case_masks/masks.txt core \
+		$(DFT)/case_masks/run $(DFT)/case_masks/masked.txt > $(DFT)/case_masks.log 2>&1
+	@grep -q 'MASK FAIL .* no group masks it' $(DFT)/case_masks.log || { cat $(DFT)/case_masks.log; exit 1; }
+	@echo "case_masks failed as expected: $$(grep -m 1 'no group masks it' $(DFT)/case_masks.log)"
+	python3 tests/cases/dft/sdf_late_gate.py $(DFT_SDF_slow) $(DFT)/capture_pclk_zero.log $(DFT)/netlist/capture_banks.txt 1000 \
+		$(DFT)/case_late/flit_dll_slow.sdf
+	$(SIMULATE) capture_tb $(DFT)/netlist/capture.files +occ=pclk +timed $$(cat $(DFT)/netlist/chains.plusargs) \
+		+captured=$(DFT)/case_late.txt $(call simulate_sdf,$(DFT_DELAYS_slow),capture_tb.dut,$(DFT)/case_late/flit_dll_slow.sdf) \
+		> $(DFT)/case_late.log 2>&1 || { tail -5 $(DFT)/case_late.log; exit 1; }
+	@rm -f $(DFT)/case_late/flit_dll_slow.sdf
+	! python3 scripts/capture.py compare $(DFT_DESCRIPTION) $(DFT)/netlist/capture_banks.txt $(DFT)/capture_pclk_masked.txt pclk \
+		$(DFT)/capture_pclk_zero.txt $(DFT)/case_late.txt > $(DFT)/case_late_compare.log 2>&1
+	@grep -qF "bits wrong below $$(cat $(DFT)/case_late/flit_dll_slow.sdf.gate)" $(DFT)/case_late_compare.log \
+		|| { tail -20 $(DFT)/case_late_compare.log; echo "case_late: no wrong bits below the late gate"; exit 1; }
+	@echo "case_late failed as expected: $$(grep -m 1 -F 'bits wrong below' $(DFT)/case_late_compare.log)"
