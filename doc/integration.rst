@@ -3,28 +3,41 @@ Integration notes
 
 flit_dll is delivered to chip integration as one hard ASAP7 block with a die of 404.73 x
 136.35 um, ten SRAM macros, two functional clocks (``core_clk`` at 1.125 GHz and ``pclk``
-at 1.0 GHz) and a scan clock. It is handed over once it signs off in the func, shift and
-capture modes. The layout figures in this chapter come from real-5 (commit 3d09bb8, clean
-make signoff), the layout of release 1.0, and the sign-off verdict is given in the README
-under Status.
+at 1.0 GHz) and a scan clock. 49 clock gates clock 7,128 of its 13,685 registers. The
+block is handed over once it signs off in the func, shift and capture modes.
 
-Release 1.1 is a functional ECO of real-5 (Specification, Scripted flit index), made by a
-script on the routed release 1.0 database. It keeps the outline, the pins and their order,
-the place and size of every release 1.0 cell, and the clock trees, and adds the new logic
-in free sites beside the replay sequencer. At commit ee03a73, ``make eco-views`` writes its
-views to ``build/eco/flow/views``, with the same files and formats as below. Where a
-figure of this chapter differs for release 1.1, the section says so. The sources now hold
-release 1.1's RTL, and ``make views`` builds the views of whatever layout the flow last
-made from them.
+.. list-table:: Release handed over
+   :header-rows: 0
+   :widths: 25 75
+
+   * - Release
+     - 2.0
+   * - Commit
+     - 3203982
+   * - Sign-off run
+     - Clean ``make signoff`` of f55ea54, SIGNOFF PASS with 29 checks passed and every own
+       check passing (runs record "Release 2.0")
+   * - Release build
+     - Clean ``make signoff`` of 3203982 (the layout and scripts of f55ea54), SIGNOFF PASS
+       with the same recorded figures
+   * - Release run
+     - ``signoff run signoff/flit_dll.toml --release`` on the release build, at 3203982,
+       SIGNOFF PASS with 30 checks passed, the lock and the record among them
+   * - Views
+     - ``make views``, from the final database of the layout
+
+The figures below come from the sign-off run, as kept in its runs record and in the
+recorded sign-off figures, or from the logs and reports of the release build where the
+record does not hold them. The release build repeated every recorded figure.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views to ``build/flow/views`` from the final database. They are
-built again with each layout and are not committed. In real-5 (commit 3d09bb8, clean make
-signoff) every view in the table was written, each stand-alone SDC was read back, and the
-fast timing model of each mode was checked to be faster than its slow one. The folder also
-holds the logs and intermediate constraint files of these steps, which are not views.
+built again with each layout and are not committed. In the release build every view in
+the table was written, each stand-alone SDC was read back, and the fast timing model of
+each mode was checked to be faster than its slow one. The folder also holds the logs and
+intermediate constraint files of these steps, which are not views.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +61,7 @@ holds the logs and intermediate constraint files of these steps, which are not v
      - Stand-alone constraints of func, shift and capture, with the port budgets as
        numbers.
    * - ``flit_dll.v``
-     - Final netlist, with the scan chains, clock trees and repair buffers.
+     - Final netlist, with the scan chains, clock gates, clock trees and repair buffers.
    * - ``flit_dll.spef``
      - Parasitics extracted from the final layout.
    * - ``flit_dll_slow.sdf``, ``flit_dll_fast.sdf``
@@ -60,6 +73,11 @@ The timing models are written from the SDC of their mode without its
 ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
 model. The SRAM layouts must be merged into the chip's GDS separately.
 
+The outline, every pin's shape, layer and place, and the pin order are fixed.
+``make check-pins`` holds the LEF and ``flit_dll.pins`` to the committed pin placement,
+and all 2,859 items passed in the sign-off run. The ``flit_dll.pins`` of the release build
+is equal byte for byte to the file from which that placement was generated.
+
 ``flit_dll.pins`` begins with a header line. Each further line holds the pin, its edge, its
 layer and the x and y of the pin in um, separated by tabs. The pins are listed edge by edge
 (north, south, west) in order along the edge.
@@ -68,9 +86,9 @@ Each stand-alone SDC holds the clocks, case analysis, exceptions, drivers and lo
 mode. Every port budget that the constraints count from the clock tree is written as a
 number in ps, taken from the clock arrival of the built tree at the slow corner. Each file
 is read back into a session of the final netlist alone, where it must give the clocks and
-port delays of the session that wrote it (336 input and 609 output ports in every mode).
-Because the numbers follow the tree, the files must be written again whenever the tree
-changes.
+port delays of the session that wrote it (336 input and 609 output ports in every mode in
+the release build). Because the numbers follow the tree, the files must be written again
+whenever the tree changes.
 
 Each SDF entry gives the early and the late delay as the minimum and maximum of its triple,
 with a time scale of 1 ps and ``.`` as the hierarchy divider.
@@ -93,52 +111,78 @@ therefore hang below the OCC in all three modes. ``scan_clk`` is buffered from i
 the test muxes of both OCCs. Which clock reaches the registers in each mode is given in
 the Specification under Clocks and test.
 
-.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in real-5 (commit 3d09bb8, clean make signoff)
+The 49 clock gates (Specification, Clock gating) sit between an OCC output and their
+banks, 41 in the ``pclk`` domain and 8 in the ``core_clk`` domain. Each is an ICGx8DC
+placed at the centroid of its bank, and it drives its bank's leaf buffers directly, so a
+gated branch is the gate and one leaf buffer. The tree brings gated and ungated registers
+to the same insertion delay, so each gate's clock pin is reached about 80 ps before its
+registers. The trees hold 629 clock buffers in the sign-off run.
+
+.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in the sign-off run (sinks and latest sinks from the release build)
    :header-rows: 1
-   :widths: 14 20 14 20 16
+   :widths: 11 17 10 13 11 13 25
 
    * - Mode
      - Clock
      - Sinks
      - Insertion (ps)
      - Skew (ps)
+     - Registers alone, skew (ps)
+     - Latest sink
    * - func
      - ``core_clk``
      - 4,337
-     - 221.7
-     - 11.2
+     - 255.0
+     - 9.5
+     - 9.5
+     - ``u_script_engine.u_flit_packer.first_line[751]``
    * - func
      - ``pclk``
-     - 9,232
-     - 285.9
-     - 24.0
+     - 9,348
+     - 298.2
+     - 31.3
+     - 27.7
+     - ``u_tx_fifo.u_bank0.u_macro``, read clock
    * - capture
      - ``core_clk_occ``
      - 4,337
-     - 262.2
-     - 11.2
+     - 294.6
+     - 9.5
+     - 9.5
+     - as in func
    * - capture
      - ``pclk_occ``
-     - 9,232
-     - 325.2
-     - 24.0
+     - 9,348
+     - 338.4
+     - 31.3
+     - 27.7
+     - as in func
    * - shift
      - ``scan_clk``
      - not measured
      - not measured
      - not measured
+     - not measured
+     -
 
 The insertion delay is the late arrival at a sink, counted from the clock pin with the OCC
-included. The skew is the spread of the midpoints between early and late arrival over the
-registers and the SRAM clock pins. The specification's limits are 350 ps and 80 ps per
-domain in func and capture. Capture takes the longer way through the OCC (gate and test
-mux), so it sets the insertion, and ``pclk_occ`` has 24.8 ps left.
+and any clock gate included. The skew is the spread of the midpoints between early and
+late arrival over the registers and the SRAM clock pins, gated and ungated alike. The
+specification's limits are 350 ps and 80 ps per domain in func and capture. Capture takes
+the longer way through the OCC (gate and test mux), so it sets the insertion, and
+``pclk_occ`` has 11.6 ps left.
 
 The OCC controller registers (the ``scan_en`` synchronizer, ``scan_en_last`` and
 ``pulse_state`` of ``u_occ_core`` and ``u_occ_pclk``) are left out of the skew figure.
 They run on the port clock ahead of the OCC, because they open and close its gate, and
-they feed only that gate. The skew figure of sign-off counts them and read 221 ps in the
-real-5 sign-off run, where its clocks check passed.
+they feed only that gate. The skew figure of sign-off counts them and read 231 ps in the
+release build, where its clocks check passed. In the sign-off run the clock slew at the
+register pins was 34.7 ps at the typical corner, against a limit of 60 ps.
+
+Each gate's enable is launched on the ungated clock and captured by the gate's latch, so
+the gate's setup check loses the lead of its clock pin. In the sign-off run the worst gate
+enable had 154.3 ps of setup slack at the slow corner and 101.3 ps of hold slack at the
+fast corner, in func and capture alike.
 
 .. list-table:: Port budgets, the specification's
    :header-rows: 1
@@ -207,6 +251,10 @@ host stream keeps running. Either reset loses the flits waiting in the transmit 
 full behavior is given in the Specification under Resets and in the Interface under
 Requests that meet. In test mode the reset pins reach the registers directly.
 
+The clock gates of banks with a synchronous reset are open through the reset, so those
+registers take their reset values. Every gated clock is known and low from about four
+edges after a reset pin asserts.
+
 Test
 ----
 
@@ -233,13 +281,84 @@ The test controller of the chip must keep to these rules:
 The two OCCs pulse independently, so data launched in one domain and captured in the
 other has no fixed timing, and the patterns must mask such captures.
 
+A pattern that tests the data paths holds both reset pins high from before the load until
+after the unload, and changes them only while every clock is stopped. In test mode each reset
+pin reaches its registers directly, so a pin held low makes its domain capture its reset
+values, and the gates whose enables include the reset open on every pulse.
+
+``scan_en`` is also the test enable of every clock gate. In shift it opens every gate, so
+the chains shift through gated and ungated flops alike. In capture ``scan_en`` is low and
+the gates work as in func mode, so the enable paths are tested at speed by the two
+pulses. ``test_mode`` does not reach the gates.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``make check-scan-enable`` times ``scan_en`` from its pin to every load, at both corners,
+against the bounds that the Specification derives from the capture protocol under Scan
+enable timing.
+
+.. list-table:: ``scan_en`` slack against its bounds in the release build (ps)
+   :header-rows: 1
+   :widths: 26 12 16 16 16
+
+   * - Loads
+     - Pins
+     - Latest fall, slow
+     - Latest rise, slow
+     - Earliest, fast
+   * - ``core_clk`` SE pins
+     - 4,317
+     - 910.3
+     - 1,859.2
+     - 71.1
+   * - ``core_clk`` gates' test enables
+     - 8
+     - 1,173.4
+     - 2,204.2
+     - 386.5
+   * - ``core_clk`` OCC test mux
+     - 2
+     - 2,163.7
+     - 3,179.7
+     - 171.5
+   * - ``core_clk`` OCC synchronizer
+     - 1
+     - 10,157.3
+     - no bound
+     - 189.6
+   * - ``pclk`` SE pins
+     - 9,324
+     - 913.7
+     - 1,515.7
+     - 302.7
+   * - ``pclk`` gates' test enables
+     - 41
+     - 1,020.8
+     - 1,592.1
+     - 437.8
+   * - ``pclk`` OCC test mux
+     - 2
+     - 2,478.8
+     - 3,190.0
+     - 206.3
+   * - ``pclk`` OCC synchronizer
+     - 1
+     - 9,484.1
+     - no bound
+     - 201.5
+
+Every latest slack is smaller at the slow corner and every earliest slack at the fast
+one, so the table gives the worse corner of each.
+
 OCC simulations
 ~~~~~~~~~~~~~~~
 
 ``make dft`` simulates each OCC in the final netlist twice, once with the slow SDF on its
-late delays and once with the fast SDF on its early delays. Each run passes through
-functional mode, shift and 12 capture requests at different phases of the fast clock. A
-run passes only when all of the following hold:
+late delays and once with the fast SDF on its early delays, with the timing checks of the
+cell models on. Each run passes through functional mode, shift and 12 capture requests at
+different phases of the fast clock, with the other domain's fast clock held low while one
+domain captures. A run passes only when all of the following hold:
 
 * The SDF gives a delay of its own cell type for each of the 9 cells of the OCC, and the
   simulator reports every cell of the SDF matched and every cell delay applied.
@@ -249,14 +368,18 @@ run passes only when all of the following hold:
   apart within 5%.
 * No high or low time anywhere in the run is shorter than 40% of the fast period, so no
   runt pulse comes when shift is entered or left.
+* Every timing-check violation falls on one of the 19 synchronizer first stages, which are
+  listed by instance.
 
-In real-5 (commit 3d09bb8, clean make signoff) all four runs passed, with two pulses for
-each of the 12 requests. Both SDFs were annotated in full, with 78,484 of 78,484 cells
-matched and every cell delay applied. The 609 wire delays left out of 241,532 are those
-into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`` period of
-0.8889 ns gives rising edges 0.888 ns apart.
+In the release build all four runs passed, with two pulses for each of the 12 requests.
+The slow runs gave no timing-check violation, and each fast run gave one, a hold
+violation on the first stage of ``u_cfg_bridge.u_acknowledge_sync``, which is listed. Both
+SDFs were annotated in full, with 81,718 of 81,718 cells matched and every cell delay
+applied. The 609 wire delays left out of 246,152 are those into the block's output pins.
+At the simulator's 1 ps resolution the ``core_clk`` period of 0.8889 ns gives rising edges
+0.888 ns apart.
 
-.. list-table:: OCC simulations of real-5 (commit 3d09bb8, clean make signoff), from ``build/dft/occ_<occ>_<corner>.log`` (ns)
+.. list-table:: OCC simulations of the release build, from ``build/dft/occ_<occ>_<corner>.log`` (ns)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -266,15 +389,15 @@ into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`
      - pclk, slow
      - pclk, fast
    * - narrowest high, capture
-     - 0.448
-     - 0.444
-     - 0.503
-     - 0.498
-   * - narrowest low between the pulses
-     - 0.440
-     - 0.444
-     - 0.497
+     - 0.449
+     - 0.445
      - 0.502
+     - 0.500
+   * - narrowest low between the pulses
+     - 0.439
+     - 0.443
+     - 0.498
+     - 0.500
    * - rising edges apart
      - 0.888
      - 0.888
@@ -283,39 +406,42 @@ into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`
    * - narrowest high / low, entering shift
      - 0.445 / 0.443
      - 0.444 / 0.444
-     - 0.500 / 0.500
-     - 0.500 / 0.500
+     - 0.501 / 0.499
+     - 0.501 / 0.499
    * - narrowest high / low, leaving shift
      - 0.445 / 0.443
      - 0.444 / 0.444
-     - 0.500 / 0.500
-     - 0.500 / 0.500
+     - 0.501 / 0.499
+     - 0.501 / 0.499
    * - clock edge to OCC output, functional
      - 0.075
-     - 0.042
-     - 0.073
-     - 0.040
+     - 0.041
+     - 0.077
+     - 0.044
    * - ``scan_clk`` edge to OCC output, shift
+     - 0.172
+     - 0.101
      - 0.176
-     - 0.107
-     - 0.180
-     - 0.110
+     - 0.106
    * - clock edge to OCC output, capture
-     - 0.113
-     - 0.062
-     - 0.109
-     - 0.061
+     - 0.111
+     - 0.060
+     - 0.116
+     - 0.064
 
-The bad inputs of ``make dft-cases`` failed in the same run. They include an SDF that
-leaves cells of the OCC untimed, an OCC whose gate has no latch (at zero delay and with
-the fast SDF) and an OCC that gives three pulses (at zero delay and with both SDFs). The
-simulations have no timing checks, so setup and hold inside the OCC rest on static timing. The zero-delay runs of ``make dft-occ-zero``
-were not part of this run.
+The 16 bad inputs of ``make dft-cases`` failed in the same build as they should. They
+include an SDF that leaves cells of the OCC untimed, an OCC whose gate has no latch (at
+zero delay and with the fast SDF), an OCC that gives three pulses (at zero delay and with
+both SDFs), a missing entry in the list of synchronizer first stages, an SDF limit made
+huge and a timing-check report cut short. The zero-delay OCC runs of ``make dft-occ-zero``
+are not part of ``make dft``. The OCC runs capture a state of zeros with the resets held,
+so little data moves at speed, and crossings between the domains in capture are not
+exercised.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Chains of real-5 (commit 3d09bb8, clean make signoff), from ``flit_dll_scan_chains.txt``
+.. list-table:: Chains of the release build, from ``flit_dll_scan_chains.txt``
    :header-rows: 1
    :widths: 10 36 16 14 24
 
@@ -332,12 +458,12 @@ Scan chains
    * - 3 to 6
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``pclk``
-     - 1,842 each
-     - not inverted
+     - 1,865 each
+     - inverted
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``pclk``
-     - 1,840
+     - 1,864
      - not inverted
 
 Scan is mux-D on the kit's SDFH flops, whose only output is inverting, so a chain of odd
@@ -347,15 +473,21 @@ the synchronizer flops are not in the chains, and the SRAMs are neither in the c
 nor tested by logic of the block. ``scan_out[i]`` follows the last flop of chain i in
 each mode, func included.
 
-In the same run the scan shift simulation of ``make dft`` passed all eight chains at zero
-delay, and every flop of the description held its expected bit at each of the last 64
-shifts. The description has not been read by an ATPG tool, and the capture path from D
-into the scan flops has not been simulated.
+In the release build the scan shift simulation of ``make dft`` passed all eight chains at
+zero delay and with each SDF, timing checks on, with no violation. Every flop of the
+description held its expected bit at each of the last 64 shifts. The description has not
+been read by an ATPG tool, and the capture path from D into the scan flops has not been
+simulated.
+
+A fault that holds a clock gate open (its enable or latch stuck at 1) changes no register,
+because each gated bank also loads only under its own enable, so scan cannot test it. Such
+faults are redundant, two or more for each gate. A fault that shuts a gate is seen in
+capture.
 
 Pins
 ----
 
-.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of real-5 (commit 3d09bb8, clean make signoff)
+.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of the release build
    :header-rows: 1
    :widths: 9 8 17 22 44
 
@@ -396,9 +528,10 @@ Pins
      -
      - none
 
-Signal pins are spaced at least 0.096 um apart. Each clock pin is placed at the centroid
-of its sinks along its edge. Its OCC is placed at the centroid of the same sinks, about
-60 um inside the edge. The place of each pin is listed in ``flit_dll.pins``.
+Signal pins are spaced at least 0.096 um apart. Each clock pin keeps its fixed place on
+its edge. Its OCC is placed at the centroid of the sinks that it clocks, each clock gate
+counted once, which in the release build is about 59 um inside the north edge for
+``core_clk`` and 50 um inside the south edge for ``pclk``.
 
 Power
 -----
@@ -406,7 +539,7 @@ Power
 The supply pins are the top straps of the block's grid on M8 and M9, which carry the
 supply alone. Signals are routed up to M7.
 
-.. list-table:: Supply straps of real-5 (commit 3d09bb8, clean make signoff), 1.6 um wide, 21.6 um pitch per net
+.. list-table:: Supply straps of the release build, 1.6 um wide, 21.6 um pitch per net
    :header-rows: 1
    :widths: 10 18 10 10 26 26
 
@@ -444,11 +577,33 @@ supply alone. Signals are routed up to M7.
 Below the top straps the grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um and
 on M7 at 10.8 um, and M5 straps at 2.7 um over the macros.
 
-In the real-5 sign-off run the static drop at the workload's power (104.6 mW at the slow
-corner) was 2.71% (17.1 mV) on the worst rail, against the specification's 3% per rail.
-Sign-off feeds each net at its pins on the highest layer, so this figure holds with each
-M9 strap of both nets at the supply. The chip's grid therefore has 0.29% (about 1.8 mV
-at 0.63 V) from its supply to the block's M9 straps.
+.. list-table:: Power at the workload, slow corner, in the sign-off run (mW)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power
+   * - Total
+     - 99.46
+   * - Logic (total less SRAMs)
+     - 27.82
+   * - Clock cells
+     - 5.10
+   * - Sequential
+     - 12.64
+   * - Combinational
+     - 10.08
+   * - SRAMs (Liberty and stated macro power)
+     - 71.64
+   * - Leakage
+     - 1.52
+
+In the sign-off run the static drop at the workload's power was 2.68% on the worst rail,
+against the specification's 3% per rail. In the release build it was 2.68% (16.9 mV) on
+VDD and 2.44% (15.4 mV) on VSS, both worst at a transmit FIFO macro. Sign-off feeds each
+net at its pins on the highest layer, so this figure holds with each M9 strap of both nets
+at the supply. The chip's grid therefore has 0.32% (about 2.0 mV at 0.63 V) from its
+supply to the block's M9 straps.
 
 SRAM estimates
 --------------
@@ -480,18 +635,23 @@ SRAM estimates
 
 The SRAM timing views are typical only. They serve both corners and are derated by 10%
 early and late in the constraints of each mode. The paths into and out of the SRAMs, the
-arcs of the timing models through one, and the SRAM power are therefore estimates. Of the
-104.8 mW in the release 1.1 sign-off run, 71.6 mW is SRAM power, in two parts (runs
-record "Census of release 1.1"). 41.1 mW is the kit's Liberty power of the ten macros at
-the workload. Nearly all of it (39.7 mW) is clock pin power, because the kit's SRAM models
-charge 1.345 pJ on every edge of a macro clock, enabled or not, and the SRAM clocks are
-not gated. The other 30.5 mW is the macro power that the specification states for the
-drop analysis (5.0 mW for each fakeram7_256x256, 1.5 mW for the fakeram_256x64 and 1.0 mW
-for each fakeregfile_64x64), which sign-off adds to each instance on top of its Liberty
-power. Both parts estimate the same power, so the SRAM figure is high, and the static drop
-rests on it as well.
+arcs of the timing models through one, and the SRAM power are therefore estimates.
 
-.. list-table:: SRAM power in the release 1.1 sign-off run (mW)
+The FIFO macros are written under ``core_clk`` and read under ``pclk``. Their view has no
+arc from the write clock to the read data, and ``pclk`` reads a word only under a
+synchronized write pointer that covers it, so the words need no exception.
+
+The SRAM power of 71.64 mW has two parts. 41.14 mW is the kit's Liberty power of the ten
+macros at the workload. Nearly all of it is clock pin power, because the kit's SRAM models
+charge 1.345 pJ on every edge of a macro clock, enabled or not, and the SRAM clocks are
+not gated. That is 2.69 mW for a clock pin at ``pclk`` and 3.03 mW at ``core_clk``, about
+39.7 mW for the fourteen clock pins. The other 30.50 mW is the macro power that the
+specification states for the drop analysis (5.0 mW for each fakeram7_256x256, 1.5 mW for
+the fakeram_256x64 and 1.0 mW for each fakeregfile_64x64), which sign-off adds to each
+instance on top of its Liberty power. Both parts estimate the same power, so the SRAM
+figure counts the SRAM power about twice, and the static drop rests on it as well.
+
+.. list-table:: SRAM power in the release build (mW)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -504,20 +664,21 @@ rests on it as well.
      - 20.00
      - 31.29
    * - fakeram7_256x256, template store (``core_clk``)
-     - 3.26
+     - 3.25
      - 5.00
-     - 8.26
+     - 8.25
    * - fakeram_256x64, command list (``core_clk``)
      - 3.16
      - 1.50
      - 4.66
    * - fakeregfile_64x64, transmit FIFO (4, both clocks)
-     - 23.44
+     - 23.43
      - 4.00
-     - 27.44 The FIFO macros are written under
-``core_clk`` and read under ``pclk``. Their view has no arc from the write clock to the
-read data, and ``pclk`` reads a word only under a synchronized write pointer that covers
-it, so the words need no exception.
+     - 27.43
+   * - All ten
+     - 41.14
+     - 30.50
+     - 71.64
 
 Timing exceptions
 -----------------
@@ -530,7 +691,8 @@ and no ``set_multicycle_path``. Each exception is a ``set_max_delay -ignore_cloc
 with a ``set_false_path -hold`` on the same paths, so hold is not checked on them. In
 capture the crossings are written between ``core_clk_occ`` and ``pclk_occ``. In shift both
 domains are clocked by ``scan_clk``, so the crossings are timed as single-clock paths. The
-checks named in quotes are error messages of the ``link_reset`` unit testbench.
+three modes hold 58 exceptions in the sign-off run. The checks named in quotes are error
+messages of the ``link_reset`` unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -649,116 +811,32 @@ checks named in quotes are error messages of the ``link_reset`` unit testbench.
      - The tester does not strobe them in shift.
      - The test protocol
 
-``make unit-tests`` runs the ``link_reset`` unit testbench with the nine others, outside
-CI, and all ten passed (runs/unit-tests.rst). The crossings check of sign-off, which holds
-each crossing to its listed scheme, passed in the real-5 sign-off run, where the bench runs
-``core_reset`` and ``pclk_reset`` also passed on the final netlist in gate simulation.
+``make unit-tests`` runs the ``link_reset`` unit testbench with the ten others. It is part
+of CI and of ``make signoff``, and all eleven passed in the sign-off run. The crossings
+check of sign-off, which holds each crossing to its listed scheme, passed in the sign-off
+run. In the release build the bench runs ``core_reset`` and ``pclk_reset`` also passed on
+the final netlist in gate simulation.
 
-The flow constraints, which synthesis and layout read, hold two exceptions that no
-sign-off mode has. A logically exclusive clock group of ``scan_clk`` against ``core_clk``
-and ``pclk`` covers the OCC muxes, which pass one of them at a time, and leaves
-``scan_en`` into the OCC synchronizers (``u_occ_core.u_scan_en_sync``,
+The flow constraints, which synthesis and layout read, leave ``test_mode`` and ``scan_en``
+free and hold exceptions that no sign-off mode has. A logically exclusive clock group of
+``scan_clk`` against ``core_clk`` and ``pclk`` covers the OCC muxes, which pass one of them
+at a time, and leaves ``scan_en`` into the OCC synchronizers (``u_occ_core.u_scan_en_sync``,
 ``u_occ_pclk.u_scan_en_sync``) untimed. A false path from ``test_mode`` covers a static
-pin. The sign-off modes fix both pins by case analysis instead.
-
-Release 1.1
------------
-
-The ECO of release 1.1 adds 2,496 cells beside the replay sequencer (136 of them flops on
-pclk) and removes 276, and moves or resizes no release cell. The outline, the pins and
-their order, the power grid and the clock trees are those of release 1.0, so every view
-keeps its interface, and the timing models and stand-alone SDCs are written again from the
-ECO database by ``make eco-views``. In the clean build of commit 9eed367 the figures that
-differ from the rest of this chapter were:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - pclk insertion, func / capture
-     - 285.9 / 325.2 ps
-     - 286.2 / 325.5 ps
-   * - pclk skew
-     - 24.0 ps
-     - 22.9 ps
-   * - pclk sinks
-     - 9,232
-     - 9,348
-   * - pclk scan chains
-     - 4 x 1,842 and 1,840 flops
-     - 1,842, 1,897, 1,897, 1,848 and 1,840 flops
-   * - ``scan_en`` worst slack (pclk SE, fall, slow)
-     - 1,023.1 ps
-     - 1,020.6 ps
-   * - Power at the workload (slow corner)
-     - 104.6 mW
-     - 104.8 mW
-
-The core_clk tree, the OCC pulse widths and the static drop are unchanged. The scan chain
-description in ``build/eco/flow/views`` lists the new flops in chains 4 and 5.
-
-Release 2.0
------------
-
-Release 2.0 is release 1.1's function with 49 clock gates (Specification, Clock gating),
-laid out again from synthesis. Its abstract is release 1.1's: the outline, every pin's
-shape, layer and place, and the pin order are equal, and the LEF and ``.pins`` that
-``make views`` writes were equal to release 1.1's byte for byte. The power grid and the
-macro places follow from the same floorplan scripts. Every view is written again by
-``make views`` from the release 2.0 database. The figures that differ from the rest of
-this chapter come from the clean ``make signoff`` of commit f55ea54:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure
-     - Release 1.1
-     - Release 2.0
-   * - pclk insertion, func / capture
-     - 286.2 / 325.5 ps
-     - 298.2 / 338.4 ps
-   * - core_clk insertion, func / capture
-     - 221.7 / 262.2 ps
-     - 255.0 / 294.6 ps
-   * - Skew, pclk / core_clk
-     - 22.9 / 11.2 ps
-     - 31.3 / 9.5 ps
-   * - Clock gates, clock buffers
-     - none, 355
-     - 49 ICGx8DC, 629
-   * - pclk scan chains
-     - 1,842, 1,897, 1,897, 1,848 and 1,840 flops
-     - 1,865, 1,865, 1,865, 1,865 and 1,864 flops
-   * - ``scan_en`` worst slack (pclk SE, fall, slow)
-     - 1,020.6 ps
-     - 913.7 ps (the gates' test enables 1,020.8 ps)
-   * - Power at the workload (slow corner), of which SRAMs
-     - 104.8 mW, 71.6 mW
-     - 99.5 mW, 71.6 mW
-   * - Static drop, worst rail
-     - 2.71%
-     - 2.68%
-
-A gate's clock pin is reached earlier than its bank by the gate and the leaf buffers below
-it, about 80 ps, which the insertion figures count to the registers. The OCC pulse widths
-and the timed OCC and scan shift simulations are in the runs record "Timed DFT runs with
-timing checks on".
+pin. The inferred clock-gating checks on the OCC test muxes are disabled, because the
+tester moves ``scan_en`` only while both inputs of the mux are low. ``scan_en`` is bounded
+to the SE pins, the gates' test enables and the OCC test muxes by the bounds of
+`Scan enable timing`_, so that repair holds them. The sign-off modes fix both pins by case
+analysis instead.
 
 Known limitations
 -----------------
 
-* Release 1.0 only: an index clear (``LINE_CONTROL.index_clear``) does not change the
-  index of flits already outstanding. With two clears while flits sent before the first
-  are still outstanding, those flits are replayed with wrong indices, so with release 1.0
-  the index is cleared only with the window drained or once per window. Release 1.1 has
-  no such rule.
 * A core reset with ``pclk`` stopped leaves the host stream closed until ``pclk`` runs,
   because the decoder keeps ``host_in_ready`` low until it has seen the line half of the
   link reset held.
+* The script engine, stopped in the very cycle in which a script finishes, pulses
+  ``script_done`` twice. The decoder's pending event merges the two, so only one event
+  record goes out. This was found by a formal cover trace and has not been simulated.
 * The CRC generator and the FEC code are the project's own, since the base
   specification's flit CRC and FEC were not available. The block interoperates with the
   testbench's reference model, and interoperability with a real PCIe 6.0 link partner is
@@ -767,3 +845,84 @@ Known limitations
   Replay model states them.
 * The two FEC check bytes of an interleave stand side by side in bytes 250 to 255, so a
   burst that reaches them can hit one interleave twice.
+* Faults that hold a clock gate open are untestable by scan (see `Scan chains`_). The
+  gates' enables are covered by the clock gate unit test and its 106 enable mutants
+  instead.
+
+Release history
+---------------
+
+Release 1.0 is the layout real-5, built by the flow at commit 3d09bb8. With it, an index
+clear (``LINE_CONTROL.index_clear``) does not change the index of flits already
+outstanding. With two clears while flits sent before the first are still outstanding,
+those flits are replayed with wrong indices, so with release 1.0 the index is cleared only
+with the window drained or once per window.
+
+Release 1.1 adds exact index tracking for replays (Specification, Scripted flit index). It
+is a functional ECO made by a script on the routed release 1.0 database. It adds 2,496
+cells beside the replay sequencer (136 of them flops on ``pclk``), removes 276, and moves
+or resizes no release 1.0 cell. The outline, the pins and their order, the power grid and
+the clock trees are those of release 1.0, so every view keeps its interface, and the
+timing models and stand-alone SDCs are written again from the ECO database. At commit
+ee03a73, ``make eco-views`` writes its views to ``build/eco/flow/views``, and its scan
+chain description lists the new flops in chains 4 and 5. The ``core_clk`` tree, the OCC
+pulse widths and the static drop are unchanged from release 1.0.
+
+Release 2.0 is release 1.1's function with the 49 clock gates, laid out again from
+synthesis on release 1.1's outline, with every pin at its release 1.1 place and in its
+order. Its views are written by ``make views``.
+
+Release 2.1 (release 2.0's RTL laid out again with spare-cell clusters in the base
+layers, on the same outline and pins) and release 2.2 (a metal-only ECO on the routed
+database of 2.1, using those spares, which removes the double ``script_done`` pulse) are in
+progress and not signed off. No figure of either is given here.
+
+The figures of release 1.0 in the table below come from the clean ``make signoff`` of
+3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make
+signoff-eco`` of cd50803 and the ECO build before it (runs records "Release 1.1 sign-off"
+and "ECO 1"), and those of release 2.0 from its sign-off run and release build.
+
+.. list-table:: Figures that differ between releases
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+   * - ``pclk`` insertion, func / capture (ps)
+     - 285.9 / 325.2
+     - 286.2 / 325.5
+     - 298.2 / 338.4
+   * - ``core_clk`` insertion, func / capture (ps)
+     - 221.7 / 262.2
+     - 221.7 / 262.2
+     - 255.0 / 294.6
+   * - Skew, ``pclk`` / ``core_clk`` (ps)
+     - 24.0 / 11.2
+     - 22.9 / 11.2
+     - 31.3 / 9.5
+   * - ``pclk`` sinks
+     - 9,232
+     - 9,348
+     - 9,348
+   * - Clock gates, clock buffers
+     - none
+     - none, 355
+     - 49, 629
+   * - ``pclk`` scan chains (flops)
+     - 1,842, 1,842, 1,842, 1,842, 1,840
+     - 1,842, 1,897, 1,897, 1,848, 1,840
+     - 1,865, 1,865, 1,865, 1,865, 1,864
+   * - ``scan_en`` worst slack, falling, slow (ps)
+     - 1,023.1 (``pclk`` SE)
+     - 1,020.6 (``pclk`` SE)
+     - 910.3 (``core_clk`` SE)
+   * - Power at the workload, slow corner (mW)
+     - 104.6
+     - 104.8
+     - 99.5
+   * - Static drop, worst rail
+     - 2.71% (17.1 mV)
+     - 2.71% (17.1 mV)
+     - 2.68% (16.9 mV)

@@ -16,7 +16,7 @@ own checks passed in each (runs record "Sign-off of real-5"). The release run
 3d359aa after its figures were committed to ``runs/signoff.csv``, passed with its record
 check among the 29 (the figures within 2% of the committed ones) and nothing open. The run
 of 60b6adf was the first with the lock beside the clone and passed it. The hand-off views
-are made by ``make views``.
+are made by ``make views``. ``make signoff`` at ee03a73 still builds the same layout.
 
 Release 1.1
 -----------
@@ -63,3 +63,30 @@ documents and unit tests) gave SIGNOFF PASS with the same 29 checks and the same
 (``runs/signoff.csv`` unchanged), and ``signoff run signoff/flit_dll.toml --release`` on
 its build, at 3203982, gave SIGNOFF PASS with 30 checks passed, the lock and the record
 (18 of 18) among them, and nothing pending (runs record "Release 2.0", "Release run").
+
+The RTL of release 2.0 was frozen at bd6ba52, once the gating passed the bench. After the
+freeze it changed only at cf5effa, where the gated banks became packed arrays so that
+sign-off's RTL reader could map them. The bench (``tb/flit_dll_tb.sv``, the reference
+model, its test and the SRAM models) is the one that sign-off's lock holds, and release 2.0
+did not change it. ``signoff/pending`` was empty at the release. From release 2.0 on, the
+unit testbenches run in CI and in ``make signoff``.
+
+CI was tried in a fresh clone with an empty HOME and an empty build folder three times, and
+each trial passed 8 of 8 steps:
+
+.. list-table:: CI trials of release 2.0
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Commit
+     - Time
+     - Beside
+   * - cf5effa
+     - 15 min (897 s)
+     - not recorded
+   * - 678e181
+     - 14 min (865 s)
+     - the release run on the build of f55ea54
+   * - 3203982
+     - 14 min (840 s)
+     - the flow stages of the clean ``make signoff`` of 3203982, on a new machine
