@@ -204,6 +204,34 @@ runs/flit_dll-placed.png: $(FINAL).def scripts/unit_picture.py
 
 unit-picture: runs/flit_dll-placed.png
 
+# the spare clusters of the final layout, coloured by the reason for their site
+runs/spare-clusters.png: $(FINAL).def $(FLOW)/reports/spares.txt scripts/spare_picture.py scripts/unit_picture.py
+	python3 scripts/spare_picture.py --def $(FINAL).def --spares $(FLOW)/reports/spares.txt --out $@ \
+		| tee $(FLOW)/final/spare_picture.log
+
+spare-picture: runs/spare-clusters.png
+
+# the picture must fail on a list that names a cluster the layout lacks, and on a layout without spares
+SPARE_CASES = tests/cases/spares/picture
+SPARE_CASES_OUT = build/cases/spare_picture
+
+spare-picture-cases:
+	@mkdir -p $(SPARE_CASES_OUT)
+	python3 scripts/spare_picture.py --def $(SPARE_CASES)/layout.def --spares $(SPARE_CASES)/spares.txt \
+		--out $(SPARE_CASES_OUT)/layout.png > $(SPARE_CASES_OUT)/layout.log
+	! python3 scripts/spare_picture.py --def $(SPARE_CASES)/layout.def --spares $(SPARE_CASES)/missing.txt \
+		--out $(SPARE_CASES_OUT)/missing.png > $(SPARE_CASES_OUT)/missing.log 2>&1
+	@grep -q 'clusters missing from the layout (1): spare_01$$' $(SPARE_CASES_OUT)/missing.log \
+		|| { cat $(SPARE_CASES_OUT)/missing.log; echo 'the picture missed the absent cluster'; exit 1; }
+	grep -v ' spare_' $(SPARE_CASES)/layout.def > $(SPARE_CASES_OUT)/no_spares.def
+	! python3 scripts/spare_picture.py --def $(SPARE_CASES_OUT)/no_spares.def --spares $(SPARE_CASES)/spares.txt \
+		--out $(SPARE_CASES_OUT)/no_spares.png > $(SPARE_CASES_OUT)/no_spares.log 2>&1
+	@grep -q 'no spare cell in' $(SPARE_CASES_OUT)/no_spares.log \
+		|| { cat $(SPARE_CASES_OUT)/no_spares.log; echo 'the picture missed the layout without spares'; exit 1; }
+	@echo "spare picture cases failed as expected: $$(grep -h 'spare_picture: ' $(SPARE_CASES_OUT)/missing.log $(SPARE_CASES_OUT)/no_spares.log | tr '\n' ' ')"
+
+.PHONY: spare-picture spare-picture-cases
+
 # the project's own checks of the final layout
 CHECKS = $(FLOW)/checks
 
@@ -237,7 +265,7 @@ check-pins-cases:
 .PHONY: check-pins check-pins-cases
 
 checks: check-floorplan check-clocks check-cells check-scan-enable check-pins check-floorplan-cases check-clocks-cases check-cells-cases \
-	check-scan-enable-cases check-pins-cases
+	check-scan-enable-cases check-pins-cases spare-picture-cases
 
 # sign-off: the whole run on the final layout, or slack and electrical alone between layouts
 signoff-quick: gds

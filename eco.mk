@@ -198,12 +198,40 @@ eco-equiv: $(ECO_FLOW)/equiv_netlist.v $(ECO_FLOW)/1_synth.v
 	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
 	$(EQUIVALENCE_PAIRED) $(ECO_FLOW)/equiv $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/equiv_netlist.v
 
+# the area of the metal fix, with the spare cells in use and the new wiring by layer
+runs/eco-metal.png: $(ECO_RELEASE).def $(ECO_FINAL).def $(ECO_FLOW)/spare.edits scripts/eco_metal_picture.py scripts/unit_picture.py
+	python3 scripts/eco_metal_picture.py --release $(ECO_RELEASE).def --final $(ECO_FINAL).def --edits $(ECO_FLOW)/spare.edits \
+		--out $@ | tee $(ECO_FLOW)/final/eco_metal_picture.log
+
+eco-picture: runs/eco-metal.png
+
+# The picture must pass a small fix and fail on a cell moved by one site and on two layouts with
+# the same wiring.
+ECO_PICTURE_CASES = tests/cases/eco_picture
+ECO_PICTURE_OUT = $(ECO)/cases/picture
+ECO_PICTURE = python3 scripts/eco_metal_picture.py --release $(ECO_PICTURE_CASES)/release.def --edits $(ECO_PICTURE_CASES)/spare.edits
+
+eco-picture-cases:
+	@mkdir -p $(ECO_PICTURE_OUT)
+	$(ECO_PICTURE) --final $(ECO_PICTURE_CASES)/final.def --out $(ECO_PICTURE_OUT)/fix.png > $(ECO_PICTURE_OUT)/fix.log
+	sed 's/\(spare_00_nor2x1_0 .* PLACED ( \)2700 /\12754 /' $(ECO_PICTURE_CASES)/final.def > $(ECO_PICTURE_OUT)/moved.def
+	@! cmp -s $(ECO_PICTURE_CASES)/final.def $(ECO_PICTURE_OUT)/moved.def || { echo 'no cell was moved'; exit 1; }
+	! $(ECO_PICTURE) --final $(ECO_PICTURE_OUT)/moved.def --out $(ECO_PICTURE_OUT)/moved.png > $(ECO_PICTURE_OUT)/moved.log 2>&1
+	@grep -q '1 of 5 components differ between the two layouts' $(ECO_PICTURE_OUT)/moved.log \
+		|| { cat $(ECO_PICTURE_OUT)/moved.log; echo 'the picture missed the moved cell'; exit 1; }
+	! $(ECO_PICTURE) --final $(ECO_PICTURE_CASES)/release.def --out $(ECO_PICTURE_OUT)/same.png > $(ECO_PICTURE_OUT)/same.log 2>&1
+	@grep -qF "no net's wiring differs" $(ECO_PICTURE_OUT)/same.log \
+		|| { cat $(ECO_PICTURE_OUT)/same.log; echo 'the picture missed the unchanged wiring'; exit 1; }
+	@echo "eco picture cases failed as expected: $$(tail -qn 1 $(ECO_PICTURE_OUT)/moved.log $(ECO_PICTURE_OUT)/same.log | tr '\n' ' ')"
+
+.PHONY: eco-picture-cases
+
 # bad inputs of the floorplan comparison and of the source copy
 eco-cases:
 	python3 scripts/eco_patch.py selftest tests/cases/eco
 
 eco-checks: eco-clocks eco-dft eco-scan-enable eco-pins eco-cells eco-xcheck eco-floorplan eco-equiv eco-unit-tests eco-test-first \
-	eco-cases
+	eco-cases eco-picture-cases
 
 # sign-off of the patched layout
 signoff-metal: eco-views eco-checks
