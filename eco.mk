@@ -77,7 +77,7 @@ ECO_MODULES = u_script_engine
 ifneq ($(FLOW),$(ECO_FLOW))
 
 .PHONY: eco-synth eco-edits eco-layout eco-views eco-checks eco-cases eco-clocks eco-dft eco-scan-enable eco-cells eco-pins \
-	eco-xcheck eco-floorplan eco-equiv eco-picture signoff-metal signoff-metal-quick
+	eco-xcheck eco-floorplan eco-equiv eco-equiv-synth eco-picture signoff-metal signoff-metal-quick
 
 $(ECO_FLOW)/1_synth.files: $(ECO_SOURCE)/design.json FORCE
 	@mkdir -p $(ECO_FLOW)
@@ -91,8 +91,6 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.hash
 	$(SYNTHESIS) $(ECO_FLOW) $(FLOW_SDC) $(ECO_FLOW)/1_synth.files > $(ECO_FLOW)/1_synth.log 2>&1 \
 		|| { tail -20 $(ECO_FLOW)/1_synth.log; exit 1; }
 	@! grep -E $(SYNTHESIS_LOG_ERRORS) $(ECO_FLOW)/1_synth.log
-	mkdir -p $(ECO_FLOW)/synth
-	cp $@ $(ECO_FLOW)/synth/flit_dll.v
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 
@@ -190,6 +188,21 @@ eco-floorplan: $(ECO_FLOW)/checks/floorplan_release.txt $(ECO_FINAL).def $(ECO_F
 	python3 scripts/eco_patch.py floorplan $(ECO_FLOW)/checks/floorplan_release.txt $(ECO_FLOW)/checks/floorplan.txt
 	@grep -E '^spares free|spare (reach|control reach) INV' $(ECO_FLOW)/checks/floorplan.txt
 
+# The synthesis netlist that sign-off compares the patched layout with: the release's synthesis
+# with the fix's spare cells in it. Against a fresh synthesis of the patched RTL, which
+# restructures the receive CRC terms, sign-off's equivalence check left 64 registers undecided.
+# The paired check below joins the two syntheses.
+$(ECO_FLOW)/synth/flit_dll.v: $(ECO_BASE)/1_synth.v $(ECO_FLOW)/spare.edits $(ECO_FINAL).def scripts/eco_synth.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_synth.py --synth $(ECO_BASE)/1_synth.v --edits $(ECO_FLOW)/spare.edits --def $(ECO_FINAL).def \
+		--out $@.new > $(ECO_FLOW)/synth/eco_synth.log 2>&1 || { cat $(ECO_FLOW)/synth/eco_synth.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $(ECO_FLOW)/synth/eco_synth.log
+
+eco-equiv-synth: $(ECO_FLOW)/synth/flit_dll.v $(ECO_FLOW)/1_synth.v
+	@test -n "$(EQUIVALENCE_PAIRED)" || { echo 'EQUIVALENCE_PAIRED is not set: tools/tools.mk binds it'; exit 1; }
+	$(EQUIVALENCE_PAIRED) $(ECO_FLOW)/equiv_synth $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/synth/flit_dll.v
+
 # the patched layout against the patched synthesis, register by register with scan held off
 $(ECO_FLOW)/equiv_netlist.v: $(ECO_FINAL).v
 	grep -v -E '^ *(FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $< > $@
@@ -230,11 +243,11 @@ eco-picture-cases:
 eco-cases:
 	python3 scripts/eco_patch.py selftest tests/cases/eco
 
-eco-checks: eco-clocks eco-dft eco-scan-enable eco-pins eco-cells eco-xcheck eco-floorplan eco-equiv eco-unit-tests eco-test-first \
+eco-checks: eco-clocks eco-dft eco-scan-enable eco-pins eco-cells eco-xcheck eco-floorplan eco-equiv eco-equiv-synth eco-unit-tests eco-test-first \
 	eco-cases eco-picture-cases
 
 # sign-off of the patched layout
-signoff-metal: eco-views eco-checks
+signoff-metal: eco-views eco-checks $(ECO_FLOW)/synth/flit_dll.v
 	signoff run signoff/flit_dll_metal.toml -j $(FLOW_THREADS) --record --out build/signoff/metal
 
 signoff-metal-quick: eco-views

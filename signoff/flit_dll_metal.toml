@@ -1,6 +1,9 @@
 # Release 2.2: the metal-only ECO on the routed database of release 2.1, which removes the
 # second script_done pulse on a stop in the finishing cycle. The design is the patched copy of
-# the sources, and the synthesis the patched RTL's.
+# the sources. The synthesis netlist is release 2.1's with the fix's spare cells in it, which
+# make eco-equiv-synth proves equal to the synthesis of the patched RTL: against the fresh
+# synthesis, whose receive CRC terms are built otherwise, the equivalence check left 64
+# registers undecided.
 include = "signoff/flit_dll.limits.toml"
 design = "build/eco/src/design.json"
 patience = 4
