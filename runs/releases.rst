@@ -90,3 +90,67 @@ each trial passed 8 of 8 steps:
    * - 3203982
      - 14 min (840 s)
      - the flow stages of the clean ``make signoff`` of 3203982, on a new machine
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's RTL and function laid out again from synthesis with 162
+clusters of spare cells (2,268 cells) in the base layers, on release 2.0's outline and with
+every pin at its release 1.1 place and in its order (Specification, Spare cells). The plan
+was reviewed before the layout (Design review, rows P1 to P7). A flow stage after global
+placement places the clusters, and the floorplan check holds each planned cluster at its
+site and every kind of spare within its reach bound. Four placements were tried and set
+aside before the kept one, a coarse grid of 13 x 5 boxes with a cluster on the free rows of
+each box without cells and a control grid of 26 x 10 boxes over the registers of the
+control units (runs record "Release 2.1").
+
+A clean ``make signoff`` of db1702b in a fresh clone, with an empty build folder and 8
+threads, gave SIGNOFF PASS for ``flit_dll`` with 29 checks passed and every own check
+passing, the floorplan check with its spares (2,634 items) among them. Its figures were
+committed at 1e3e0c2. At that commit ``signoff run signoff/flit_dll.toml --release`` on the
+same build gave SIGNOFF PASS with 30 checks passed, the lock and the record (18 of 18) among
+them, and ``signoff/pending`` was empty.
+
+Against release 2.0 the setup slack went from +66.8 to +65.9 ps and the hold slack from
++14.8 to +9.7 ps. The logic power rose from 27.82 to 28.10 mW, 0.11 mW under the goal of
+28.218 mW, almost all of it in the clock cells, and the ``pclk`` capture insertion grew
+from 338.4 to 344.0 ps against the limit of 350 ps. The RTL is release 2.0's, and sign-off's
+lock held the bench. Release 2.1 is the base layout of release 2.2.
+
+Release 2.2
+-----------
+
+Release 2.2 removes the second ``script_done`` pulse that release 2.1 gives when a stop
+arrives in the very cycle in which a script finishes (Specification, Script engine and flit
+packing). It is a metal-only ECO on release 2.1's routed database. The RTL fix and its unit
+test case are patches in ``eco/`` that make applies to a copy of the sources. The case
+fails on the frozen RTL with two pulses and passes on the patched copy (runs record "Script
+done after a stop in the finishing cycle").
+
+The equivalence check of the patched synthesis against the routed release names one
+register input that differs, the D of ``u_script_engine.state[2]``. The fix D = D(old) and
+not h takes an INVx2 and a NOR2x1 of the cluster ``spare_143``, 6.8 um from the register.
+The layout stage reconnects the two spares and routes the five nets whose pins changed on
+M1 to M3, with every other net's wiring held. No cell is added, removed, moved or resized,
+and M4 to M9 and V3 to V8 are unchanged (runs record "Release 2.2"). ``make eco-views``
+writes its views.
+
+The same clean ``make signoff`` of db1702b built release 2.2 from release 2.1's layout and
+ran every own check of the ECO layout, all of which passed: the clocks, scan enable, pins
+and cells checks, the scan shift, OCC and capture runs at both corners, the four-state
+reset check, the unit tests on the patched copy with the case failing on the frozen RTL,
+the floorplan check with two spares in use, and the proof of the patched layout against
+the patched synthesis (EQUIVALENT). It then ran sign-off's configuration ``flit_dll_metal``,
+which freezes the base layers, ports, pins, pin order, outline and clock tree of release
+2.1 and the layers M4 to M9 and V3 to V8. It gave SIGNOFF FAIL with 29 checks passed, the
+frozen check (18 items) among them. ``equiv`` compared the ECO layout with a fresh
+synthesis of the patched RTL and left the next states of 64 receive CRC term registers
+(``u_rx_line.crc_term``) undecided, as the receive CRC trees were for release 1.1.
+
+From 66874b0 on, the configuration's synthesis netlist is release 2.1's synthesis with the
+fix's two spare cells and the reconnected register input, written from the patched
+layout's connections. On the build of db1702b, ``make eco-equiv-synth`` proved it equal
+to the synthesis of the patched RTL (EQUIVALENT), and ``signoff run
+signoff/flit_dll_metal.toml --record`` on that build gave SIGNOFF PASS with 30 checks passed,
+equiv and frozen among them. Its figures were committed at ad59be0, where the release run
+of ``flit_dll_metal`` started on the same build.

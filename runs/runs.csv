@@ -19,3 +19,11 @@ release 2.0 first whole run,2026-12-21,69a1def,signoff run without --record: SIG
 release 2.0 sign-off,2026-12-21,f55ea54,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),66.8,0.0,14.8,0,0,28008.5
 release 2.0 sign-off repeat,2026-12-21,3203982,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed; figures unchanged),66.8,0.0,14.8,0,0,28008.5
 release 2.0 release run,2026-12-21,3203982,signoff --release on make signoff of 3203982: SIGNOFF PASS (30 passed),66.8,0.0,14.8,0,0,28008.5
+release 2.1 spares 52 (unit centroids),2026-12-21,uncommitted,flow to GDS: spare reach 64.5 um over 40,27.9,0.0,14.4,0,0,12717.3
+release 2.1 spares 156 (grids),2026-12-21,uncommitted,flow to GDS: a cluster on the template store moved 15.1 um,53.8,0.0,5.8,0,0,12812.4
+release 2.1 spares 156 (rows clear of macros),2026-12-21,uncommitted,flow to GDS: spare reach 40.9 um over 40,37.9,0.0,12.0,0,0,12788.5
+release 2.1 spares 162 (free rows),2026-12-21,1f7983f,flow to GDS: spare reach 34.6 um and control reach 15.3 um kept,39.6,0.0,11.2,0,0,12783.2
+release 2.1 sign-off,2026-12-21,db1702b,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),65.9,0.0,9.7,0,0,28202.0
+release 2.2 sign-off,2026-12-21,db1702b,clean make signoff: SIGNOFF FAIL (29 passed; equiv left 64 registers undecided against the fresh synthesis; own checks all passed),65.9,0.0,9.7,0,0,28202.0
+release 2.1 release run,2026-12-21,1e3e0c2,signoff --release on make signoff of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
+release 2.2 sign-off after 66874b0,2026-12-21,66874b0,signoff run of flit_dll_metal on the build of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0

@@ -10,48 +10,48 @@ the clocks of 7,128 of its 13,685 registers in the cycles in which they hold.
 
 ![Placed cells of flit_dll coloured by unit, with the ten SRAM macros, the pin groups and the main units labelled](runs/flit_dll-placed.png)
 
-The picture shows the release 2.0 layout, drawn by `make unit-picture` from the final DEF.
+The picture shows the release 2.2 layout, drawn by `make unit-picture` from its final DEF.
 Logic cells take the unit of the registers and macros they connect to, so the borders
-between small units are approximate.
+between small units are approximate. The 162 spare-cell clusters are the short grey rows
+(runs record "Release 2.1" shows them by the grid that placed them).
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are signed off, and release 2.0 is the one handed over.
-Releases 2.1 (release 2.0 laid out again with spare-cell clusters, same outline and pins)
-and 2.2 (a metal-only ECO of 2.1 on those spares that removes the double `script_done`
-pulse) are in progress. The [Integration notes](doc/integration.rst) describe the block as
-handed over, and the runs record [Releases](runs/releases.rst) gives each release's history.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2, a metal-only ECO on release
+2.1's spare cells that removes the second `script_done` pulse, is the release being handed
+over; its sign-off is summed up in the release table. The
+[Integration notes](doc/integration.rst) describe the block as handed over, and the runs
+record [Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
 
-Figures of 1.0 come from the clean `make signoff` of 3d09bb8 (runs record "real-5
-sign-off"), of 1.1 from the clean `make signoff-eco` of cd50803 ("Release 1.1 sign-off")
-and of 2.0 from the clean `make signoff` of f55ea54 ("Release 2.0"), unless a cell names
-another run. Times are in ps. Figures that rest on the SRAM views or the stated macro power
-are estimates.
+Figures of 2.0 come from the clean `make signoff` of f55ea54 (runs record "Release 2.0"),
+and those of 2.1 and 2.2 from the clean `make signoff` of db1702b (runs records "Release
+2.1" and "Release 2.2") and, for 2.2's sign-off figures, from its sign-off on that build
+after 66874b0. Figures of releases 1.0 and 1.1 are in the runs record "Releases". Times are
+in ps. Figures that rest on the SRAM views or the stated macro power are estimates.
 
-| Target | Limit | 1.0 | 1.1 | 2.0 |
+| Target | Limit | 2.0 | 2.1 | 2.2 |
 |---|---|---|---|---|
-| Setup / hold slack, every mode and corner | 0 | +46.8 / +15.1 | +43.7 / +15.1 | +66.8 / +14.8 |
-| pclk insertion, func / capture | 350 | 285.9 / 325.2 | 286.2 / 325.5 | 298.2 / 338.4 |
-| core_clk insertion, func / capture | 350 | 221.7 / 262.2 | 221.7 / 262.2 | 255.0 / 294.6 |
-| Skew, pclk / core_clk | 80 | 24.0 / 11.2 | 22.9 / 11.2 | 31.3 / 9.5 |
-| Clock slew at register pins | 60 | 29.6 | 38.7 | 34.7 |
-| scan_en slack, falling edge, slow | 0 | 1,023.1 | 1,020.6 | 910.3 (clean run of 3203982) |
+| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 |
+| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 |
+| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 |
+| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 |
+| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 |
 | SLVT share of cells | 25% | 0% | 0% | 0% |
-| Static IR drop, worst rail | 3% | 2.71% | 2.71% | 2.68% |
-| Utilization | 50% | 50.4% placed | 51.8% routed | 50.9% placed, 52.2% routed |
-| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same | same, 2,859 pin items equal |
+| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% |
+| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% |
+| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same |
 | DRC beyond a stock block, LVS, routing | clean | clean | clean | clean |
 | pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 |
 | NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 |
-| Logic power (mW), power less SRAMs | 28.218 | 33.0 | 33.2 | 27.82 (83.8% of 1.1) |
-| Power total / clock / sequential / SRAMs (mW) | | 104.6 / - / - / 71.6 | 104.8 / 6.0 / 17.2 / 71.6 | 99.5 / 5.1 / 12.6 / 71.6 |
-| Synthesized cells | 98,000 | 67,631 | 69,745 | 69,814 |
-| Line and branch coverage | 90% | 93.8%, 95.1% | 94.0%, 95.4% | 94.0%, 95.2% |
-| Mutants caught, all and control | 85%, 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 20/20 |
-| Gate enable mutants caught, gated registers equal to 1.1's | all, proved | | | 106/106, equivalent |
-| Timed OCC and scan shift runs, checks on | violations only on synchronizer first stages | checks off, shift at zero delay | same | met |
+| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 |
+| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left |
+| Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | | | 0; 5 (masks M1 to M3, V1, V2) |
+| Synthesized cells | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) |
+| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% |
+| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 |
+| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met |
 
 ## Closed and open
 
@@ -60,20 +60,24 @@ Closed:
 - the specification, interface and design review, and the model-checked replay rules
 - the bench with its reference model, and the unit testbenches
 - the constraints of the three modes, the flow to GDS and the hand-off views
-- the project's own checks, and clock gating with its proof and mutants
+- the project's own checks, clock gating with its proof and mutants, and the spare cells
+  with their plan, review and check
+- the second `script_done` pulse, fixed in release 2.2 by a metal-only ECO
 
 Open:
 
+- A clean `make signoff` has not yet been run at 66874b0, where the ECO's sign-off takes the
+  release synthesis with the fix; release 2.2's sign-off ran on the build of db1702b.
+- The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
+  pclk capture insertion is 6.0 ps under its limit.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
 - A core reset with pclk stopped leaves the host stream closed until pclk runs.
-- Stopped in the cycle in which a script finishes, the script engine pulses `script_done`
-  twice. The decoder sends one event record for both.
-- A fault that holds a clock gate open changes no register, so scan cannot test it.
+- A fault that holds a clock gate open changes no register, so scan cannot test it, and the
+  timed capture is one pattern a domain, with no ATPG.
 - Sign-off adds the stated macro power to the SRAMs' Liberty power, so it counts the SRAM
   power about twice.
 - Sign-off samples DRC, and the kit has no LVS deck or antenna rules.
-- The timed OCC runs capture zeros with the resets held, so little data moves at speed.
 
 ## Release
 
@@ -85,8 +89,8 @@ release run passed.
 | 1.0 | 3d359aa | `make signoff` | clean runs of 3d09bb8, d6c555a and 60b6adf (PASS, 28 checks), release run (PASS, 29) |
 | 1.1 | 60b6adf | `make signoff-eco` | clean run of cd50803 (PASS, 28), release run (PASS, 30) |
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
-| 2.1 | in progress | | not yet signed off |
-| 2.2 | in progress | | not yet signed off |
+| 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
+| 2.2 | ad59be0 | `make signoff` | clean run of db1702b (FAIL on equiv alone, 29 passed), then its sign-off on that build after 66874b0 (PASS, 30); release run at ad59be0 (running) |
 
 ## Building and testing
 
