@@ -29,7 +29,8 @@ handed over once it signs off in the func, shift and capture modes.
      - Release 2.1: ``signoff run signoff/flit_dll.toml --release`` on the build of
        db1702b, at 1e3e0c2, SIGNOFF PASS with 30 checks passed, the lock and the record
        (18 of 18) among them. Release 2.2: ``signoff run signoff/flit_dll_metal.toml
-       --release`` on the same build at ad59be0, running when these notes were written.
+       --release`` on the same build at ad59be0, SIGNOFF PASS with 31 checks passed, the
+       lock, the frozen check and the record (18 of 18) among them.
    * - Views
      - ``make eco-views``, from the final database of the ECO layout
 

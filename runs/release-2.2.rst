@@ -193,3 +193,22 @@ the coverage report itself was not read line by line. The unit test's case cover
 the scan chains are release 2.1's, and the own checks gave the same figures on both
 layouts. A clean ``make signoff`` at 66874b0 or later, which would give both sign-offs in
 one run, had not finished when this record was written.
+
+Release run
+-----------
+
+After the figures were committed (ad59be0), ``signoff run signoff/flit_dll_metal.toml
+--release`` ran on the same build at ad59be0, with 10 threads, beside a new clean run in
+another clone, and took 36 minutes. It ends::
+
+   PASS  sdc          31 of 31 items passed, 1953 s
+   PASS  routing      5 of 5 items passed, 2139 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS flit_dll_metal: 31 passed; not applicable: antenna, levels, faults
+
+The lock, the frozen check, the goals (0 cells added, removed, moved or resized, 5 nets
+rerouted, logic power 28.104 mW) and the record are among the passed checks, and the pending
+list is empty. Release 2.2 is signed off.

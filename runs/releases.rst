@@ -152,5 +152,7 @@ fix's two spare cells and the reconnected register input, written from the patch
 layout's connections. On the build of db1702b, ``make eco-equiv-synth`` proved it equal
 to the synthesis of the patched RTL (EQUIVALENT), and ``signoff run
 signoff/flit_dll_metal.toml --record`` on that build gave SIGNOFF PASS with 30 checks passed,
-equiv and frozen among them. Its figures were committed at ad59be0, where the release run
-of ``flit_dll_metal`` started on the same build.
+equiv and frozen among them. Its figures were committed at ad59be0, and at that commit ``signoff
+run signoff/flit_dll_metal.toml --release`` on the same build gave SIGNOFF PASS with 31
+checks passed, the lock, the frozen check and the record (18 of 18) among them. Release 2.2
+is signed off.

@@ -27,3 +27,4 @@ release 2.1 sign-off,2026-12-21,db1702b,clean make signoff: SIGNOFF PASS (29 pas
 release 2.2 sign-off,2026-12-21,db1702b,clean make signoff: SIGNOFF FAIL (29 passed; equiv left 64 registers undecided against the fresh synthesis; own checks all passed),65.9,0.0,9.7,0,0,28202.0
 release 2.1 release run,2026-12-21,1e3e0c2,signoff --release on make signoff of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
 release 2.2 sign-off after 66874b0,2026-12-21,66874b0,signoff run of flit_dll_metal on the build of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
+release 2.2 release run,2026-12-21,ad59be0,signoff --release of flit_dll_metal on the build of db1702b: SIGNOFF PASS (31 passed),65.9,0.0,9.7,0,0,28202.0

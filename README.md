@@ -17,9 +17,9 @@ between small units are approximate. The 162 spare-cell clusters are the short g
 
 ## Status
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.2, a metal-only ECO on release
-2.1's spare cells that removes the second `script_done` pulse, is the release being handed
-over; its sign-off is summed up in the release table. The
+Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are signed off. Release 2.2, a metal-only ECO on
+release 2.1's spare cells that removes the second `script_done` pulse, is the release being
+handed over. The
 [Integration notes](doc/integration.rst) describe the block as handed over, and the runs
 record [Releases](runs/releases.rst) gives each release's history.
 
@@ -66,8 +66,10 @@ Closed:
 
 Open:
 
-- A clean `make signoff` has not yet been run at 66874b0, where the ECO's sign-off takes the
-  release synthesis with the fix; release 2.2's sign-off ran on the build of db1702b.
+- A clean `make signoff` that gives both sign-offs in one run is still to finish: the clean
+  run of db1702b failed release 2.2's equiv, and the fix (66874b0) changes only its
+  synthesis netlist, so release 2.2 was signed off on that build. A clean run at ad59be0 was
+  running at this commit.
 - The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
   pclk capture insertion is 6.0 ps under its limit.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
@@ -90,7 +92,7 @@ release run passed.
 | 1.1 | 60b6adf | `make signoff-eco` | clean run of cd50803 (PASS, 28), release run (PASS, 30) |
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
-| 2.2 | ad59be0 | `make signoff` | clean run of db1702b (FAIL on equiv alone, 29 passed), then its sign-off on that build after 66874b0 (PASS, 30); release run at ad59be0 (running) |
+| 2.2 | ad59be0 | `make signoff` | clean run of db1702b (FAIL on equiv alone, 29 passed), then its sign-off on that build after 66874b0 (PASS, 30); release run at ad59be0 (PASS, 31) |
 
 ## Building and testing
 
