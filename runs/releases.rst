@@ -90,6 +90,12 @@ each trial passed 8 of 8 steps:
    * - 3203982
      - 14 min (840 s)
      - the flow stages of the clean ``make signoff`` of 3203982, on a new machine
+   * - db1702b
+     - 12 min (699 s)
+     - the flow stages of the clean ``make signoff`` of db1702b
+   * - 79835b3
+     - 8 min (482 s)
+     - the base sign-off of a clean ``make signoff`` of ad59be0
 
 Release 2.1
 -----------
