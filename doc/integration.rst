@@ -24,7 +24,9 @@ handed over once it signs off in the func, shift and capture modes.
        registers (``u_rx_line.crc_term``) undecided against a fresh synthesis of the
        patched RTL. With release 2.1's synthesis and the fix's spare cells as its synthesis
        netlist (66874b0), ``flit_dll_metal`` gave SIGNOFF PASS with 30 checks passed on the
-       same build, the frozen check (18 items) among them (runs record "Release 2.2").
+       same build, the frozen check (18 items) among them (runs record "Release 2.2"). A
+       clean ``make signoff`` of ad59be0 gave SIGNOFF PASS for both configurations in one
+       run, with every own check passing and the same recorded figures.
    * - Release runs
      - Release 2.1: ``signoff run signoff/flit_dll.toml --release`` on the build of
        db1702b, at 1e3e0c2, SIGNOFF PASS with 30 checks passed, the lock and the record

@@ -138,14 +138,14 @@ Figures of release 2.0 come from the clean ``make signoff`` of f55ea54 (runs rec
 
 The spares leak only. Their Liberty leakage at the slow corner is 18.2 nW a cluster (the
 specification's table), 2.95 uW for the 162 clusters, which is 0.01% of the logic power.
-The logic power rose by 0.28 mW, almost all of it in the clock cells (5.10 to 5.40 mW): the
-clusters took sites where the tree's buffers and the registers had been, so the placement
-and the tree came out otherwise, and the wiring 1.1% longer (697,971 to 705,930 um). That leaves 0.11 mW under the
-goal, where release 2.0 left 0.40 mW.
+The logic power rose by 0.28 mW, almost all of it in the clock cells (5.10 to 5.40 mW). The
+clusters changed the placement, the tree built on it came out otherwise, and the wiring
+grew by 1.1% (697,971 to 705,930 um). That leaves 0.11 mW under the goal, where release 2.0
+left 0.40 mW.
 
 The pclk capture insertion grew by 5.6 ps to 344.0 ps, 6.0 ps under the limit. Its latest
 sink is now ``u_tx_line.u_fault_inject.live[126]`` behind a fault slot gate, where the
-control grid set 20 clusters among the fault slots. The clusters were not kept out of the
+control grid set clusters among the fault slots. The clusters were not kept out of the
 tree's path by any rule of their own, and no attempt was made to move them.
 
 Sign-off

@@ -5,8 +5,8 @@ Release 2.2 is a metal-only ECO on release 2.1's routed database. It removes the
 ``script_done`` pulse that the script engine gave when it was stopped in the very cycle in
 which a script finished (Specification, Script engine and flit packing). The RTL fix and the
 unit-test case are patches in ``eco/``, which make applies to a copy of the sources (runs
-record "Script done after a stop in the finishing cycle"). Only two spare cells and five nets change; every
-cell of release 2.1, fill included, stays where it is.
+record "Script done after a stop in the finishing cycle"). Only two spare cells and five
+nets change; every cell of release 2.1, fill included, stays where it is.
 
 .. image:: eco-metal.png
    :alt: The fix: two spare cells of cluster spare_143 in use, the state register whose input
@@ -123,14 +123,12 @@ frozen RTL with its two pulses, the proof of the ECO layout against the patched 
 
 Sign-off of ``signoff/flit_dll_metal.toml`` then failed on one check::
 
-   PASS  frozen       18 of 18 items passed, 492 s
-   ERROR equiv        5 of 6 items passed, 1660 s
-           error registers: 64 of 13685 registers' next states are undecided: u_rx_line.crc_term[0],
-           u_rx_line.crc_term[10], u_rx_line.crc_term[11], u_rx_line.crc_term[12], u_rx_line.crc_term[13]
-           and 59 more
-   PASS  goals        9 of 9 items passed, 0 s
-   SIGNOFF FAIL flit_dll_metal (not signed off): 29 passed; failed: equiv; not applicable: antenna,
-     levels, faults, record
+PASS  frozen       18 of 18 items passed, 492 s ERROR equiv        5 of 6 items passed, 1660
+s error registers: 64 of 13685 registers' next states are undecided: u_rx_line.crc_term[0],
+u_rx_line.crc_term[10], u_rx_line.crc_term[11], u_rx_line.crc_term[12],
+u_rx_line.crc_term[13] and 59 more PASS  goals        9 of 9 items passed, 0 s SIGNOFF FAIL
+flit_dll_metal (not signed off): 29 passed; failed: equiv; not applicable: antenna, levels,
+faults, record
 
 The configuration's synthesis netlist was a fresh synthesis of the patched RTL, which builds
 the receive CRC terms otherwise than release 2.1's synthesis did, and sign-off's proof of the
@@ -189,10 +187,10 @@ the clean run, which the change does not touch. It ends::
 The block's worst setup and hold slacks are release 2.1's, and the fix's path keeps 93 ps
 (above). The bench's coverage fell by 0.1 points. The patched RTL adds a condition that the
 locked bench, which never stops a script in its finishing cycle, is not expected to reach;
-the coverage report itself was not read line by line. The unit test's case covers it. The clock trees, the pins (2,859 items) and
-the scan chains are release 2.1's, and the own checks gave the same figures on both
-layouts. A clean ``make signoff`` at 66874b0 or later, which would give both sign-offs in
-one run, had not finished when this record was written.
+the coverage report itself was not read line by line. The unit test's case covers it. The
+clock trees, the pins (2,859 items) and the scan chains are release 2.1's, and the own
+checks gave the same figures on both layouts. A clean ``make signoff`` at 66874b0 or later,
+which would give both sign-offs in one run, had not finished when this record was written.
 
 Release run
 -----------
@@ -212,3 +210,15 @@ another clone, and took 36 minutes. It ends::
 The lock, the frozen check, the goals (0 cells added, removed, moved or resized, 5 nets
 rerouted, logic power 28.104 mW) and the record are among the passed checks, and the pending
 list is empty. Release 2.2 is signed off.
+
+Clean run at ad59be0
+--------------------
+
+A clean ``make signoff`` of ad59be0 in another fresh clone, with an empty build folder and 6
+threads, built both layouts and ran both sign-offs and every own check of both in one run
+(132 minutes, partly beside the release run above). The fix, its spare cells, nets and
+layers were those of the first clean run, every own check passed, and ``runs/signoff.csv``
+came out unchanged::
+
+   SIGNOFF PASS flit_dll: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS flit_dll_metal: 30 passed; not applicable: antenna, levels, faults, record

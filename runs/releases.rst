@@ -161,4 +161,6 @@ signoff/flit_dll_metal.toml --record`` on that build gave SIGNOFF PASS with 30 c
 equiv and frozen among them. Its figures were committed at ad59be0, and at that commit ``signoff
 run signoff/flit_dll_metal.toml --release`` on the same build gave SIGNOFF PASS with 31
 checks passed, the lock, the frozen check and the record (18 of 18) among them. Release 2.2
-is signed off.
+is signed off. A clean ``make signoff`` of ad59be0 then gave SIGNOFF PASS for both
+configurations in one run (29 and 30 checks passed), with every own check of both layouts
+passing and the recorded figures unchanged.

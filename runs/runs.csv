@@ -28,3 +28,4 @@ release 2.2 sign-off,2026-12-21,db1702b,clean make signoff: SIGNOFF FAIL (29 pas
 release 2.1 release run,2026-12-21,1e3e0c2,signoff --release on make signoff of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
 release 2.2 sign-off after 66874b0,2026-12-21,66874b0,signoff run of flit_dll_metal on the build of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
 release 2.2 release run,2026-12-21,ad59be0,signoff --release of flit_dll_metal on the build of db1702b: SIGNOFF PASS (31 passed),65.9,0.0,9.7,0,0,28202.0
+release 2.1 and 2.2 sign-off,2026-12-21,ad59be0,clean make signoff: SIGNOFF PASS for flit_dll (29 passed) and flit_dll_metal (30 passed); own checks all passed; figures unchanged,65.9,0.0,9.7,0,0,28202.0

@@ -28,7 +28,7 @@ record [Releases](runs/releases.rst) gives each release's history.
 Figures of 2.0 come from the clean `make signoff` of f55ea54 (runs record "Release 2.0"),
 and those of 2.1 and 2.2 from the clean `make signoff` of db1702b (runs records "Release
 2.1" and "Release 2.2") and, for 2.2's sign-off figures, from its sign-off on that build
-after 66874b0. Figures of releases 1.0 and 1.1 are in the runs record "Releases". Times are
+after 66874b0, which the clean `make signoff` of ad59be0 repeated. Figures of releases 1.0 and 1.1 are in the runs record "Releases". Times are
 in ps. Figures that rest on the SRAM views or the stated macro power are estimates.
 
 | Target | Limit | 2.0 | 2.1 | 2.2 |
@@ -66,10 +66,6 @@ Closed:
 
 Open:
 
-- A clean `make signoff` that gives both sign-offs in one run is still to finish: the clean
-  run of db1702b failed release 2.2's equiv, and the fix (66874b0) changes only its
-  synthesis netlist, so release 2.2 was signed off on that build. A clean run at ad59be0 was
-  running at this commit.
 - The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
   pclk capture insertion is 6.0 ps under its limit.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
@@ -92,7 +88,7 @@ release run passed.
 | 1.1 | 60b6adf | `make signoff-eco` | clean run of cd50803 (PASS, 28), release run (PASS, 30) |
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
-| 2.2 | ad59be0 | `make signoff` | clean run of db1702b (FAIL on equiv alone, 29 passed), then its sign-off on that build after 66874b0 (PASS, 30); release run at ad59be0 (PASS, 31) |
+| 2.2 | ad59be0 | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
 
 ## Building and testing
 
