@@ -15,7 +15,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"
 # while RTL units are missing, RTL_FILES can be narrowed and RTL_EXTRA can name stand-ins, to try the flow
 RTL_EXTRA ?=
 
-.PHONY: flow synth floorplan place route gds views picture unit-picture worst-paths worst-paths-cases checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff signoff-base timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
+.PHONY: flow synth floorplan place route gds views picture unit-picture worst-paths worst-paths-cases checks check-clocks check-clocks-cases check-cells check-cells-cases signoff-quick signoff timing unit-cells equiv check-floorplan check-floorplan-cases signoff-early ci-flow FORCE
 
 flow: $(FLOW)/6_placed.def
 
@@ -274,10 +274,8 @@ signoff-quick: gds
 SIGNOFF_OWN = gds views checks dft dft-cases bench-xcheck bench-xcheck-case unit-tests gating-equiv gating-equiv-case \
 	gating-mutants index-mutants
 
-# the base layout of release 2.1, then the metal-only ECO of release 2.2 on it (eco.mk)
-signoff: signoff-base signoff-metal
-
-signoff-base: $(SIGNOFF_OWN)
+# the own checks, then the sign-off run on the final layout
+signoff: $(SIGNOFF_OWN)
 	signoff run signoff/flit_dll.toml -j $(FLOW_THREADS) --record --out build/signoff/full
 
 # the worst path of each mode, corner and check in a sign-off run's reports, for the run records;
@@ -310,7 +308,6 @@ $(addprefix unit-test-,$(UNIT_TESTS)): unit-test-%:
 	@echo "$*: $$(grep -E '^PASS$$| passed, 0 failed' build/unit/$*.log | tail -1)"
 include dft.mk
 include scan_enable.mk
--include eco.mk
 
 # hand-made mutants of the replay sequencer's index logic (release 1.1), each of which the
 # sequencer's unit test or the index_clear run must catch

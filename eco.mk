@@ -1,3 +1,7 @@
+# Not included by the Makefile: release 2.2, the metal-only ECO of the script_done fix on release
+# 2.1, is built and signed off by make signoff at commit 8bf5552. Release 3.0 carries the fix in
+# the sources and is laid out afresh.
+
 # patched sources of the functional ECO and their unit tests
 
 ECO = build/eco

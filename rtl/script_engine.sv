@@ -242,8 +242,9 @@ module script_engine (
         end
       endcase
 
-      // a stop lets the TLPs already started finish
-      if (source_clear && state != STATE_IDLE) begin
+      // A stop lets the TLPs already started finish. It leaves STATE_FINISH to the finishing
+      // branch, or a stop in the finishing cycle would finish the script a second time.
+      if (source_clear && state != STATE_IDLE && state != STATE_FINISH) begin
         state <= STATE_FINISH;
       end
     end

@@ -1,3 +1,6 @@
+# Not run since release 3.0, which carries the fix in the sources: make signoff runs this
+# configuration at commit 8bf5552.
+#
 # Release 2.2: the metal-only ECO on the routed database of release 2.1, which removes the
 # second script_done pulse on a stop in the finishing cycle. The design is the patched copy of
 # the sources. The synthesis netlist is release 2.1's with the fix's spare cells in it, which
