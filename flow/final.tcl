@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / double($micron * $micron)}]
 set summary [open $reports/final_summary.txt w]
 foreach corner $corners {
-    puts $summary "${corner}_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $summary "${corner}_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_corner $corner] max]]]"
 }
 puts $summary "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
