@@ -4,6 +4,7 @@ module script_engine_tb;
 
   localparam int FIFO_FLITS = 8;
   localparam int MEASURED_FLITS = 256;
+  localparam int SEED = 11;
 
   typedef enum int {
     DRAIN_ALWAYS,
@@ -40,11 +41,15 @@ module script_engine_tb;
   int            area_source [32];
   int            area_length [32];
   int            area_count [32];
+  int            area_gap [32];
   int            area_order [4][$];
   int            command_total;
+  string         case_name;
+  int            case_errors;
 
   // FIFO model
   drain_t        drain_mode;
+  logic          line_enable;
   int            occupancy;
   int            drain_timer;
   int            beat_expected;
@@ -54,9 +59,16 @@ module script_engine_tb;
   // payload parser
   int            tlp_area;
   int            tlp_dword;
+  string         tlp_name;
+  int            tail_area;
+  int            tail_dword;
+  string         tail_name;
   int            parsed [4];
-  int            order_index [4];
-  int            order_seen [4];
+  int            burst_area [4][$];
+  int            burst_tlps [4][$];
+  int            start_burst [4];
+  int            start_flit [4];
+  int            start_beat [4];
   bit            strict_order;
   int            nop_dwords;
   int            flits_seen;
@@ -110,14 +122,31 @@ module script_engine_tb;
     return {2'(opcode), 62'd0};
   endfunction
 
+  // the first few errors of every case are printed, so that each failing case shows up
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) begin
+    case_errors++;
+    if (case_errors <= 4) begin
       $display("ERROR at cycle %0d: %s", cycle, message);
     end
   endtask
 
-  // FIFO: room counts whole flits, and the line side drains them
+  task automatic fault(input string kind, input string detail);
+    fail($sformatf("%s, case %s: %s", kind, case_name, detail));
+  endtask
+
+  function automatic bit template_word(input logic [31:0] value);
+    return value[31:24] == 8'hA5 && value[7:0] == 8'h3C && value[23:16] < 8'd32 && value[15:8] < 8'd64;
+  endfunction
+
+  function automatic string place(input logic [31:0] value);
+    if (!template_word(value)) begin
+      return $sformatf("%08x", value);
+    end
+    return $sformatf("line %0d dword %0d", 8 * int'(value[23:16]) + int'(value[15:11]), int'(value[10:8]));
+  endfunction
+
+  // FIFO: room counts whole flits, and the line side drains them while line_enable (LINE_CONTROL.tx_enable) is set
   assign fifo_room = (occupancy < FIFO_FLITS) && !fifo_rst;
 
   always_ff @(posedge clk) begin
@@ -149,50 +178,105 @@ module script_engine_tb;
           drain_timer <= $urandom_range(0, 15);
         end
       endcase
-      occupancy <= occupancy + ((fifo_write && beat_expected == 7) ? 1 : 0) - (((drain_mode == DRAIN_ALWAYS || drain_timer == 0) && occupancy > 0) ? 1 : 0);
+      occupancy <= occupancy + ((fifo_write && beat_expected == 7) ? 1 : 0) - (((drain_mode == DRAIN_ALWAYS || drain_timer == 0) && occupancy > 0 && line_enable) ? 1 : 0);
     end
   end
 
-  // payload parser: every TLP dword checked against its template
-  task automatic parse_dword(input logic [31:0] value, input longint beat_cycle);
-    int area;
+  // payload parser: TLPs are framed by their headers and lengths, and every dword is checked
+  // against its template line and place
+  task automatic close_tlp();
     int source;
+    source = area_source[tlp_area];
+    parsed[source]++;
+    burst_tlps[source][burst_tlps[source].size() - 1]++;
+    tlp_area = -1;
+  endtask
+
+  // a TLP that has reached its length is kept as the tail until a dword shows that it does
+  // not run on, so that an overlong TLP is reported with its whole length
+  task automatic end_tail();
+    if (tail_area >= 0 && tail_dword != area_length[tail_area]) begin
+      fault("wrong length", $sformatf("%s has %0d dwords, expected %0d", tail_name, tail_dword, area_length[tail_area]));
+    end
+    tail_area = -1;
+  endtask
+
+  task automatic parse_dword(input logic [31:0] value, input int flit_dword);
+    int area;
+    int dword;
+    int source;
+    int burst;
+    int beat;
+    longint beat_cycle;
+    longint spacing;
+    area = int'(value[23:16]);
+    dword = int'(value[15:8]);
+    beat = flit_dword / 8;
+    beat_cycle = flit_start_cycle[flit_start_cycle.size() - 1] + longint'(beat);
+
+    if (tail_area >= 0) begin
+      if (template_word(value) && area == tail_area && dword == tail_dword) begin
+        tail_dword++;
+        return;
+      end
+      end_tail();
+    end
+
+    // a NOP or a header ends a TLP that is short
+    if (tlp_area >= 0 && (value == 32'd0 || (template_word(value) && dword == 0))) begin
+      fault("wrong length", $sformatf("%s has %0d dwords, expected %0d", tlp_name, tlp_dword, area_length[tlp_area]));
+      close_tlp();
+    end
+
     if (tlp_area < 0) begin
       if (value == 32'd0) begin
         nop_dwords++;
         return;
       end
-      area = int'(value[23:16]);
-      if (value[31:24] != 8'hA5 || value[7:0] != 8'h3C || value[15:8] != 8'd0 || area >= 32 || area_length[area] == 0) begin
-        fail($sformatf("bad TLP header %08x", value));
+      if (!template_word(value) || area_length[area] == 0) begin
+        fault("bad TLP header", $sformatf("%s where a TLP starts", place(value)));
         return;
       end
+      source = area_source[area];
+      if (burst_area[source].size() == 0 || burst_area[source][burst_area[source].size() - 1] != area) begin
+        burst_area[source].push_back(area);
+        burst_tlps[source].push_back(0);
+      end
+      burst = burst_area[source].size() - 1;
+      tlp_name = $sformatf("source %0d burst %0d TLP %0d", source, burst, burst_tlps[source][burst]);
+      if (dword != 0) begin
+        fault((dword < 8) ? "wrong dword" : "wrong template line", $sformatf("%s starts with %s, expected %s", tlp_name, place(value), place(template_dword(area, 0))));
+      end
+
+      // gap from the last TLP start of the same burst, in FIFO write cycles
+      if (start_burst[source] == burst && header_cycle[source].size() > 0) begin
+        spacing = beat_cycle - header_cycle[source][header_cycle[source].size() - 1];
+        if (spacing < area_gap[area]) begin
+          fault("gap not kept", $sformatf("%s starts %0d cycles after the last (flit %0d beat %0d, then flit %0d beat %0d), gap %0d",
+            tlp_name, spacing, start_flit[source], start_beat[source], flits_seen, beat, area_gap[area]));
+        end
+      end
+      start_burst[source] = burst;
+      start_flit[source] = flits_seen;
+      start_beat[source] = beat;
+      header_cycle[source].push_back(beat_cycle);
+      served.push_back(source);
       tlp_area = area;
       tlp_dword = 1;
-      header_cycle[area_source[area]].push_back(beat_cycle);
-      served.push_back(area_source[area]);
     end else begin
       checks++;
       if (value != template_dword(tlp_area, tlp_dword)) begin
-        fail($sformatf("area %0d dword %0d is %08x", tlp_area, tlp_dword, value));
+        fault((template_word(value) && area == tlp_area && dword / 8 == tlp_dword / 8) ? "wrong dword" : "wrong template line",
+          $sformatf("%s dword %0d is %s, expected %s", tlp_name, tlp_dword, place(value), place(template_dword(tlp_area, tlp_dword))));
       end
       tlp_dword++;
     end
+
     if (tlp_dword == area_length[tlp_area]) begin
-      source = area_source[tlp_area];
-      parsed[source]++;
-      if (strict_order) begin
-        if (order_index[source] >= area_order[source].size() || area_order[source][order_index[source]] != tlp_area) begin
-          fail($sformatf("source %0d sent area %0d out of order", source, tlp_area));
-        end else begin
-          order_seen[source]++;
-          if (order_seen[source] == area_count[tlp_area]) begin
-            order_index[source]++;
-            order_seen[source] = 0;
-          end
-        end
-      end
-      tlp_area = -1;
+      tail_area = tlp_area;
+      tail_dword = tlp_dword;
+      tail_name = tlp_name;
+      close_tlp();
     end
   endtask
 
@@ -215,7 +299,7 @@ module script_engine_tb;
         int nops_before;
         nops_before = nop_dwords;
         for (int dword = 0; dword < 59; dword++) begin
-          parse_dword(flit_payload[dword], flit_start_cycle[flit_start_cycle.size() - 1] + longint'(dword) / 8);
+          parse_dword(flit_payload[dword], dword);
         end
         nops_in_flit.push_back(nop_dwords - nops_before);
         flits_seen++;
@@ -226,6 +310,7 @@ module script_engine_tb;
     end
     if (fifo_rst) begin
       tlp_area = -1;
+      tail_area = -1;
     end
   end
 
@@ -262,21 +347,26 @@ module script_engine_tb;
     host_access(1'b1, 1'b1, address, {192'd0, command}, unused);
   endtask
 
-  task automatic clear_script();
+  task automatic clear_script(input string name);
+    case_name = name;
+    case_errors = 0;
     for (int area = 0; area < 32; area++) begin
       area_source[area] = 0;
       area_length[area] = 0;
       area_count[area] = 0;
+      area_gap[area] = 0;
     end
     for (int source = 0; source < 4; source++) begin
       area_order[source].delete();
       parsed[source] = 0;
-      order_index[source] = 0;
-      order_seen[source] = 0;
+      burst_area[source].delete();
+      burst_tlps[source].delete();
+      start_burst[source] = -1;
       header_cycle[source].delete();
     end
     command_total = 0;
     tlp_area = -1;
+    tail_area = -1;
     nop_dwords = 0;
     flits_seen = 0;
     flit_start_cycle.delete();
@@ -290,6 +380,7 @@ module script_engine_tb;
     area_source[area] = source;
     area_length[area] = (length < 3) ? 3 : (length > 64) ? 64 : length;
     area_count[area] = count;
+    area_gap[area] = gap;
     area_order[source].push_back(area);
     command_total += count;
     write_area(area);
@@ -315,8 +406,37 @@ module script_engine_tb;
     wait_cycles(4);
   endtask
 
+  // bursts of every source in command order, each with its whole count unless the script was cut
+  task automatic check_bursts(input bit complete);
+    int expected;
+    int seen;
+    for (int source = 0; source < 4; source++) begin
+      expected = area_order[source].size();
+      seen = burst_area[source].size();
+      for (int burst = 0; burst < expected || burst < seen; burst++) begin
+        if (burst >= seen) begin
+          if (complete) begin
+            fault("lost TLP", $sformatf("source %0d burst %0d (line %0d) has 0 TLPs, expected %0d", source, burst, 8 * area_order[source][burst], area_count[area_order[source][burst]]));
+          end
+          break;
+        end
+        if (burst >= expected || burst_area[source][burst] != area_order[source][burst]) begin
+          fault("TLP out of order", $sformatf("source %0d burst %0d is from line %0d, expected %s", source, burst, 8 * burst_area[source][burst],
+            (burst >= expected) ? "no more bursts" : $sformatf("line %0d", 8 * area_order[source][burst])));
+          break;
+        end
+        if (burst_tlps[source][burst] > area_count[burst_area[source][burst]] || (burst_tlps[source][burst] < area_count[burst_area[source][burst]] && (complete || burst < seen - 1))) begin
+          fault((burst_tlps[source][burst] < area_count[burst_area[source][burst]]) ? "lost TLP" : "extra TLP",
+            $sformatf("source %0d burst %0d has %0d TLPs, expected %0d", source, burst, burst_tlps[source][burst], area_count[burst_area[source][burst]]));
+        end
+      end
+    end
+  endtask
+
   task automatic check_counts(input string name, input int expected_drops);
     int written;
+    int commanded;
+    end_tail();
     written = 0;
     for (int source = 0; source < 4; source++) begin
       written += int'(tlp_counts[32*source +: 32]);
@@ -332,6 +452,20 @@ module script_engine_tb;
     end
     if (expected_drops >= 0 && written + int'(drop_count) != command_total) begin
       fail($sformatf("%s: %0d written and %0d dropped of %0d", name, written, drop_count, command_total));
+    end
+    if (expected_drops >= 0 && drop_count == 0) begin
+      for (int source = 0; source < 4; source++) begin
+        commanded = 0;
+        foreach (area_order[source][burst]) begin
+          commanded += area_count[area_order[source][burst]];
+        end
+        if (parsed[source] != commanded) begin
+          fault((parsed[source] < commanded) ? "lost TLP" : "extra TLP", $sformatf("source %0d sent %0d TLPs, its bursts hold %0d", source, parsed[source], commanded));
+        end
+      end
+    end
+    if (strict_order) begin
+      check_bursts(expected_drops >= 0 && drop_count == 0);
     end
     $display("%-12s %0d flits, %0d TLPs written, %0d dropped, %0d NOP dwords", name, flits_seen, written, drop_count, nop_dwords);
     if (tlp_area >= 0) begin
@@ -372,7 +506,7 @@ module script_engine_tb;
     int lengths [4];
     int count;
     lengths = '{length0, length1, length2, length3};
-    clear_script();
+    clear_script(name);
     drain_mode = DRAIN_ALWAYS;
     for (int source = 0; source < 4; source++) begin
       // enough TLPs for every source to stay busy past the measured flits
@@ -390,6 +524,23 @@ module script_engine_tb;
       end
     end
     check_counts(name, 0);
+  endtask
+
+  // the FIFO stops draining for a while, as with LINE_CONTROL.tx_enable at 0, and then drains
+  // at the line rate, so the packer keeps waiting for room at the start of flits
+  task automatic run_paused(input int last, input int pause_start, input int pause_length);
+    drain_mode = DRAIN_LINE;
+    fork
+      run_script(0, last, 20000 + pause_start + pause_length);
+      begin
+        wait_cycles(pause_start);
+        line_enable <= 1'b0;
+        wait_cycles(pause_length);
+        line_enable <= 1'b1;
+      end
+    join
+    drain_mode = DRAIN_ALWAYS;
+    check_counts(case_name, 0);
   endtask
 
   task automatic start_script(input int first, input int last);
@@ -423,8 +574,8 @@ module script_engine_tb;
     end
   endtask
 
-  task automatic short_script(input bit end_command);
-    clear_script();
+  task automatic short_script(input string name, input bit end_command);
+    clear_script(name);
     add_burst(0, 0, 28, 5, 40, 0);
     add_burst(1, 1, 29, 19, 12, 0);
     if (end_command) begin
@@ -447,7 +598,7 @@ module script_engine_tb;
     last = end_command ? 3 : 1;
 
     // ends by itself
-    short_script(end_command);
+    short_script(name, end_command);
     start_script(0, last);
     finish = 0;
     while (!script_done && finish < 20000) begin
@@ -465,7 +616,7 @@ module script_engine_tb;
     check_counts({name, " run"}, 0);
 
     // stopped in the finishing cycle
-    short_script(end_command);
+    short_script(name, end_command);
     start_script(0, last);
     wait_cycles(finish - 2);
     if (script_done || !script_running) begin
@@ -487,7 +638,7 @@ module script_engine_tb;
     check_counts({name, " stop"}, 0);
 
     // idle again, and a new start is taken
-    short_script(end_command);
+    short_script(name, end_command);
     start_script(0, last);
     finish = 0;
     while (!script_done && finish < 20000) begin
@@ -505,6 +656,10 @@ module script_engine_tb;
     logic [255:0] read_data;
     int lengths [11];
     longint spacing;
+    int count;
+    int length;
+    int gap;
+    int pause_length;
     lengths = '{3, 4, 5, 7, 8, 9, 16, 17, 33, 63, 64};
 
     cycle = 0;
@@ -513,6 +668,7 @@ module script_engine_tb;
     drain_mode = DRAIN_ALWAYS;
     drain_timer = 0;
     last_write_cycle = 0;
+    line_enable = 1'b1;
     rst = 1'b1;
     fifo_rst = 1'b0;
     script_start = 1'b0;
@@ -525,7 +681,7 @@ module script_engine_tb;
     mem_space = 1'b0;
     mem_address = 8'd0;
     mem_write_data = '0;
-    clear_script();
+    clear_script("reset");
     wait_cycles(5);
     rst <= 1'b0;
     wait_cycles(2);
@@ -549,7 +705,7 @@ module script_engine_tb;
     end
 
     // several bursts a source, lengths changing, clamped lengths, a zero count, barrier and end
-    clear_script();
+    clear_script("bursts");
     add_burst(0, 0, 0, 3, 40, 0);
     add_burst(1, 1, 1, 64, 12, 0);
     add_burst(2, 0, 2, 70, 9, 0);
@@ -567,7 +723,7 @@ module script_engine_tb;
     check_counts("bursts", 0);
 
     // wrap of the command address from 255 to 0
-    clear_script();
+    clear_script("wrap");
     add_burst(254, 0, 11, 6, 30, 0);
     add_burst(255, 1, 12, 10, 30, 0);
     add_burst(0, 2, 13, 3, 30, 0);
@@ -576,7 +732,7 @@ module script_engine_tb;
 
     // FIFO drained at the line rate and at random
     for (int mode = 1; mode < 3; mode++) begin
-      clear_script();
+      clear_script((mode == 1) ? "line drain" : "random drain");
       drain_mode = drain_t'(mode);
       add_burst(0, 0, 14, 3, 300, 0);
       add_burst(1, 1, 15, 13, 120, 0);
@@ -589,7 +745,7 @@ module script_engine_tb;
 
     // pacing: a lone source with a gap starts its TLPs exactly that far apart
     for (int trial = 0; trial < 3; trial++) begin
-      clear_script();
+      clear_script($sformatf("gap %0d", 5 + 7 * trial));
       add_burst(0, 2, 18, 3, 20, 5 + 7 * trial);
       run_script(0, 0, 20000);
       check_counts("gap", 0);
@@ -602,7 +758,7 @@ module script_engine_tb;
     end
 
     // stop: the TLPs begun are finished and the counts agree
-    clear_script();
+    clear_script("stop");
     drain_mode = DRAIN_LINE;
     add_burst(0, 0, 19, 21, 5000, 0);
     add_burst(1, 1, 20, 3, 5000, 0);
@@ -626,7 +782,7 @@ module script_engine_tb;
     stop_at_finish("end command", 1'b1);
 
     // loop until the loop bit is cleared
-    clear_script();
+    clear_script("loop");
     strict_order = 1'b0;
     add_burst(0, 0, 21, 11, 7, 0);
     add_burst(1, 3, 22, 4, 9, 0);
@@ -648,7 +804,7 @@ module script_engine_tb;
 
     // FIFO resets in the middle of flits: partial flits and the TLPs begun in them are dropped
     for (int trial = 0; trial < 6; trial++) begin
-      clear_script();
+      clear_script($sformatf("reset %0d", trial));
       strict_order = 1'b0;
       drain_mode = (trial % 2 == 0) ? DRAIN_LINE : DRAIN_RANDOM;
       add_burst(0, 0, 23, 3 + 13 * trial, 200, 0);
@@ -676,8 +832,61 @@ module script_engine_tb;
       drain_mode = DRAIN_ALWAYS;
     end
 
+    // last TLP of a burst picked while the packer waits for room, next burst longer
+    void'($urandom(SEED));
+    for (int trial = 0; trial < 16; trial++) begin
+      count = 67 + 8 * (trial % 4);
+      length = 3 + trial / 4;
+      pause_length = $urandom_range(100, 1500);
+      clear_script($sformatf("next burst after the last pick, count %0d length %0d pause %0d", count, length, pause_length));
+      add_burst(0, 3, 6, length, count, 0);
+      add_burst(1, 3, 7, 16, 3, 0);
+      run_paused(1, 0, pause_length);
+    end
+
+    // short paced burst of source 0, then a long one, with source 1 filling the flits
+    // the pause start is stepped one cycle at a time, because a pick meets a wait for room only
+    // in a window of a few cycles
+    for (int pause_start = 0; pause_start <= 200; pause_start++) begin
+      pause_length = $urandom_range(10, 400);
+      clear_script($sformatf("wait at a short burst's end, pause %0d at %0d", pause_length, pause_start));
+      add_burst(0, 0, 0, 3, 8, 19);
+      add_burst(1, 1, 2, 23, 40, 0);
+      add_burst(2, 0, 1, 23, 8, 13);
+      run_paused(2, pause_start, pause_length);
+    end
+
+    // long TLPs, the last one picked as the FIFO fills
+    for (length = 40; length <= 64; length++) begin
+      for (int extra = 1; extra <= 3; extra++) begin
+        count = 8 * 59 / length + extra;
+        clear_script($sformatf("template lines of a held TLP, length %0d count %0d", length, count));
+        add_burst(0, 1, 2, length, count, 0);
+        add_burst(1, 1, 3, 57, 1, 0);
+        run_paused(1, 0, 1500);
+      end
+    end
+
+    // four paced sources, source 0 ending a short burst next to source 2
+    for (int pause_start = 0; pause_start <= 300; pause_start++) begin
+      pause_length = $urandom_range(10, 600);
+      clear_script($sformatf("four sources with waits, pause %0d at %0d", pause_length, pause_start));
+      add_burst(0, 0, 0, 3, 12, 11);
+      add_burst(1, 2, 4, 25, 48, 2);
+      add_burst(2, 0, 1, 55, 7, 4);
+      add_burst(3, 3, 7, 52, 26, 9);
+      run_paused(3, pause_start, pause_length);
+    end
+
+    // pacing across the flit that waits for room
+    for (gap = 2; gap <= 14; gap++) begin
+      clear_script($sformatf("gap across a wait, gap %0d", gap));
+      add_burst(0, 3, 6, 3, 60, gap);
+      run_paused(0, 0, 2000);
+    end
+
     // a core reset in the middle of a script
-    clear_script();
+    clear_script("core reset");
     add_burst(0, 0, 27, 9, 1000, 0);
     script_first <= 8'd0;
     script_last <= 8'd0;
