@@ -10,6 +10,8 @@ module flit_packer (
   input  logic [3:0]        refill_request,
   output logic [3:0]        pick,
   output logic [3:0]        refill_grant,
+  output logic              advance,
+  output logic [3:0]        held_pick,
 
   // template store
   output logic              store_read,
@@ -31,7 +33,6 @@ module flit_packer (
   input  logic              test_enable
 );
 
-  logic             advance;
   logic             scheduler_busy;
 
   // S1 beat descriptor
@@ -97,6 +98,9 @@ module flit_packer (
 
   // beat 0 waits in the output register until the FIFO has room for the flit
   assign advance = !(out_valid && (out_index == 3'd0) && !fifo_room && !flush);
+
+  // S1 reads the picked sources' burst fields, so a source whose pick it holds keeps its burst
+  assign held_pick = (valid1 && !advance) ? pick1 : 4'd0;
 
   packer_scheduler u_scheduler (
     .clk(clk),

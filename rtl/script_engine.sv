@@ -81,6 +81,8 @@ module script_engine (
   logic [3:0]      source_load;
   logic            source_clear;
   logic [3:0]      source_pick;
+  logic [3:0]      held_pick;
+  logic            packer_advance;
   logic [3:0]      source_grant;
   logic [3:0]      source_offer;
   logic [3:0]      source_refill;
@@ -262,6 +264,8 @@ module script_engine (
       .load_gap(command_gap),
       .clear(source_clear),
       .pick(source_pick[source]),
+      .held_pick(held_pick[source]),
+      .advance(packer_advance),
       .refill_grant(source_grant[source]),
       .offer(source_offer[source]),
       .refill_request(source_refill[source]),
@@ -281,6 +285,8 @@ module script_engine (
     .refill_request(source_refill),
     .pick(source_pick),
     .refill_grant(source_grant),
+    .advance(packer_advance),
+    .held_pick(held_pick),
     .store_read(packer_read),
     .store_address(packer_address),
     .store_read_data(store_read_data),

@@ -12,6 +12,8 @@ module script_source (
 
   // packer side
   input  logic        pick,
+  input  logic        held_pick,
+  input  logic        advance,
   input  logic        refill_grant,
   output logic        offer,
   output logic        refill_request,
@@ -33,7 +35,7 @@ module script_source (
   // offer flags, from registers only so that the pick arrives last
   assign several_left = (remaining[15:1] != 15'd0);
   assign short_gap = (gap[11:1] == 11'd0);
-  assign gap_elapsing = (gap_count[11:1] == 11'd0);
+  assign gap_elapsing = (gap_count == 12'd0) || ((gap_count == 12'd1) && advance);
   assign refill_next = refill_request && !refill_grant;
 
   always_comb begin
@@ -71,10 +73,11 @@ module script_source (
         remaining <= remaining - 16'd1;
       end
 
-      // the gap runs from one TLP start to the next
+      // The gap runs from one TLP start to the next and counts only the cycles in which the
+      // packer advances, since beats reach the FIFO in those cycles alone.
       if (pick) begin
         gap_count <= short_gap ? 12'd0 : gap - 12'd1;
-      end else if (gap_count != 12'd0) begin
+      end else if (advance && (gap_count != 12'd0)) begin
         gap_count <= gap_count - 12'd1;
       end
 
@@ -86,7 +89,7 @@ module script_source (
     end
   end
 
-  assign idle = (remaining == 16'd0);
+  assign idle = (remaining == 16'd0) && !held_pick;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
