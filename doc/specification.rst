@@ -368,7 +368,12 @@ Script engine and flit packing
 
 The script engine issues the commands of the range in order (see :doc:`interface`). Each
 of four traffic sources runs one burst at a time: it offers a TLP when it has TLPs left
-and its gap since its last TLP start has passed. The packer takes whole TLPs from the
+and its gap since its last TLP start has passed. The gap counts only the cycles in which
+the packer advances, so it holds between TLP starts in the FIFO stream also across a flit
+that waits for FIFO room. A source is idle, and can take its next burst, once its last TLP
+has been picked and the packer's stage after the pick no longer holds that TLP. That stage
+reads the burst's length and template line, and holds while beat 0 of a flit waits for
+room, so every TLP is laid out with the fields of its own burst. The packer takes whole TLPs from the
 offering sources in round-robin order, starting after the source served last, and lays
 their dwords one after another into flit payloads of 59 dwords. A TLP may straddle two or
 more flits. A flit is started when at least one TLP is offered and the FIFO has room for a
@@ -389,16 +394,6 @@ The engine marks the end with a single-cycle ``script_done`` pulse to the decode
 one for every script, whether the script ends by itself or by a stop. This holds also for a
 stop that arrives in the cycle in which the script finishes, and such a stop must not change
 the state that the finishing step chose.
-
-Release 2.1's netlist still gives a second ``script_done`` pulse in the next cycle when the
-stop arrives in the finishing cycle, and the metal-only ECO of release 2.2 removes it. The
-ports show no difference. The decoder keeps one pending event, which a pulse sets and the
-sent record clears, and where both happen in one cycle the clear wins. The second pulse
-comes one cycle after the first, no later than the record can leave, so the two pulses give
-one event record. Both see the same ``EVENT_ENABLE``, because the earliest write to it after
-the stop, three words later in the same packet, takes effect only after the second pulse. A
-start cannot fall into the extra cycle either, since the decoder issues a start only once
-``SCRIPT_STATUS.running`` is 0.
 
 Resets
 ------

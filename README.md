@@ -17,11 +17,15 @@ between small units are approximate. The 162 spare-cell clusters are the short g
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are signed off. Release 2.2, a metal-only ECO on
-release 2.1's spare cells that removes the second `script_done` pulse, is the release being
-handed over. The
-[Integration notes](doc/integration.rst) describe the block as handed over, and the runs
-record [Releases](runs/releases.rst) gives each release's history.
+Releases 1.0 to 2.2 are signed off, and release 2.2 is the release handed over.
+Release 3.0 carries 2.2's `script_done` fix in the sources and mends the packer, so that a
+TLP held while the FIFO is full keeps its own burst's length and template lines and a
+source's gap holds across that wait (Specification, Script engine and flit packing). Its
+RTL passes the unit tests and the bench, and it is laid out afresh, but it is **not signed
+off**. The clean `make signoff` of 2c194cc stopped in `make check-clocks`, because the
+`pclk` capture insertion is 353.6 ps against 350 ps (runs record "Release 3.0"). The
+[Integration notes](doc/integration.rst) still describe release 2.2. The runs record
+[Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
 
@@ -29,29 +33,30 @@ Figures of 2.0 come from the clean `make signoff` of f55ea54 (runs record "Relea
 and those of 2.1 and 2.2 from the clean `make signoff` of db1702b (runs records "Release
 2.1" and "Release 2.2") and, for 2.2's sign-off figures, from its sign-off on that build
 after 66874b0, which the clean `make signoff` of ad59be0 repeated. Figures of releases 1.0 and 1.1 are in the runs record "Releases". Times are
-in ps. Figures that rest on the SRAM views or the stated macro power are estimates.
+in ps. Figures that rest on the SRAM views or the stated macro power are estimates. Figures of
+3.0 come from the clean `make signoff` of 2c194cc, which was not completed.
 
-| Target | Limit | 2.0 | 2.1 | 2.2 |
-|---|---|---|---|---|
-| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 |
-| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 |
-| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 |
-| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 |
-| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 |
-| SLVT share of cells | 25% | 0% | 0% | 0% |
-| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% |
-| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% |
-| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same |
-| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean |
-| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 |
-| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 |
-| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 |
-| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left |
-| Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | | | 0; 5 (masks M1 to M3, V1, V2) |
-| Synthesized cells | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) |
-| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% |
-| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 |
-| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met |
+| Target | Limit | 2.0 | 2.1 | 2.2 | 3.0 |
+|---|---|---|---|---|---|
+| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 | see runs record |
+| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 | 314.2 / **353.6** |
+| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 | 248.8 / 288.2 |
+| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 | 30.3 / 9.1 |
+| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 | not run |
+| SLVT share of cells | 25% | 0% | 0% | 0% | not run |
+| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% | not run |
+| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% | not run |
+| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same | not run |
+| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean | not run |
+| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 (bench runs of the same RTL) |
+| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 | not run |
+| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 | not run |
+| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left | not run |
+| Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | | | 0; 5 (masks M1 to M3, V1, V2) | none (new layout) |
+| Synthesized cells (estimate about 49,000 instances before scan; FAULT_SLOTS 8 of 8 to 24) | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) | 70,063 (synthesis log) |
+| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% | not run |
+| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | not run |
+| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met | not run |
 
 ## Closed and open
 
@@ -62,10 +67,20 @@ Closed:
 - the constraints of the three modes, the flow to GDS and the hand-off views
 - the project's own checks, clock gating with its proof and mutants, and the spare cells
   with their plan, review and check
-- the second `script_done` pulse, fixed in release 2.2 by a metal-only ECO
+- the second `script_done` pulse, fixed in release 2.2 by a metal-only ECO and in the
+  sources of release 3.0
+- the packer faults behind a full FIFO (release 3.0 RTL, unit test and bench), and CI on
+  the RTL that carries the fix
 
 Open:
 
+- Release 3.0 is not signed off: its `pclk` capture insertion is 353.6 ps over 350 ps, so
+  its clock tree must be rebuilt, and its own checks after `check-clocks`, its sign-off
+  with `--record` and its release run were not run to the end. The Integration notes and
+  the run records of its figures are not written.
+- The documents' gaps on replay rules, reset timing and host stream corners (full against
+  selective replay, the replay timer, Ack/Nak fields, reset widths, line space after a core
+  reset) are not closed.
 - The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
   pclk capture insertion is 6.0 ps under its limit.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
@@ -88,7 +103,9 @@ release run passed.
 | 1.1 | 60b6adf | `make signoff-eco` | clean run of cd50803 (PASS, 28), release run (PASS, 30) |
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
-| 2.2 | ad59be0 | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
+| 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
+
+| 3.0 | 2c194cc | `make signoff` | not signed off (`check-clocks` fails) |
 
 ## Building and testing
 
