@@ -50,5 +50,9 @@ placement of the same tree lands 3.6 ps over it. Release 3.0 is therefore not si
 The clock tree stage must shorten the ``pclk`` tree (its latest sinks are the replay
 store's lane banks) before the sign-off can be run again. The own checks after
 ``check-clocks``, the sign-off with ``--record`` and the release run were not completed.
-A sign-off run on that build was started by hand to read the remaining checks; its
-verdict is not recorded here.
+A sign-off run without ``--record`` on that build (``signoff run signoff/flit_dll.toml -j 8``)
+had passed 23 checks when this record was written (lock, design, bench, coverage, mutants,
+gatesim, equiv, rtl, slack, electrical, power, ir, drc, lvs and others), with no check
+failed and no verdict yet. Its mutants check passed but left a control mutant alive in
+the new gap logic (``(gap_count == 12'd1) && advance`` inverted in source 3), which needs
+a better test. The figures of this run are not in the README.
