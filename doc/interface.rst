@@ -158,8 +158,10 @@ counted on ``pipe_rx_valid``. A ``pipe_rx_flit_start`` before beat 7 of the curr
 drops the partial flit, which then appears nowhere (neither on the trace nor in a
 counter), and starts a new one. Beats received without a preceding flit start are
 ignored. While ``pipe_phy_ready`` is low or the line domain is in reset, received beats
-are ignored, and a flit that ``pipe_phy_ready`` interrupts is dropped. A flit type other
-than payload (0x01) is handled as an idle flit.
+are ignored, and a flit during which ``pipe_phy_ready`` is low in any cycle, between beats
+too, is dropped. Beats sampled at the first two pclk edges after ``pclk_rst_n`` rises are
+ignored, and beats from the third edge on are received. A flit type other than payload
+(0x01) is handled as an idle flit.
 
 Receive trace
 -------------
@@ -199,7 +201,8 @@ Trace tag
      - The CRC check failed after correction, or the flit was uncorrectable.
    * - 17
      - seq_error
-     - A good payload flit whose sequence number is ahead of the expected one.
+     - A good payload flit whose sequence number is ahead of the expected one (see
+       :doc:`specification`, Receive path).
    * - 18
      - duplicate
      - A good payload flit whose sequence number is behind the expected one.
@@ -229,6 +232,7 @@ Request header
    * - 59:56
      - space
      - 0 core registers, 1 template store, 2 command list, 3 line registers, 4 fault slots.
+       Spaces 5 to 15 have no words.
    * - 55:48
      - length
      - Number of words minus one (1 to 256 words).
@@ -241,9 +245,11 @@ Request header
 
 A write request is the header followed by length + 1 data words. A read request is the
 header alone. If a new first word arrives before a write's data words are complete, the
-words already received are written, the response has status TRUNCATED, and the new word
-starts the next packet. A word without the first flag where a header is expected is
-discarded; this is how the decoder finds the next packet start after a core reset.
+new word starts the next packet. The words already received are written, except those of
+a template line that the cut leaves incomplete, which fail as PARTIAL_LINE and are not
+written. The response has the status of the first failing word, or TRUNCATED when no word
+failed. A word without the first flag where a header is expected is discarded; this is how
+the decoder finds the next packet start after a core reset.
 
 Response header and event record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,9 +286,12 @@ read response always has length + 1 data words; when the status is not OK they a
 For a line or fault space read the header leaves before the words are fetched, so if the
 line side goes down part way through, the header says OK and the remaining words are zero.
 The status of a packet is that of its first failing word, and a failing word is not
-written. A BAD_OPCODE response is a write response (opcode 8) with length 0 and no data,
-and the rest of the packet is discarded. Where one word fails several ways, BAD_ADDRESS
-wins over BUSY, then LINE_DOWN, then PARTIAL_LINE.
+written. A read that runs past the end of its space is answered BAD_ADDRESS as a whole. A
+BAD_OPCODE response is a write response (opcode 8) with length 0 and no data, and the rest
+of the packet is discarded. Where one word fails several ways, BAD_ADDRESS wins over BUSY,
+then LINE_DOWN, then PARTIAL_LINE (a word of a line that a write starts or ends inside, or
+that a new first word cuts short). TRUNCATED is given only to a cut packet in which no
+word failed.
 
 Spaces and their rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +305,7 @@ Spaces and their rules
      - Rules
    * - core registers
      - 0 to 11
-     - `Core registers`_. Other addresses: BAD_ADDRESS.
+     - `Core registers`_.
    * - template store
      - 0 to 1023
      - 256 lines of 256 bits, four words a line, word 4l + j in bits 64j+63 to 64j of line
@@ -309,13 +318,16 @@ Spaces and their rules
    * - line registers
      - 0 to 20 (7 reads 0)
      - `Line registers`_, reached through the clock-domain bridge. LINE_DOWN while the
-       line side is in reset. Other addresses: BAD_ADDRESS.
+       line side is in reset, and after a reset of either domain until the bridge has
+       restarted, at most 24 pclk cycles after ``core_rst_n`` rises or 14 after
+       ``pclk_rst_n`` rises.
    * - fault slots
      - 0 to 2 x FAULT_SLOTS - 1
      - `Fault slots`_, through the bridge. LINE_DOWN as above.
 
 BUSY, LINE_DOWN and BAD_ADDRESS are decided word by word, so a packet can fail part way:
-the words before the first failing one are written.
+the words before the first failing one are written. Every word past the end of its space,
+and every word of spaces 5 to 15, fails with BAD_ADDRESS.
 
 A host access meets traffic only on the template store and command list, which the
 script engine reads while it runs, and on the line registers, which the line side updates
@@ -348,7 +360,8 @@ to 0 unless stated.
      - ``SCRIPT_CONTROL``
      - RW
      - [0] start: writing 1 starts the script at ``SCRIPT_RANGE.first`` (ignored while
-       running). [1] stop: writing 1 stops the script after the TLPs in progress. [2] loop:
+       running). [1] stop: writing 1 stops the script after the TLPs in progress. A stop
+       while no script runs is ignored, also in the write that starts one. [2] loop:
        after the last command the script starts again at first. Bits 0 and 1 read 0.
    * - 2
      - ``SCRIPT_RANGE``
@@ -412,7 +425,8 @@ The script engine issues the commands from ``SCRIPT_RANGE.first`` to
        (above).
    * - 44:29
      - count
-     - Burst: number of TLPs. A count of 0 issues nothing.
+     - Burst: number of TLPs. A count of 0 issues nothing and does not wait for its
+       source.
    * - 28:17
      - gap
      - Burst: least number of core cycles from the start of one TLP of this source to the
@@ -423,9 +437,9 @@ The script engine issues the commands from ``SCRIPT_RANGE.first`` to
 
 A burst is handed to its source when the source is idle; until then the script waits.
 Dword j of every TLP of the burst is dword j mod 8 (bits 32(j mod 8)+31 to 32(j mod 8)) of
-template line template + j div 8. The templates are not interpreted, except that a
-well-formed TLP starts with a non-zero dword: a zero dword between TLPs is a NOP (see
-flit packing in :doc:`specification`).
+template line template + j div 8, modulo 256. The templates are not interpreted, except
+that a well-formed TLP starts with a non-zero dword: a zero dword between TLPs is a NOP
+(see flit packing in :doc:`specification`).
 
 Line registers
 --------------
@@ -448,7 +462,12 @@ Line registers
    * - 1
      - ``REPLAY_TIMEOUT``
      - RW
-     - [15:0] replay timer in pclk cycles, resets to 1024. 0 turns the timer off.
+     - [15:0] replay timeout in pclk cycles, resets to 1024. The timer counts pclk cycles
+       while flits are outstanding and no replay is requested or under way, and is held at
+       0 otherwise. It restarts from 0 when an Ack/Nak field releases flits, and expires
+       when the count reaches ``REPLAY_TIMEOUT``, at once if ``REPLAY_TIMEOUT`` is lowered
+       below the count. 0 turns the timer off, and a lost NAK is then recovered only by
+       ``force_replay``, because the receiver sends no second NAK.
    * - 2
      - ``TX_STATUS``
      - RO
@@ -478,7 +497,8 @@ Line registers
      - 32-bit event counters, cleared by any write: 8 ``TX_FLITS``, 9 ``TX_SCRIPTED``,
        10 ``TX_REPLAYED``, 11 ``TX_IDLE``, 12 ``RX_FLITS``, 13 ``RX_CORRECTED``,
        14 ``RX_UNCORRECTABLE``, 15 ``RX_CRC_ERRORS``, 16 ``RX_SEQ_ERRORS``, 17 ``RX_NAKS``
-       (NAKs of either kind received), 18 ``REPLAY_TIMEOUTS``, 19 ``RX_DUPLICATES``.
+       (NAKs of either kind received), 18 ``REPLAY_TIMEOUTS`` (timer expiries, each of
+       which requests a full replay), 19 ``RX_DUPLICATES``.
    * - 20
      - ``FLIT_INDEX``
      - RO
@@ -489,7 +509,9 @@ reloads the live slot from the shadow at the next flit boundary and clears its f
 then, so on a quiet line ``FAULT_FIRED`` keeps the old bit until the next flit starts. A
 re-arm of a slot whose last match is still in the transmit pipeline waits one more flit
 boundary, so a flit's pattern never changes while it is being applied. ``FAULT_ARM``
-reads a slot as armed from the arm write on.
+reads a slot as armed from the arm write on. A disarm also cancels an arm still waiting
+for its flit boundary. The disarm itself leaves ``FAULT_FIRED`` as it was, but an arm whose
+boundary falls in the cycle of the disarm or earlier has already cleared the bit.
 
 Fault slots
 -----------
@@ -522,6 +544,8 @@ at addresses 2s and 2s + 1. Both are shadow registers: reading returns the shado
    * - word 1, 63:0
      - pattern
      - XOR pattern.
+
+Unused bits of word 0 read 0 and are ignored on write.
 
 A scripted flit gets its index when it is first sent: the index counts scripted flits
 from 0 after a line reset or ``LINE_CONTROL.index_clear``, and wraps at 65536. A replay,
@@ -570,6 +594,9 @@ Requests that meet
    * - A NAK received during a replay
      - The rest of the replay is cancelled. The new replay starts at the next flit
        boundary. The flit on the line is completed.
+   * - A full and a selective replay request
+     - The later one stands, see :doc:`specification` (Next-flit choice). The flit on the
+       line is completed.
    * - Ack and NAK in one flit
      - A flit carries one field. NAK(S) also acknowledges every flit up to S.
    * - Two fault slots on one flit and beat

@@ -85,8 +85,8 @@ The FIFO can be empty at any step, and an idle flit can be sent at any step with
 replay due. The line to the partner delivers flits in order, corrupts or loses any of
 them, and the line back loses Ack/Nak fields, which also stands for a corrupted flit
 whose field is not used. The replay timer may expire at any step while a flit is
-outstanding. The properties therefore hold for any timeout value, including one shorter
-than the round trip.
+outstanding. The properties therefore hold for any nonzero timeout value, including one
+shorter than the round trip.
 
 The partner's receiver is modelled in both configurations (NAK and selective NAK). It
 keeps one Ack/Nak field waiting to be sent. A pending NAK is never replaced by an ACK of
@@ -124,9 +124,11 @@ a flit chosen in cycle c is written at edge c+3+k.
 
 An Ack/Nak input is at least 8 cycles after the one before. It can acknowledge a flit
 only after the flit's first transmission has left the line, which may be before the
-flit's last two beats are written. Its release takes effect at the edge after the
-choice of the same cycle, so the choice can start a flit that the same cycle releases.
-That flit is completed on the line.
+flit's last two beats are written. The model applies every field at the edge after the
+choice of its cycle. This is the design's timing for an Ack, so the choice can start a
+flit that an Ack of the same cycle releases, and that flit is completed on the line. The
+design applies a NAK, and a selective NAK whose flit is outstanding, in the choice of its
+own cycle, so a NAK of the model stands for one that reaches the design a cycle later.
 
 The model keeps the sequencer's tables (oldest sequence number and slot, next sequence
 number and slot, count, replay pointer and end, pending replay kind and selective
@@ -165,8 +167,7 @@ The models had to fix the following points, which the protocol as written leaves
    * - Point
      - Rule
    * - E-1 when E is 1
-     - The predecessor of 1 is 1023. After reset and after every wrap the receiver sends
-       ACK(1023) or NAK(1023).
+     - The predecessor of 1 is 1023. An Ack or NAK sent while E is 1 names 1023.
    * - Window distance
      - Every distance between sequence numbers is taken modulo 1023, never as a 10-bit
        difference. This applies to the ``[oldest-1, newest]`` check, the release count and

@@ -158,11 +158,21 @@ compare included:
 
 1. full replay, in progress or requested (by a NAK, the replay timer or
    ``LINE_CONTROL.force_replay``)
-2. selective replay, requested by a selective NAK
+2. selective replay, requested by a selective NAK whose flit is outstanding
 3. a scripted flit from the FIFO, if one is complete there and fewer than 128 flits are
    outstanding
 4. an idle flit, if the receiver has a new Ack or a NAK waiting to be sent
 5. nothing: the transmitter is quiet and the choice is made again next cycle
+
+A full and a selective replay request replace each other, and the later one stands. A NAK
+or ``force_replay`` cancels a pending selective replay, and a selective NAK whose flit is
+outstanding cancels a full replay that is requested or under way, one requested by
+``force_replay`` or the timer included. When both are requested in one cycle, the full
+replay stands. The flit on the line is completed in every case.
+
+A NAK, and a selective NAK whose flit is outstanding, act in the choice of their own
+cycle, so that a replay can start in that cycle. Every other field, an Ack or a selective
+NAK whose flit is not outstanding, acts at the edge after the choice.
 
 Every flit carries the receiver's current Ack/Nak field, so a payload flit repeats the
 standing Ack until the field changes. An idle flit is sent only for a field that has not
@@ -356,11 +366,18 @@ trace, corrected, eight in consecutive cycles.
 
 A flit is good when no interleave is uncorrectable and the CRC of the corrected bytes 0 to
 241 equals the corrected bytes 242 to 249. Only a good flit's Ack/Nak field is used. A
-good payload flit is accepted when its sequence number is the expected one, dropped as a
-duplicate when it is behind, and counted as a sequence error when it is ahead. The
-receiver's answer (Ack, NAK or selective NAK, and when each is sent) is in
-:doc:`replay_model`. The cost of such recovery on a real link, and why an exerciser must
-provoke it, is discussed in "The Impact of Bit Errors in PCI Express Links: The Painful
+good payload flit is accepted when its sequence number is the expected one (E), dropped as
+a duplicate when it is behind, and counted as a sequence error when it is ahead. A flit 1
+to 512 numbers before E is behind, and one 1 to 510 numbers after E is ahead.
+
+After a line reset the Ack/Nak field to send is none with sequence 0 until a flit is
+accepted, apart from the one flit of a NAK. After its one flit a NAK gives way to ACK(E-1),
+or to none with sequence 0 while no flit has been accepted since the line reset. A
+duplicate makes the receiver send its field again. The rest of the receiver's answer
+(Ack, NAK or selective NAK, and when each is sent) is in :doc:`replay_model`.
+
+The cost of such recovery on a real link, and why an exerciser must provoke it, is
+discussed in "The Impact of Bit Errors in PCI Express Links: The Painful
 Realities of Low-Probability Events", in its paragraphs on data link layer NAKs and replay.
 
 Script engine and flit packing
@@ -404,6 +421,12 @@ flops have none. Data registers that a reset valid bit qualifies (pipeline beats
 FEC accumulators, the trace delay line) have no reset, and no output reads them before
 their valid bit is set.
 In test mode the synchronized resets are taken from the reset pins directly.
+
+Each reset pin must be held low for at least four cycles of its clock. A reset acts at the
+third edge of its clock after the pin falls, or at the fourth when the synchronizer takes
+the fall an edge late, so it has acted before the pin rises. Until a core reset acts,
+``host_in_ready`` can still be high, and a request not answered by then gets no response,
+including one whose header is taken at that edge.
 
 ``tx_fifo`` and ``cfg_bridge`` span both domains and are reset as one unit by
 ``link_reset``. A reset of either domain raises that side's flag, and each side
