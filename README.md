@@ -78,9 +78,6 @@ Open:
   its clock tree must be rebuilt, and its own checks after `check-clocks`, its sign-off
   with `--record` and its release run were not run to the end. The Integration notes and
   the run records of its figures are not written.
-- The documents' gaps on replay rules, reset timing and host stream corners (full against
-  selective replay, the replay timer, Ack/Nak fields, reset widths, line space after a core
-  reset) are not closed.
 - The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
   pclk capture insertion is 6.0 ps under its limit.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
