@@ -82,6 +82,9 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_roots {core_clk u_occ_core pclk u_occ_pclk}
 set insertion_limit 350
 set skew_limit 80
+# four fifths of sign-off's clock-pin slew limit (60 ps). At the libraries' own aim (37.5 ps)
+# the pclk tree had a seventh level and its capture insertion reached 353.6 ps.
+set clock_slew_aim 48
 
 # repair after the tree, at both corners
 set setup_margin 10
