@@ -175,9 +175,8 @@ $(foreach occ,$(DFT_OCCS),$(foreach corner,$(CORNERS),$(eval $(call dft_capture_
 # because at the slow corner its enable settles after the clock has fallen, and it passes there.
 # Then a list of flops with checks off that names a flop the netlist lacks, an SDF whose setup
 # limit on one OCC flop is 10 ns, and the report of that run with a line that cannot be read.
-# Last, for the capture bench, the OCC giving three pulses at zero delay, a list of unknown
-# sources without the group sram against a zero-delay run whose SRAM read data is unknown, and an
-# SDF in which the enable of one pclk clock gate comes a whole period late, so that the bank
+# Last, for the capture bench, the OCC giving three pulses at zero delay, a zero-delay run in
+# which one bit that no group masks is unknown, and an SDF in which the enable of one pclk clock gate comes a whole period late, so that the bank
 # misses the second capture pulse. The gate is one whose enable rises between the pulses in the
 # zero-delay capture, since a late clock at the gate itself would break the shift as well.
 dft-cases: dft-netlist dft-capture-core-zero dft-capture-pclk-zero $(DFT_SDF_slow) $(DFT_SDF_fast)
@@ -240,10 +239,9 @@ dft-cases: dft-netlist dft-capture-core-zero dft-capture-pclk-zero $(DFT_SDF_slo
 	$(call dft_case,capture_tb,case_capture_three,$(SIMULATE_ZERO_DELAY) +occ=core $$(cat $(DFT)/netlist/chains.plusargs) \
 		+captured=$(DFT)/case_capture_three.txt,CAPTURE FAIL 3 pulses of core_clk_occ)
 	@mkdir -p $(DFT)/case_masks
-	grep -v '^sram ' $(DFT_MASKS) > $(DFT)/case_masks/masks.txt
-	cp $(DFT)/capture_core_zero_sram.txt $(DFT)/case_masks/run.txt
-	for group in $(filter-out sram,$(DFT_UNKNOWN)); do cp $(DFT)/capture_core_zero_$$group.txt $(DFT)/case_masks/run_$$group.txt; done
-	! python3 scripts/capture.py masks $(DFT_DESCRIPTION) $(DFT)/netlist/capture_banks.txt $(DFT)/case_masks/masks.txt core \
+	python3 tests/cases/dft/unknown_bit.py $(DFT_DESCRIPTION) core_clk $(DFT)/capture_core_zero $(DFT)/case_masks/run.txt $(DFT_UNKNOWN)
+	for group in $(DFT_UNKNOWN); do cp $(DFT)/capture_core_zero_$$group.txt $(DFT)/case_masks/run_$$group.txt; done
+	! python3 scripts/capture.py masks $(DFT_DESCRIPTION) $(DFT)/netlist/capture_banks.txt $(DFT_MASKS) core \
 		$(DFT)/case_masks/run $(DFT)/case_masks/masked.txt > $(DFT)/case_masks.log 2>&1
 	@grep -q 'MASK FAIL .* no group masks it' $(DFT)/case_masks.log || { cat $(DFT)/case_masks.log; exit 1; }
 	@echo "case_masks failed as expected: $$(grep -m 1 'no group masks it' $(DFT)/case_masks.log)"
