@@ -351,17 +351,19 @@ equiv-paired-cases:
 
 .PHONY: index-mutants equiv-paired-cases
 
-# Clock gating keeps every register's function: the RTL and that of release 1.1, each
-# synthesized with the gates replaced by a stand-in that passes the clock, are proved equal
-# register by register. Each gated block loads only under its gate's enable, so a cycle
+# Clock gating keeps every register's function: the RTL and that of release 1.1 with the later
+# functional fixes, each synthesized with the gates replaced by a stand-in that passes the clock,
+# are proved equal register by register. Each gated block loads only under its gate's enable, so a cycle
 # in which a gate is shut but release 1.1 would change one of its registers fails the proof.
 GATING = build/gating
 GATING_RELEASE = 3a18483
 GATING_STANDIN = tests/cases/gating/clock_gate_open.sv
+GATING_FIXES = tests/cases/gating/release_fixes.patch
 
-$(GATING)/release/rtl.done:
+$(GATING)/release/rtl.done: $(GATING_FIXES)
 	rm -rf $(GATING)/release && mkdir -p $(GATING)/release
 	git archive $(GATING_RELEASE) rtl design.json | tar -x -C $(GATING)/release
+	patch -s -p1 -d $(GATING)/release < $(GATING_FIXES)
 	touch $@
 
 $(GATING)/%/1_synth.v: $(GATING)/release/rtl.done $(RTL_FILES) $(GATING_STANDIN) tools/synth.tcl
