@@ -21,6 +21,8 @@ MUTANTS = [
     ("running flag kept when a script ends", "script_engine.sv",
      "            script_running <= 1'b0;\n            script_done <= 1'b1;\n",
      "            script_running <= 1'b1;\n            script_done <= 1'b1;\n", "script_engine"),
+    ("gap's last-cycle term inverted, so a source offers before its gap ends (script_source.sv:38)", "script_source.sv",
+     "((gap_count == 12'd1) && advance);", "!((gap_count == 12'd1) && advance);", "script_engine"),
 ]
 
 # proof, the mutants it covers, and the broken copy on which it must fail. The running flag
