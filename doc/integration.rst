@@ -12,49 +12,35 @@ handed over once it signs off in the func, shift and capture modes.
    :widths: 25 75
 
    * - Release
-     - 2.2, a metal-only ECO on the routed database of release 2.1
+     - 3.0, a new layout from synthesis of RTL that carries release 2.2's ``script_done``
+       fix and the packer mend of release 3.0 (Specification, Script engine and flit
+       packing)
    * - Commit
-     - ad59be0, where release 2.2's sign-off figures are committed
-   * - Sign-off runs
-     - Clean ``make signoff`` of db1702b, which builds both layouts and runs both sign-off
-       configurations. ``flit_dll`` (release 2.1) gave SIGNOFF PASS with 29 checks passed
-       and every own check passing (runs record "Release 2.1"). Every own check of the ECO
-       layout passed as well. ``flit_dll_metal`` (release 2.2) gave SIGNOFF FAIL with 29
-       checks passed, on ``equiv`` alone, which left the next states of 64 receive CRC
-       registers (``u_rx_line.crc_term``) undecided against a fresh synthesis of the
-       patched RTL. With release 2.1's synthesis and the fix's spare cells as its synthesis
-       netlist (66874b0), ``flit_dll_metal`` gave SIGNOFF PASS with 30 checks passed on the
-       same build, the frozen check (18 items) among them (runs record "Release 2.2"). A
-       clean ``make signoff`` of ad59be0 gave SIGNOFF PASS for both configurations in one
-       run, with every own check passing and the same recorded figures.
-   * - Release runs
-     - Release 2.1: ``signoff run signoff/flit_dll.toml --release`` on the build of
-       db1702b, at 1e3e0c2, SIGNOFF PASS with 30 checks passed, the lock and the record
-       (18 of 18) among them. Release 2.2: ``signoff run signoff/flit_dll_metal.toml
-       --release`` on the same build at ad59be0, SIGNOFF PASS with 31 checks passed, the
-       lock, the frozen check and the record (18 of 18) among them.
+     - 8bf7b9a
+   * - Sign-off run
+     - Clean ``make signoff`` of 8bf7b9a in a fresh clone with an empty build folder and 8
+       threads (``make FLOW_THREADS=8 signoff``). It built the layout to GDS and the
+       views, passed every own check and then ran ``signoff run signoff/flit_dll.toml -j 8
+       --record``, which gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
+       antenna, levels, faults and record).
+   * - Release run
+     - The release run is to follow.
    * - Views
-     - ``make eco-views``, from the final database of the ECO layout
+     - ``make views``, from the final database of the layout
 
-The figures below come from the clean ``make signoff`` of db1702b, and release 2.2's
-sign-off figures from its sign-off on that build after 66874b0. Release 2.2 keeps every
-cell, the clock trees, the pins and the power grid of release 2.1 and changes five nets on
-M1 to M3, so the figures of the trees, the scan chains, the pins and the grid are the same
-for both layouts, and the project's own checks gave the same numbers on each. Timing,
-power and static drop are given from release 2.1's sign-off, and the tables that give them
-say so. The sign-off of release 2.2 in the same run printed the same slacks and power as
-2.1's to the recorded precision.
+Every figure below comes from the clean ``make signoff`` of 8bf7b9a. The figures of the
+layout, the views and the project's own checks are read from its log and build folder, and
+those of timing, power and static drop from its sign-off (``build/signoff/full``). Release
+3.0 is laid out afresh, so none of them carries over from releases 2.1 and 2.2.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes the views of release 2.2 to ``build/eco/flow/views`` from the
-final database of the ECO layout, and ``make views`` writes those of release 2.1 to
-``build/flow/views``. They are built again with each layout and are not committed. In the
-clean run of db1702b every view in the table was written for both layouts, each
-stand-alone SDC was read back, and the fast timing model of each mode was checked to be
-faster than its slow one. The folder also holds the logs and intermediate constraint files
-of these steps, which are not views.
+``make views`` writes the views to ``build/flow/views`` from the final database of the
+layout. They are built again with each layout and are not committed. In the clean run of
+8bf7b9a every view in the table was written, each stand-alone SDC was read back, and the
+fast timing model of each mode was checked to be faster than its slow one. The folder also
+holds the logs and intermediate constraint files of these steps, which are not views.
 
 .. list-table::
    :header-rows: 1
@@ -91,12 +77,10 @@ The timing models are written from the SDC of their mode without its
 ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
 model. The SRAM layouts must be merged into the chip's GDS separately.
 
-The outline, every pin's shape, layer and place, and the pin order are fixed.
-``make check-pins`` holds the LEF and ``flit_dll.pins`` to the committed pin placement,
-and all 2,859 items passed on both layouts in the clean run of db1702b. The LEF and
-``flit_dll.pins`` of release 2.2 are equal byte for byte to those of releases 2.1 and 2.0,
-and ``flit_dll.pins`` is equal byte for byte to the file from which that placement was
-generated.
+The outline, every pin's shape, layer and place, and the pin order are fixed. ``make
+check-pins`` holds the LEF and ``flit_dll.pins`` to the committed pin placement, and all
+2,859 items passed in the clean run of 8bf7b9a. ``flit_dll.pins`` is equal byte for byte
+to the file from which that placement was generated (``flow/release-1.1/flit_dll.pins``).
 
 ``flit_dll.pins`` begins with a header line. Each further line holds the pin, its edge, its
 layer and the x and y of the pin in um, separated by tabs. The pins are listed edge by edge
@@ -107,15 +91,10 @@ mode. Every port budget that the constraints count from the clock tree is writte
 number in ps, taken from the clock arrival at the slow corner of the register whose
 arrival lies nearest the mean of its domain. Each file is read back into a session of the
 final netlist alone, where it must give the clocks and port delays of the session that
-wrote it (336 input and 609 output ports in every mode, on both layouts of the clean run of
-db1702b). Because the numbers follow the tree, the files must be written again whenever the
-tree changes.
-
-The SDCs of release 2.2 were written again from its own database. The tree is unchanged
-and its insertion and skew agree with release 2.1's to 0.1 ps, but other registers came
-out nearest the mean, so the port delays differ from release 2.1's by up to 7.5 ps on
-``pclk`` and 3.0 ps on ``core_clk``. The SDCs and timing models of 2.2 must therefore be
-used together and not mixed with those of 2.1.
+wrote it (336 input and 609 output ports in every mode in the clean run of 8bf7b9a).
+Because the numbers follow the tree, the files must be written again whenever the tree
+changes. Release 3.0 has trees of its own, so its SDCs and timing models must be used
+together and not mixed with those of an earlier release.
 
 Each SDF entry gives the early and the late delay as the minimum and maximum of its triple,
 with a time scale of 1 ps and ``.`` as the hierarchy divider.
@@ -142,10 +121,12 @@ The 49 clock gates (Specification, Clock gating) sit between an OCC output and t
 banks, 41 in the ``pclk`` domain and 8 in the ``core_clk`` domain. Each is an ICGx8DC
 placed at the centroid of its bank, and it drives its bank's leaf buffers directly, so a
 gated branch is the gate and one leaf buffer. The tree brings gated and ungated registers
-to the same insertion delay, so each gate's clock pin is reached about 80 ps before its
-registers. The trees hold 632 clock buffers in both layouts, and no spare cell is a sink.
+to the same insertion delay, so each gate's clock pin is reached earlier than its
+registers by the delay of the gate and its leaf buffer (61 ps for the script engine's
+counter gate at the slow corner in sign-off). The trees hold 598 clock buffers, and no
+spare cell is a sink.
 
-.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` on releases 2.1 and 2.2 in the clean run of db1702b (equal on both)
+.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in the clean run of 8bf7b9a
    :header-rows: 1
    :widths: 11 17 10 13 11 13 25
 
@@ -159,30 +140,30 @@ registers. The trees hold 632 clock buffers in both layouts, and no spare cell i
    * - func
      - ``core_clk``
      - 4,337
-     - 250.8
-     - 10.6
-     - 10.6
-     - ``u_cfg_decoder.bridge_write_data[9]``
+     - 260.4
+     - 26.0
+     - 26.0
+     - ``u_script_engine.u_flit_packer.first_line[840]``
    * - func
      - ``pclk``
      - 9,348
-     - 303.6
-     - 17.9
-     - 17.1
-     - ``u_tx_line.u_fault_inject.live[126]``, behind a fault slot gate
+     - 304.5
+     - 29.1
+     - 24.9
+     - ``u_tx_fifo.u_bank0.u_macro``, read clock
    * - capture
      - ``core_clk_occ``
      - 4,337
-     - 290.1
-     - 10.6
-     - 10.6
+     - 299.9
+     - 26.0
+     - 26.0
      - as in func
    * - capture
      - ``pclk_occ``
      - 9,348
-     - 344.0
-     - 17.9
-     - 17.1
+     - 343.5
+     - 29.1
+     - 24.9
      - as in func
    * - shift
      - ``scan_clk``
@@ -197,20 +178,24 @@ and any clock gate included. The skew is the spread of the midpoints between ear
 late arrival over the registers and the SRAM clock pins, gated and ungated alike. The
 specification's limits are 350 ps and 80 ps per domain in func and capture. Capture takes
 the longer way through the OCC (gate and test mux), so it sets the insertion, and
-``pclk_occ`` has 6.0 ps left.
+``pclk_occ`` has 6.5 ps left. The tree stage aims the trees at a slew of 48 ps
+(``clock_slew_aim`` in ``flow/settings.tcl``, four fifths of sign-off's limit at the clock
+pins), which keeps the ``pclk`` tree to six levels.
 
 The OCC controller registers (the ``scan_en`` synchronizer, ``scan_en_last`` and
 ``pulse_state`` of ``u_occ_core`` and ``u_occ_pclk``) are left out of the skew figure.
 They run on the port clock ahead of the OCC, because they open and close its gate, and
-they feed only that gate. The skew figure of sign-off counts them and read 238.5 ps in
-release 2.1's sign-off, where its clocks check passed. In the same sign-off the clock slew
-at the register pins was 33.9 ps at the typical corner, against a limit of 60 ps.
+they feed only that gate. The skew figure of sign-off counts them and read 238.3 ps in
+the clean run, where its clocks check passed. In the same sign-off the clock slew at the
+register pins was 34.7 ps at the typical corner, against a limit of 60 ps.
 
 Each gate's enable is launched on the ungated clock and captured by the gate's latch, so
-the gate's setup check loses the lead of its clock pin. In release 2.1's sign-off the
-worst gate enable had 228.5 ps of setup slack at the slow corner (a line counter's gate,
-from ``u_cfg_bridge.lreg_address[4]``) and 95.7 ps of hold slack at the fast corner, in
-func and capture alike, as sign-off's timer reported them.
+the gate's setup check loses the lead of its clock pin. In sign-off the worst gate enable
+had 169.4 ps of setup slack at the slow corner in func, at the script engine's counter
+gate (``u_script_engine.u_count_gate``) from the core reset synchronizer, and 177.4 ps in
+capture, at the same gate from ``u_script_engine.state[2]``. The worst hold slack was 96.3
+ps at the fast corner in both modes, at the gate of trace stage 4
+(``u_rx_line.u_trace.g_stage[4]``), as sign-off's timer reported them.
 
 .. list-table:: Port budgets, the specification's
    :header-rows: 1
@@ -326,7 +311,7 @@ Scan enable timing
 against the bounds that the Specification derives from the capture protocol under Scan
 enable timing.
 
-.. list-table:: ``scan_en`` slack against its bounds, releases 2.1 and 2.2 in the clean run of db1702b, equal on both (ps)
+.. list-table:: ``scan_en`` slack against its bounds in the clean run of 8bf7b9a (ps)
    :header-rows: 1
    :widths: 26 12 16 16 16
 
@@ -337,44 +322,44 @@ enable timing.
      - Earliest, fast
    * - ``core_clk`` SE pins
      - 4,317
-     - 1,688.0
-     - 2,764.1
-     - 48.8
+     - 1,292.5
+     - 2,264.7
+     - 50.8
    * - ``core_clk`` gates' test enables
      - 8
-     - 1,723.0
-     - 2,823.0
-     - 180.1
+     - 1,619.3
+     - 2,557.2
+     - 206.4
    * - ``core_clk`` OCC test mux
      - 2
-     - 2,218.7
-     - 3,291.0
-     - 94.0
+     - 2,176.0
+     - 3,193.9
+     - 126.4
    * - ``core_clk`` OCC synchronizer
      - 1
-     - 10,212.3
+     - 10,167.7
      - no bound
-     - 156.3
+     - 182.6
    * - ``pclk`` SE pins
      - 9,324
-     - 1,335.8
-     - 2,091.7
-     - 175.0
+     - 1,330.4
+     - 1,942.1
+     - 131.9
    * - ``pclk`` gates' test enables
      - 41
-     - 1,468.6
-     - 2,184.6
-     - 288.9
+     - 1,512.2
+     - 2,084.5
+     - 274.2
    * - ``pclk`` OCC test mux
      - 2
-     - 2,561.1
-     - 3,297.5
-     - 133.0
+     - 2,393.0
+     - 3,081.8
+     - 207.6
    * - ``pclk`` OCC synchronizer
      - 1
-     - 9,553.0
+     - 9,385.1
      - no bound
-     - 162.1
+     - 242.2
 
 Every latest slack is smaller at the slow corner and every earliest slack at the fast
 one, so the table gives the worse corner of each.
@@ -399,13 +384,16 @@ domain captures. A run passes only when all of the following hold:
 * Every timing-check violation falls on one of the 19 synchronizer first stages, which are
   listed by instance.
 
-In the clean run of db1702b all four runs passed on each layout, with two pulses for each
-of the 12 requests and no timing-check violation. Both SDFs were annotated in full, with
-82,699 of 82,699 cells matched and every cell delay applied. The 609 wire delays left out
-of 249,544 are those into the block's output pins. At the simulator's 1 ps resolution the
-``core_clk`` period of 0.8889 ns gives rising edges 0.888 ns apart.
+In the clean run of 8bf7b9a all four runs passed, with two pulses for each of the 12
+requests. The fast runs reported no timing-check violation. The slow runs reported hold
+violations on listed first stages alone, ``u_link_reset.u_core_ack_sync.stage1`` in both
+and ``u_occ_core.u_scan_en_sync.stage1`` in the run of ``u_occ_core``. Both SDFs were
+annotated in full, with 82,690 of 82,690 cells matched and every cell delay applied. The
+609 wire delays left out of 249,603 are those into the block's output pins. At the
+simulator's 1 ps resolution the ``core_clk`` period of 0.8889 ns gives rising edges 0.888
+ns apart.
 
-.. list-table:: OCC simulations of releases 2.1 and 2.2 in the clean run of db1702b, from ``build/eco/dft/occ_<occ>_<corner>.log`` and equal in ``build/dft`` (ns)
+.. list-table:: OCC simulations in the clean run of 8bf7b9a, from ``build/dft/occ_<occ>_<corner>.log`` (ns)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -415,54 +403,53 @@ of 249,544 are those into the block's output pins. At the simulator's 1 ps resol
      - pclk, slow
      - pclk, fast
    * - narrowest high, capture
-     - 0.448
+     - 0.445
      - 0.443
      - 0.503
-     - 0.500
+     - 0.499
    * - narrowest low between the pulses
-     - 0.440
+     - 0.443
      - 0.445
      - 0.497
-     - 0.500
+     - 0.501
    * - rising edges apart
      - 0.888
      - 0.888
      - 1.000
      - 1.000
    * - narrowest high / low, entering shift
-     - 0.446 / 0.442
      - 0.444 / 0.444
-     - 0.502 / 0.498
+     - 0.444 / 0.444
      - 0.501 / 0.499
+     - 0.500 / 0.500
    * - narrowest high / low, leaving shift
-     - 0.446 / 0.442
      - 0.444 / 0.444
-     - 0.502 / 0.498
+     - 0.444 / 0.444
      - 0.501 / 0.499
+     - 0.500 / 0.500
    * - clock edge to OCC output, functional
-     - 0.072
-     - 0.040
      - 0.076
-     - 0.044
+     - 0.042
+     - 0.080
+     - 0.045
    * - ``scan_clk`` edge to OCC output, shift
-     - 0.169
-     - 0.101
-     - 0.171
-     - 0.102
+     - 0.174
+     - 0.103
+     - 0.180
+     - 0.108
    * - clock edge to OCC output, capture
-     - 0.109
-     - 0.060
-     - 0.115
-     - 0.064
+     - 0.114
+     - 0.062
+     - 0.117
+     - 0.066
 
-The 19 bad inputs of ``make dft-cases`` failed as they should on release 2.1's layout in
-the same run. They include an SDF that leaves cells of the OCC untimed, an OCC whose gate
-has no latch (at zero delay and with the fast SDF), an OCC that gives three pulses (at zero
-delay, with both SDFs and in the capture bench), a missing entry in the list of
-synchronizer first stages, an SDF limit made huge, a timing-check report cut short, a
-clock gate enable made a whole period late and a mask list without the SRAM group. They
-were not run on the ECO layout. The zero-delay OCC runs of ``make dft-occ-zero`` are not
-part of ``make dft``.
+The 19 bad inputs of ``make dft-cases`` failed as they should in the same run. They
+include an SDF that leaves cells of the OCC untimed, an OCC whose gate has no latch (at
+zero delay and with the fast SDF), an OCC that gives three pulses (at zero delay, with
+both SDFs and in the capture bench), a missing entry in the list of synchronizer first
+stages, an SDF limit made huge, a timing-check report cut short, a clock gate enable made
+a whole period late and a zero-delay capture with one unknown bit that no group masks. The
+zero-delay OCC runs of ``make dft-occ-zero`` are not part of ``make dft``.
 
 Timed capture
 ~~~~~~~~~~~~~
@@ -473,9 +460,11 @@ OCC with both reset pins held high, unloads the chains and compares every bit wi
 same sequence at zero delay, once with each SDF and the timing checks on (runs record
 "Timed capture through each OCC"). The other domain's fast clock stays low. Bits that the
 other domain, the SRAM read data or the synchronizers between the domains can reach within
-the two pulses are masked, because the pattern does not set them.
+the two pulses are masked, because the pattern does not set them. On the netlist of
+release 3.0 every masked bit can be reached from the other domain, and the bits that the
+SRAMs or the synchronizers reach are among them.
 
-.. list-table:: Timed capture of releases 2.1 and 2.2 in the clean run of db1702b, equal on both layouts and at both corners
+.. list-table:: Timed capture in the clean run of 8bf7b9a, equal at both corners
    :header-rows: 1
    :widths: 44 28 28
 
@@ -486,17 +475,17 @@ the two pulses are masked, because the pattern does not set them.
      - 4,317
      - 9,324
    * - compared
-     - 3,986
-     - 7,855
+     - 3,792
+     - 7,491
    * - masked
-     - 331
-     - 1,469
+     - 525
+     - 1,833
    * - changed by the capture
-     - 515
-     - 2,294
+     - 454
+     - 2,578
    * - of them below a clock gate
-     - 151
-     - 766
+     - 21
+     - 1,192
    * - bits of the stopped domain, unloaded as loaded
      - 9,324
      - 4,317
@@ -504,17 +493,17 @@ the two pulses are masked, because the pattern does not set them.
      - 0 / 0
      - 0 / 0
 
-Every compared bit was captured as at zero delay. With one pattern a domain, the gates of
-the fault slots, the transmission numbers, six trace stages, the packer's four first lines
-and the decoder's input queue passed no capture pulse, and their banks captured nothing at
-speed. No crossing between the
-domains and no SRAM is exercised at speed, and the compare is against the zero-delay
-netlist, so a logic fault shared by both runs is not seen.
+Every compared bit was captured as at zero delay. With one pattern a domain, 31 of the 49
+gates passed no capture pulse, and their banks captured nothing at speed: the gates of the
+fault slots, the transmission numbers, three trace stages, five line counters, the
+packer's four first lines and both queues of the decoder. No crossing between the domains
+and no SRAM is exercised at speed, and the compare is against the zero-delay netlist, so a
+logic fault shared by both runs is not seen.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Chains of releases 2.1 and 2.2, from ``flit_dll_scan_chains.txt`` of the clean run of db1702b
+.. list-table:: Chains, from ``flit_dll_scan_chains.txt`` of the clean run of 8bf7b9a
    :header-rows: 1
    :widths: 10 36 16 14 24
 
@@ -546,12 +535,11 @@ synchronizer flops and the spare registers are not in the chains, and the SRAMs 
 neither in the chains nor tested by logic of the block. ``scan_out[i]`` follows the last
 flop of chain i in each mode, func included.
 
-In the clean run of db1702b the scan shift simulation of ``make dft`` passed all eight
-chains on both layouts at zero delay and with each SDF, timing checks on, with no
-violation. Every flop of the description held its expected bit at each of the last 64
-shifts. The description of release 2.2 differs from 2.1's only in the comment line that
-names its netlist. It has not been read by an ATPG tool. The capture path from D into the
-scan flops is simulated only by the timed capture of one pattern (see `Timed capture`_).
+In the clean run of 8bf7b9a the scan shift simulation of ``make dft`` passed all eight
+chains at zero delay and with each SDF, timing checks on, with no violation. Every flop of
+the description held its expected bit at each of the last 64 shifts. The description has
+not been read by an ATPG tool. The capture path from D into the scan flops is simulated
+only by the timed capture of one pattern (see `Timed capture`_).
 
 A fault that holds a clock gate open (its enable or latch stuck at 1) changes no register,
 because each gated bank also loads only under its own enable, so scan cannot test it. Such
@@ -561,7 +549,7 @@ capture.
 Pins
 ----
 
-.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of releases 2.1 and 2.2 (equal to 2.0's)
+.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of the clean run of 8bf7b9a (equal to release 1.1's)
    :header-rows: 1
    :widths: 9 8 17 22 44
 
@@ -604,8 +592,8 @@ Pins
 
 Signal pins are spaced at least 0.096 um apart. Each clock pin keeps its fixed place on
 its edge. Its OCC is placed at the centroid of the sinks that it clocks, each clock gate
-counted once, which in releases 2.1 and 2.2 is about 59 um inside the north edge for
-``core_clk`` and 50 um inside the south edge for ``pclk``.
+counted once, which in release 3.0 is about 56 um inside the north edge for ``core_clk``
+and 50 um inside the south edge for ``pclk``.
 
 Power
 -----
@@ -613,7 +601,7 @@ Power
 The supply pins are the top straps of the block's grid on M8 and M9, which carry the
 supply alone. Signals are routed up to M7.
 
-.. list-table:: Supply straps of releases 2.0 to 2.2 (M5 to M9 equal in their final DEFs), 1.6 um wide, 21.6 um pitch per net
+.. list-table:: Supply straps on M8 and M9 in the final DEF of the clean run of 8bf7b9a, 1.6 um wide, 21.6 um pitch per net
    :header-rows: 1
    :widths: 10 18 10 10 26 26
 
@@ -651,34 +639,35 @@ supply alone. Signals are routed up to M7.
 Below the top straps the grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um and
 on M7 at 10.8 um, and M5 straps at 2.7 um over the macros.
 
-.. list-table:: Power at the workload, slow corner, in release 2.1's sign-off (mW)
+.. list-table:: Power at the workload, slow corner, in the sign-off of the clean run of 8bf7b9a (mW)
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - Power
    * - Total
-     - 99.74
+     - 99.12
    * - Logic (total less SRAMs)
-     - 28.10
+     - 27.48
    * - Clock cells
-     - 5.40
+     - 4.80
    * - Sequential
      - 12.66
    * - Combinational
-     - 10.05
+     - 10.02
    * - SRAMs (Liberty and stated macro power)
      - 71.64
    * - Leakage
      - 1.53
 
-The spare cells only leak, about 2.95 uW in all (Specification, Spare cells, Cost).
+The spare cells only leak, 2.96 uW in all by the instance power of sign-off (Specification,
+Spare cells, Cost).
 
-In release 2.1's sign-off the static drop at the workload's power was 2.69% (16.9 mV) on
-VDD and 2.45% (15.4 mV) on VSS, against the specification's 3% per rail, both worst at a
-transmit FIFO macro. Sign-off feeds each net at its pins on the highest layer, so this
-figure holds with each M9 strap of both nets at the supply. The chip's grid therefore has
-0.31% (about 2.0 mV at 0.63 V) from its supply to the block's M9 straps.
+In the sign-off of the clean run the static drop at the workload's power was 2.68%
+(16.9 mV) on VDD and 2.44% (15.3 mV) on VSS, against the specification's 3% per rail, both
+worst at a transmit FIFO macro. Sign-off feeds each net at its pins on the highest layer,
+so this figure holds with each M9 strap of both nets at the supply. The chip's grid
+therefore has 0.32% (about 2.0 mV at 0.63 V) from its supply to the block's M9 straps.
 
 SRAM estimates
 --------------
@@ -726,7 +715,7 @@ the fakeram_256x64 and 1.0 mW for each fakeregfile_64x64), which sign-off adds t
 instance on top of its Liberty power. Both parts estimate the same power, so the SRAM
 figure counts the SRAM power about twice, and the static drop rests on it as well.
 
-.. list-table:: SRAM power in release 2.1's sign-off, equal to release 2.0's (mW)
+.. list-table:: SRAM power in the sign-off of the clean run of 8bf7b9a, from the instance power of its power check (mW)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -761,13 +750,13 @@ Timing exceptions
 The capture constraints define ``core_clk_occ`` and ``pclk_occ`` with
 ``create_generated_clock`` (divide by 1 from ``core_clk`` and ``pclk``) on the mode mux
 outputs ``u_occ_core.u_mode_mux.u_cell/Y`` and ``u_occ_pclk.u_mode_mux.u_cell/Y``, the
-roots of the trees. The constraints of the sign-off modes hold no ``set_clock_groups``
-and no ``set_multicycle_path``. Each exception is a ``set_max_delay -ignore_clock_latency``
+roots of the trees. The constraints of the sign-off modes hold no ``set_clock_groups`` and
+no ``set_multicycle_path``. Each exception is a ``set_max_delay -ignore_clock_latency``
 with a ``set_false_path -hold`` on the same paths, so hold is not checked on them. In
 capture the crossings are written between ``core_clk_occ`` and ``pclk_occ``. In shift both
 domains are clocked by ``scan_clk``, so the crossings are timed as single-clock paths. The
-three modes hold 58 exceptions in release 2.1's sign-off. The checks named in quotes are
-error messages of the ``link_reset`` unit testbench.
+three modes hold 58 exceptions in the sign-off of the clean run. The checks named in
+quotes are error messages of the ``link_reset`` unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -887,11 +876,10 @@ error messages of the ``link_reset`` unit testbench.
      - The test protocol
 
 ``make unit-tests`` runs the ``link_reset`` unit testbench with the ten others. It is part
-of CI and of ``make signoff``, and in the clean run of db1702b all eleven passed on the
-sources of release 2.1 and on the patched copy of release 2.2. The crossings check of
-sign-off, which holds each crossing to its listed scheme, passed in both sign-offs of that
-run. In release 2.1's sign-off the bench runs ``core_reset`` and ``pclk_reset`` also passed
-on the final netlist in gate simulation.
+of CI and of ``make signoff``, and in the clean run of 8bf7b9a all eleven passed. The
+crossings check of sign-off, which holds each crossing to its listed scheme, passed in that
+run (13 of 13 items), and the bench runs ``core_reset`` and ``pclk_reset`` also passed on
+the final netlist in gate simulation.
 
 The flow constraints, which synthesis and layout read, leave ``test_mode`` and ``scan_en``
 free and hold exceptions that no sign-off mode has. A logically exclusive clock group of
@@ -907,85 +895,68 @@ analysis instead.
 Spare cells
 -----------
 
-Release 2.1 placed clusters of spare cells in the base layers, so that a later logic fix
-can be made by changing metal alone (Specification, Spare cells). A cluster is 14 cells of
-the kit's RVT library side by side in one row, and the block holds 162 of them.
+Clusters of spare cells are placed in the base layers, so that a later logic fix can be
+made by changing metal alone (Specification, Spare cells). A cluster is 14 cells of the
+kit's RVT library side by side in one row, and the block holds 162 of them. Release 3.0
+uses none of them.
 
-.. list-table:: Spare cells of releases 2.1 and 2.2
+.. list-table:: Spare cells in the final DEF of the clean run of 8bf7b9a
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Cell
      - In a cluster
      - In the block
-     - Free in release 2.2
    * - INVx2_ASAP7_75t_R
      - 2
      - 324
-     - 323
    * - BUFx2_ASAP7_75t_R
      - 1
-     - 162
      - 162
    * - NAND2x1_ASAP7_75t_R
      - 2
      - 324
-     - 324
    * - NOR2x1_ASAP7_75t_R
      - 2
      - 324
-     - 323
    * - AO21x1_ASAP7_75t_R
      - 1
-     - 162
      - 162
    * - OA21x2_ASAP7_75t_R
      - 1
      - 162
-     - 162
    * - AO22x1_ASAP7_75t_R
      - 1
-     - 162
      - 162
    * - XOR2x1_ASAP7_75t_R
      - 1
      - 162
-     - 162
    * - DFFASRHQNx1_ASAP7_75t_R
      - 1
-     - 162
      - 162
    * - TIEHIx1_ASAP7_75t_R
      - 1
      - 162
-     - 162
    * - TIELOx1_ASAP7_75t_R
      - 1
-     - 162
      - 162
    * - All
      - 14
      - 2,268
-     - 2,266
 
-.. figure:: ../runs/spare-clusters.png
-
-   The 162 clusters on the final layout of release 2.1, coloured by the grid that placed
-   them (``make spare-picture``).
-
-A coarse grid of 13 x 5 boxes over the core placed 53 clusters at the centroids of the
-cells and ports of its boxes and 6 on free rows of boxes that held no cell at global
-placement. A finer grid of 26 x 10 boxes placed 103 over the registers of the script
+A coarse grid of 13 x 5 boxes over the core placed 51 clusters at the centroids of the
+cells and ports of its boxes and 7 on free rows of boxes that held no cell at global
+placement. A finer grid of 26 x 10 boxes placed 104 over the registers of the script
 engine, the configuration decoder, the replay sequencer, the fault slots and the receive
-status. On the placed layout of release 2.1 a free spare of every kind lies within 34.6 um
-of every standard cell and within 15.7 um of every register of those units, against the
-specification's 40 um and 20 um. The flow writes ``reports/spares.txt`` beside its
-stages (``build/flow/reports/spares.txt``), one line per cluster with its name, the centre
-of its row in um as placed before legalization, its cell count and the grid box that
-placed it.
+status. On the placed layout a free spare of every kind lies within 32.5 um of every
+standard cell and within 15.8 um of every register of those units, against the
+specification's 40 um and 20 um (``make check-floorplan``). The flow writes
+``reports/spares.txt`` beside its stages (``build/flow/reports/spares.txt``), one line per
+cluster with its name, the centre of its row in um as placed before legalization, its cell
+count and the grid box that placed it.
 
 The cluster ``spare_NN`` (``spare_00`` to ``spare_161``) holds the cells
-``spare_NN_<cell>_<index>``, such as ``spare_143_nor2x1_0``, and the ties
+``spare_NN_<cell>_<index>``, such as ``spare_141_nor2x1_0``, and the ties
 ``spare_NN_tie_low`` and ``spare_NN_tie_high`` on the nets ``spare_NN_low`` and
 ``spare_NN_high``. Every logic input of a cluster is on its low tie. The register's D,
 CLK and RESETN are on the low tie too, so it is held in reset with QN high, and its SETN
@@ -994,25 +965,18 @@ register's clock pin is constant, so it is a sink of no tree and is in no scan c
 
 The spares are ordinary instances of the kit's cells. They are in ``flit_dll.v``,
 ``flit_dll.spef``, both SDFs and the GDS like any other cell, and the routed count of
-89,619 cells includes them. The abstract LEF shows none of them, since it obstructs every
+89,610 cells includes them. The abstract LEF shows none of them, since it obstructs every
 layer over the outline. Chip-level lint and timing can list their open outputs and the 162
 spare registers without a clock, which is expected. The spares take 243 um2, 0.45 points
-of utilization, and only leak (about 2.95 uW in all).
+of utilization, and only leak (2.96 uW in all).
 
-Release 2.2 uses ``spare_143_invx2_0`` and ``spare_143_nor2x1_0`` of the cluster
-``spare_143``, which the control grid placed 6.8 um from ``u_script_engine.state[2]``, for
-the fix D = D(old) and not h in front of that register (runs record "Release 2.2"). Every
-cluster, ``spare_143`` included, still holds a free cell of every kind.
-
-A further fix on the spares leaves the base layers as they are, but changes the mask of
-every metal and via layer that its wires touch. The spares' pins are on M1, so the lowest
-layers always change. Release 2.2 changed five masks (M1, V1, M2, V2 and M3) and kept M4 to
-M9 and V3 to V8. It added, removed, moved or resized no cell and kept the clock trees,
-pins, outline and ports, so its LEF and ``flit_dll.pins`` came out equal byte for byte to
-release 2.1's. The GDS, netlist, SPEF, SDFs, timing models and stand-alone SDCs were
-written again and must be taken as a set. A fix that uses a spare register must take its
-clock from a nearby leaf, which adds a sink to a tree that an ECO otherwise leaves as it
-is.
+A fix on the spares leaves the base layers as they are, but changes the mask of every
+metal and via layer that its wires touch. The spares' pins are on M1, so the lowest layers
+always change. A fix that adds, removes, moves or resizes no cell and keeps the clock
+trees and pins gives the same LEF and ``flit_dll.pins``. The GDS, netlist, SPEF, SDFs,
+timing models and stand-alone SDCs are written again and must be taken as a set. A fix
+that uses a spare register must take its clock from a nearby leaf, which adds a sink to a
+tree that a metal fix otherwise leaves as it is.
 
 Known limitations
 -----------------
@@ -1020,12 +984,6 @@ Known limitations
 * A core reset with ``pclk`` stopped leaves the host stream closed until ``pclk`` runs,
   because the decoder keeps ``host_in_ready`` low until it has seen the line half of the
   link reset held.
-* In release 2.1 the script engine, stopped in the very cycle in which a script finishes,
-  pulses ``script_done`` twice. The decoder's pending event merges the two, so only one
-  event record goes out. Release 2.2 gives one pulse. The fix was simulated on the patched
-  RTL by the script engine's unit test (runs record "Script done after a stop in the
-  finishing cycle") and carried to the layout by the proof of the ECO netlist against the
-  patched synthesis. No gate-level run of the case was made.
 * The CRC generator and the FEC code are the project's own, since the base
   specification's flit CRC and FEC were not available. The block interoperates with the
   testbench's reference model, and interoperability with a real PCIe 6.0 link partner is
@@ -1040,10 +998,10 @@ Known limitations
 * At speed, one pseudo-random pattern a domain has been captured in simulation (see
   `Timed capture`_). No ATPG tool has read the scan chain description, and fault coverage
   is not measured.
-* The logic power at the workload is 28.10 mW in release 2.1's sign-off, 0.11 mW under its
-  goal of at most 28.218 mW, so a fix that adds switching logic has little room.
-* The ``pclk`` capture insertion is 344.0 ps in releases 2.1 and 2.2 against the
-  specification's 350 ps, 6.0 ps of margin for any change to that tree.
+* The logic power at the workload is 27.48 mW, 0.74 mW under its goal of at most
+  28.218 mW, so a fix that adds switching logic has little room.
+* The ``pclk`` capture insertion is 343.5 ps against the specification's 350 ps, 6.5 ps of
+  margin for any change to that tree.
 
 Release history
 ---------------
@@ -1073,28 +1031,45 @@ at 3203982 gave SIGNOFF PASS with 30 (runs record "Release 2.0"). It met setup w
 It carries no spare cells, and its script engine gives the double ``script_done`` pulse.
 
 Release 2.1 is release 2.0's RTL laid out again from synthesis with the 162 spare clusters
-in the base layers, on the same outline and pins (runs record "Release 2.1"). Its views are
-written by ``make views``. The clean ``make signoff`` of db1702b gave SIGNOFF PASS with 29
-checks passed, and the release run at 1e3e0c2 gave SIGNOFF PASS with 30. It is the base
-layout of release 2.2, and its sign-off figures are those given above for the timing, the
-power and the static drop.
+in the base layers, on the same outline and pins (runs record "Release 2.1"). Its views
+are written by ``make views``. The clean ``make signoff`` of db1702b gave SIGNOFF PASS
+with 29 checks passed, and the release run at 1e3e0c2 gave SIGNOFF PASS with 30. It is the
+base layout of release 2.2.
 
-Release 2.2 is the metal-only ECO on the routed database of release 2.1 described under
-`Spare cells`_, whose views ``make eco-views`` writes. It removes the double
-``script_done`` pulse. Its sign-off on the build of db1702b after 66874b0 gave SIGNOFF PASS
-with 30 checks passed.
+Release 2.2 is a metal-only ECO on the routed database of release 2.1, which removes the
+double ``script_done`` pulse. The fix D = D(old) and not h in front of
+``u_script_engine.state[2]`` uses ``spare_143_invx2_0`` and ``spare_143_nor2x1_0`` and
+changes five nets on the masks M1, V1, M2, V2 and M3. Every cell, the clock trees, the
+pins and the power grid of release 2.1 are kept (runs record "Release 2.2"). Its sign-off
+on the build of db1702b after 66874b0 gave SIGNOFF PASS with 30 checks passed, and the
+release run at ad59be0 gave SIGNOFF PASS with 31. Its views are written by ``make
+eco-views`` at 8bf5552, the last commit that builds the ECO (``eco.mk``, ``eco/``,
+``flow/metal_eco.tcl`` and ``signoff/flit_dll_metal.toml``).
+
+Release 3.0 is a new layout from synthesis, on the outline of the earlier releases with
+every pin at its release 1.1 place and in its order, and with the 162 spare clusters in
+the base layers. Its RTL carries release 2.2's ``script_done`` fix and mends the packer,
+so that a TLP held while the FIFO is full keeps its own burst's length and template lines
+and a source's gap holds across that wait (Specification, Script engine and flit packing,
+and runs record "Release 3.0"). The clean ``make signoff`` of 2c194cc stopped in ``make
+check-clocks`` with the ``pclk`` capture insertion at 353.6 ps, where the ``pclk`` tree
+had a seventh level. The tree stage now aims the trees at a slew of 48 ps, which took that
+insertion to 343.5 ps. Its views are written by ``make views``. The clean ``make signoff``
+of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own check passing. Its
+release run is to follow.
 
 The figures of release 1.0 in the table below come from the clean ``make signoff`` of
 3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make
 signoff-eco`` of cd50803 and the ECO build before it (runs records "Release 1.1 sign-off"
 and "ECO 1"), those of release 2.0 from the clean ``make signoff`` of f55ea54 and its
-repetition at 3203982 (runs record "Release 2.0"), and those of releases 2.1 and 2.2 from
-the clean ``make signoff`` of db1702b and, for release 2.2's sign-off figures, its sign-off
-on that build after 66874b0 (runs records "Release 2.1" and "Release 2.2").
+repetition at 3203982 (runs record "Release 2.0"), those of releases 2.1 and 2.2 from the
+clean ``make signoff`` of db1702b and, for release 2.2's sign-off figures, its sign-off on
+that build after 66874b0 (runs records "Release 2.1" and "Release 2.2"), and those of
+release 3.0 from the clean ``make signoff`` of 8bf7b9a.
 
 .. list-table:: Figures that differ between releases
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - Release 1.0
@@ -1102,32 +1077,38 @@ on that build after 66874b0 (runs records "Release 2.1" and "Release 2.2").
      - Release 2.0
      - Release 2.1
      - Release 2.2
+     - Release 3.0
    * - Setup / hold slack, every mode and corner (ps)
      - +46.8 / +15.1
      - +43.7 / +15.1
      - +66.8 / +14.8
      - +65.9 / +9.7
      - +65.9 / +9.7
+     - +72.1 / +11.1
    * - ``pclk`` insertion, func / capture (ps)
      - 285.9 / 325.2
      - 286.2 / 325.5
      - 298.2 / 338.4
      - 303.6 / 344.0
      - 303.6 / 344.0
+     - 304.5 / 343.5
    * - ``core_clk`` insertion, func / capture (ps)
      - 221.7 / 262.2
      - 221.7 / 262.2
      - 255.0 / 294.6
      - 250.8 / 290.1
      - 250.8 / 290.1
+     - 260.4 / 299.9
    * - Skew, ``pclk`` / ``core_clk`` (ps)
      - 24.0 / 11.2
      - 22.9 / 11.2
      - 31.3 / 9.5
      - 17.9 / 10.6
      - 17.9 / 10.6
+     - 29.1 / 26.0
    * - ``pclk`` sinks
      - 9,232
+     - 9,348
      - 9,348
      - 9,348
      - 9,348
@@ -1138,9 +1119,11 @@ on that build after 66874b0 (runs records "Release 2.1" and "Release 2.2").
      - 49, 629
      - 49, 632
      - 49, 632
+     - 49, 598
    * - ``pclk`` scan chains (flops)
      - 1,842, 1,842, 1,842, 1,842, 1,840
      - 1,842, 1,897, 1,897, 1,848, 1,840
+     - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
@@ -1150,27 +1133,32 @@ on that build after 66874b0 (runs records "Release 2.1" and "Release 2.2").
      - 910.3 (``core_clk`` SE)
      - 1,335.8 (``pclk`` SE)
      - 1,335.8 (``pclk`` SE)
+     - 1,292.5 (``core_clk`` SE)
    * - Spare cells, free
      - none
      - none
      - none
      - 2,268
      - 2,266
+     - 2,268
    * - Power at the workload, slow corner (mW)
      - 104.6
      - 104.8
      - 99.5
      - 99.7
      - 99.7
+     - 99.1
    * - Logic power, total less SRAMs (mW)
      - 33.0
      - 33.2
      - 27.82
      - 28.10
      - 28.10
+     - 27.48
    * - Static drop, worst rail
      - 2.71% (17.1 mV)
      - 2.71% (17.1 mV)
      - 2.68% (16.9 mV)
      - 2.69% (16.9 mV)
      - 2.69% (16.9 mV)
+     - 2.68% (16.9 mV)

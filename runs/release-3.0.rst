@@ -45,14 +45,179 @@ layout to GDS and the views and then stopped in ``make check-clocks``:
    capture  pclk_occ        9348      353.6    30.3
    FAIL capture pclk_occ: insertion 353.6 ps over 350 ps at u_replay_store.lane_bank[0][2]$_DFFE_PP_/CLK
 
-Release 2.1's ``pclk`` capture insertion was 344.0 ps, 6.0 ps under the limit, and the new
-placement of the same tree lands 3.6 ps over it. Release 3.0 is therefore not signed off.
-The clock tree stage must shorten the ``pclk`` tree (its latest sinks are the replay
-store's lane banks) before the sign-off can be run again. The own checks after
-``check-clocks``, the sign-off with ``--record`` and the release run were not completed.
-A sign-off run without ``--record`` on that build (``signoff run signoff/flit_dll.toml -j 8``)
-had passed 23 checks when this record was written (lock, design, bench, coverage, mutants,
-gatesim, equiv, rtl, slack, electrical, power, ir, drc, lvs and others), with no check
-failed and no verdict yet. Its mutants check passed but left a control mutant alive in
-the new gap logic (``(gap_count == 12'd1) && advance`` inverted in source 3), which needs
-a better test. The figures of this run are not in the README.
+Clock tree
+----------
+
+The layout was rebuilt on this machine from 2c194cc and gave the same figures to 0.1 ps.
+The capture path to the latest sink, at the slow corner with derates, splits as follows:
+
+.. code-block:: text
+
+   pclk port and port buffer         35.3
+   wire to the OCC                   10.5
+   capture gate, test mux, mode mux  74.1   (119.9)
+   root BUFx24, fanout 3             31.8
+   BUFx24, fanout 1                  30.6
+   BUFx12f, fanout 2                 23.9
+   BUFx12f, fanout 3                 28.5
+   BUFx16f, fanout 10, 43 fF         39.1
+   BUFx12f, fanout 1                 27.3
+   leaf BUFx12f, 3 sinks             16.9   (353.6)
+
+The whole tree was late, not one branch: 9,348 sinks lay between 320 and 354 ps, so moving
+the latest sinks would have gained a few ps at most. The tree builder aimed at the
+libraries' own slew of 37.5 ps at the registers and built the ``pclk`` tree seven levels
+deep, with buffers of fanout 1 where a level had a single branch. Sign-off's limit on
+clock-pin slew is 60 ps. The tree stage now aims at four fifths of it, 48 ps
+(``clock_slew_aim`` in the flow settings), which the tree hook passes to the builder.
+Three trials from the same placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Trial
+     - pclk capture
+     - core_clk capture
+     - setup, flow
+     - hold, flow
+   * - libraries' slew aim (2c194cc)
+     - 353.6
+     - 288.2
+     - +32.4
+     - +14.8
+   * - slew aim 48 ps
+     - 343.5
+     - 299.9
+     - +33.3
+     - +12.1
+   * - slew aim 48 ps, clock wires on M6 and M7 only
+     - 345.0
+     - 298.7
+     - +37.1
+     - +17.1
+   * - slew aim 48 ps, BUFx24 port buffer
+     - **351.3**
+     - 303.8
+     - +37.7
+     - +6.3
+
+The ``pclk`` tree lost its seventh level, and the largest clock slew at a register in the
+builder's estimate rose from 36.2 to 44.7 ps. ``core_clk`` came out 11.7 ps later, with 50
+ps still in hand. Higher clock layers gained nothing, since the wires are a small part of
+the path. A stronger port buffer changed the placement from detailed placement on and
+left the tree 8 ps later, which shows how far placement alone moves the figure. Only the
+slew aim was kept, and the ``pclk`` capture insertion stays 6.5 ps under its limit.
+
+Sign-off
+--------
+
+A clean ``make signoff`` of 8bf7b9a in a fresh clone, with an empty build folder and 8
+threads, ran from 16:41 to 17:50. Every own check passed: the floorplan check with its
+spares (2,634 items), the clocks, cells, scan enable and pins checks and their bad cases,
+the scan shift, OCC and nonzero capture runs at both corners with their bad cases, the
+four-state reset check, the unit tests, the gating proof and its bad case, and the gating
+and index mutants. Two own checks were mended on the way:
+
+* The capture masks' bad case dropped the group ``sram`` from the list of unknown sources
+  and expected a bit that no group masks. In the 3.0 netlist every bit that the SRAMs
+  reach in capture depends on the other domain as well, so the group ``other`` masked them
+  all and the case passed. The likely path is the packer's advance, which follows the
+  FIFO's room since the mend; it was not traced.
+  It is now a zero-delay run with one unknown bit that no group masks (40d9956).
+* The gating proof compared the RTL with release 1.1's, which lacks the later functional
+  fixes, and failed on the sources' gap counters. Release 2.2's ``script_done`` fix and
+  the packer mend are now applied to 1.1's RTL as a patch before its synthesis, and the
+  proof is EQUIVALENT (3118c73).
+
+The sign-off report ends:
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed, 2644 s
+   PASS  constrained  26 of 26 items passed, 2645 s
+   PASS  exceptions   3 of 3 items passed, 2645 s
+   PASS  sdc          31 of 31 items passed, 2645 s
+   PASS  routing      5 of 5 items passed, 2735 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS flit_dll: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.1 (db1702b)
+     - 3.0 (8bf7b9a)
+     - Limit or goal
+   * - Setup / hold slack, every mode and corner
+     - +65.9 / +9.7
+     - +72.1 / +11.1
+     - 0
+   * - pclk insertion, func / capture
+     - 303.6 / 344.0
+     - 304.5 / 343.5
+     - 350
+   * - core_clk insertion, func / capture
+     - 250.8 / 290.1
+     - 260.4 / 299.9
+     - 350
+   * - Skew, pclk / core_clk
+     - 17.9 / 10.6
+     - 29.1 / 26.0
+     - 80
+   * - scan_en slack, falling edge, slow
+     - 1,335.8
+     - 1,292.5
+     - 0
+   * - Static IR drop, worst rail
+     - 2.69%
+     - 2.68%
+     - 3%
+   * - Utilization, placed / routed
+     - 51.3% / 52.5%
+     - 51.3% / 52.4%
+     - 50%
+   * - Wire length (um)
+     - 705,930
+     - 701,278
+     -
+   * - Power, total / logic (mW)
+     - 99.74 / 28.10
+     - 99.12 / 27.48
+     - logic at most 28.218
+   * - Clock cells (mW)
+     - 5.40
+     - 4.80
+     -
+   * - Synthesized cells
+     - 69,814
+     - 70,053
+     - 98,000
+   * - Coverage, lines / branches
+     - 94.0% / 95.2%
+     - 93.9% / 95.1%
+     - 90%
+   * - Mutants, all / control
+     - 29/30, 20/20
+     - 29/30, 18/20
+     - 26/30, 14/20
+
+The shallower tree cut the clock cells' power from 5.40 to 4.80 mW, and the logic power is
+0.74 mW under its goal.
+
+Three sign-off mutants survive the bench. ``u_line_regs.last_flit_index[15]`` stuck at 0
+survived in releases 2.0 to 2.2 as well and is caught by the line registers' unit test.
+``'state != STATE_IDLE'`` stuck at 1 in the script engine's stop (script_engine.sv:249)
+sends an idle engine to the finishing state on a stop, which cannot come while it is idle:
+the proof of ``make survivor-mutants`` shows that it changes no register. The gap term
+``(gap_count == 12'd1) && advance`` inverted in source 3 lets that source offer a TLP
+before its gap ends. The top-level testbench checks no gap and is under sign-off's lock, so
+it cannot be given the check. The script engine's unit test catches the mutant with 5,588
+gap errors, and ``make survivor-mutants`` now lists it (4 of 4 caught, 3 of 3 proofs hold).
+
+A CI trial of 8bf7b9a (``.ci/run`` with an empty HOME, in a fresh clone) passed its 8 steps
+in 9 min 42 s.

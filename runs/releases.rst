@@ -164,3 +164,21 @@ checks passed, the lock, the frozen check and the record (18 of 18) among them. 
 is signed off. A clean ``make signoff`` of ad59be0 then gave SIGNOFF PASS for both
 configurations in one run (29 and 30 checks passed), with every own check of both layouts
 passing and the recorded figures unchanged.
+
+Release 3.0
+-----------
+
+Release 3.0 folds release 2.2's ``script_done`` fix into the sources and mends two packer
+faults that show only while the FIFO is full: a TLP held in the packer now keeps its own
+burst's length and template lines, and a source's gap holds across the wait
+(Specification, Script engine and flit packing). It is a new layout from synthesis, not an
+ECO; release 2.2's ECO scripts and patches stay in the tree, outside the build, and run at
+8bf5552. The first clean ``make signoff`` of the mended RTL (2c194cc) stopped at the
+``pclk`` capture insertion, 353.6 ps against 350 ps. The clock tree stage now aims the trees
+at a slew of 48 ps, four fifths of sign-off's clock-pin limit, which took it to 343.5 ps
+(runs record "Release 3.0").
+
+A clean ``make signoff`` of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own
+check passing. Its figures were committed to ``runs/signoff.csv``, and the release run
+(``signoff run signoff/flit_dll.toml --release``) follows on the build of that run.
+``make views`` writes its views.

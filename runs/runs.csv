@@ -29,3 +29,8 @@ release 2.1 release run,2026-12-21,1e3e0c2,signoff --release on make signoff of 
 release 2.2 sign-off after 66874b0,2026-12-21,66874b0,signoff run of flit_dll_metal on the build of db1702b: SIGNOFF PASS (30 passed),65.9,0.0,9.7,0,0,28202.0
 release 2.2 release run,2026-12-21,ad59be0,signoff --release of flit_dll_metal on the build of db1702b: SIGNOFF PASS (31 passed),65.9,0.0,9.7,0,0,28202.0
 release 2.1 and 2.2 sign-off,2026-12-21,ad59be0,clean make signoff: SIGNOFF PASS for flit_dll (29 passed) and flit_dll_metal (30 passed); own checks all passed; figures unchanged,65.9,0.0,9.7,0,0,28202.0
+release 3.0 clean make signoff of 2c194cc,2026-12-22,2c194cc,GDS and views; stopped in check-clocks (pclk capture insertion 353.6 ps); flow figures,32.4,0.0,14.8,not read,not run,not read
+tree trial: slew aim 48 ps,2026-12-22,2c194cc with the aim,GDS; check-clocks passes (pclk capture 343.5 ps); flow figures,33.3,0.0,12.1,not read,not run,28307.9
+tree trial: slew aim 48 ps and BUFx24 port buffer,2026-12-22,2c194cc with both,GDS; check-clocks fails (pclk capture 351.3 ps); flow figures,37.7,0.0,6.3,not read,not run,28399.4
+tree trial: slew aim 48 ps and clock wires on M6 and M7,2026-12-22,2c194cc with both,GDS; check-clocks passes (pclk capture 345.0 ps); flow figures,37.1,0.0,17.1,not read,not run,28443.2
+release 3.0 sign-off,2026-12-22,8bf7b9a,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0

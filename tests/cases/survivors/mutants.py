@@ -32,7 +32,7 @@ MUTANTS = [
 # and both are 0 in every cycle in which it has missed its reset. lreg_write is read only
 # under lreg_valid, which is set only together with a load of lreg_write from held_write.
 PROOFS = [
-    ("script_engine", "script_engine.sv:234 and script_engine.sv:246", "script_engine.sv",
+    ("script_engine", "script_engine.sv:237 and script_engine.sv:249", "script_engine.sv",
      "assign source_clear = script_stop && script_running;", "assign source_clear = script_stop;"),
     ("rx_line", "rx_line.sv:67, input_ready alone", "rx_line.sv",
      "      in_flit <= 1'b0;\n      beat_count <= 3'd0;\n", "      beat_count <= 3'd0;\n"),

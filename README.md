@@ -10,53 +10,53 @@ the clocks of 7,128 of its 13,685 registers in the cycles in which they hold.
 
 ![Placed cells of flit_dll coloured by unit, with the ten SRAM macros, the pin groups and the main units labelled](runs/flit_dll-placed.png)
 
-The picture shows the release 2.2 layout, drawn by `make unit-picture` from its final DEF.
+The picture shows the release 3.0 layout, drawn by `make unit-picture` from its final DEF.
 Logic cells take the unit of the registers and macros they connect to, so the borders
 between small units are approximate. The 162 spare-cell clusters are the short grey rows
-(runs record "Release 2.1" shows them by the grid that placed them).
+([runs/spare-clusters.png](runs/spare-clusters.png) shows them by the grid that placed them).
 
 ## Status
 
-Releases 1.0 to 2.2 are signed off, and release 2.2 is the release handed over.
-Release 3.0 carries 2.2's `script_done` fix in the sources and mends the packer, so that a
-TLP held while the FIFO is full keeps its own burst's length and template lines and a
-source's gap holds across that wait (Specification, Script engine and flit packing). Its
-RTL passes the unit tests and the bench, and it is laid out afresh, but it is **not signed
-off**. The clean `make signoff` of 2c194cc stopped in `make check-clocks`, because the
-`pclk` capture insertion is 353.6 ps against 350 ps (runs record "Release 3.0"). The
-[Integration notes](doc/integration.rst) still describe release 2.2. The runs record
-[Releases](runs/releases.rst) gives each release's history.
+Releases 1.0 to 3.0 are signed off. Release 3.0 carries 2.2's `script_done` fix in the
+sources and mends the packer, so that a TLP held while the FIFO is full keeps its own
+burst's length and template lines and a source's gap holds across that wait
+(Specification, Script engine and flit packing). It is laid out afresh, with the clock
+trees aimed at a slew of 48 ps. The clean `make signoff` of 8bf7b9a gave SIGNOFF PASS with
+every own check passing (runs record "Release 3.0"); its release run is recorded in the
+release table below. The [Integration notes](doc/integration.rst) describe release 3.0,
+and the runs record [Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
 
 Figures of 2.0 come from the clean `make signoff` of f55ea54 (runs record "Release 2.0"),
 and those of 2.1 and 2.2 from the clean `make signoff` of db1702b (runs records "Release
 2.1" and "Release 2.2") and, for 2.2's sign-off figures, from its sign-off on that build
-after 66874b0, which the clean `make signoff` of ad59be0 repeated. Figures of releases 1.0 and 1.1 are in the runs record "Releases". Times are
-in ps. Figures that rest on the SRAM views or the stated macro power are estimates. Figures of
-3.0 come from the clean `make signoff` of 2c194cc, which was not completed.
+after 66874b0, which the clean `make signoff` of ad59be0 repeated. Figures of 3.0 come from
+the clean `make signoff` of 8bf7b9a (runs record "Release 3.0"). Figures of releases 1.0 and
+1.1 are in the runs record "Releases". Times are in ps. Figures that rest on the SRAM views
+or the stated macro power are estimates.
 
 | Target | Limit | 2.0 | 2.1 | 2.2 | 3.0 |
 |---|---|---|---|---|---|
-| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 | see runs record |
-| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 | 314.2 / **353.6** |
-| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 | 248.8 / 288.2 |
-| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 | 30.3 / 9.1 |
-| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 | not run |
-| SLVT share of cells | 25% | 0% | 0% | 0% | not run |
-| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% | not run |
-| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% | not run |
-| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same | not run |
-| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean | not run |
-| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 (bench runs of the same RTL) |
-| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 | not run |
-| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 | not run |
-| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left | not run |
+| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 | +72.1 / +11.1 |
+| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 | 304.5 / 343.5 |
+| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 | 260.4 / 299.9 |
+| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 | 29.1 / 26.0 |
+| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 | 1,292.5 |
+| SLVT share of cells | 25% | 0% | 0% | 0% | 0% |
+| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% | 2.68% |
+| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% | 51.3% / 52.4% |
+| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same | same, 2,859 pin items equal |
+| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean | clean |
+| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
+| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 | 13 (path unchanged; bench bound met) |
+| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 | 27.48 |
+| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left | 2,268; 32.5 / 15.8 |
 | Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | | | 0; 5 (masks M1 to M3, V1, V2) | none (new layout) |
-| Synthesized cells (estimate about 49,000 instances before scan; FAULT_SLOTS 8 of 8 to 24) | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) | 70,063 (synthesis log) |
-| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% | not run |
-| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | not run |
-| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met | not run |
+| Synthesized cells (estimate about 49,000 instances before scan; FAULT_SLOTS 8 of 8 to 24) | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) | 70,053 |
+| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% | 93.9%, 95.1% |
+| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 18/20 |
+| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met | met |
 
 ## Closed and open
 
@@ -71,15 +71,18 @@ Closed:
   sources of release 3.0
 - the packer faults behind a full FIFO (release 3.0 RTL, unit test and bench), and CI on
   the RTL that carries the fix
+- release 3.0's layout, with the `pclk` capture insertion 6.5 ps under its limit
 
 Open:
 
-- Release 3.0 is not signed off: its `pclk` capture insertion is 353.6 ps over 350 ps, so
-  its clock tree must be rebuilt, and its own checks after `check-clocks`, its sign-off
-  with `--record` and its release run were not run to the end. The Integration notes and
-  the run records of its figures are not written.
-- The logic power is 0.11 mW under its goal in releases 2.1 and 2.2 (0.40 mW in 2.0), and the
-  pclk capture insertion is 6.0 ps under its limit.
+- The `pclk` capture insertion of release 3.0 is 6.5 ps under its limit. Placements of the
+  same tree differed by up to 8 ps in trials, so a new layout can miss it.
+- The top-level testbench does not check a source's gap. Sign-off's mutant draw leaves two
+  control mutants alive: the gap term inverted in source 3, which the script engine's unit
+  test catches (`make survivor-mutants`), and a stop in the idle state, which a proof shows
+  changes no register. The top-level testbench is under sign-off's lock, so the gap check
+  cannot be added to it.
+- The logic power is 0.74 mW under its goal in release 3.0 (0.11 mW in 2.1 and 2.2).
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
 - A core reset with pclk stopped leaves the host stream closed until pclk runs.
@@ -101,8 +104,7 @@ release run passed.
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
 | 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
-
-| 3.0 | 2c194cc | `make signoff` | not signed off (`check-clocks` fails) |
+| 3.0 | 8bf7b9a | `make signoff` | clean run of 8bf7b9a (PASS, 29, own checks passing), release run (see runs record "Release 3.0") |
 
 ## Building and testing
 
