@@ -16,7 +16,7 @@ handed over once it signs off in the func, shift and capture modes.
        fix and the packer mend of release 3.0 (Specification, Script engine and flit
        packing)
    * - Commit
-     - 8bf7b9a
+     - 57f96b5 (the sources and build scripts of 8bf7b9a, with the run records)
    * - Sign-off run
      - Clean ``make signoff`` of 8bf7b9a in a fresh clone with an empty build folder and 8
        threads (``make FLOW_THREADS=8 signoff``). It built the layout to GDS and the
@@ -24,7 +24,9 @@ handed over once it signs off in the func, shift and capture modes.
        --record``, which gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
        antenna, levels, faults and record).
    * - Release run
-     - The release run is to follow.
+     - ``signoff run signoff/flit_dll.toml --release`` on the build of the clean run, at
+       57f96b5 where its figures are committed: SIGNOFF PASS with 30 checks passed, the
+       lock and the record (18 of 18) among them.
    * - Views
      - ``make views``, from the final database of the layout
 
@@ -1002,6 +1004,9 @@ Known limitations
   28.218 mW, so a fix that adds switching logic has little room.
 * The ``pclk`` capture insertion is 343.5 ps against the specification's 350 ps, 6.5 ps of
   margin for any change to that tree.
+* When the replay timer expires in the cycle in which a selective NAK releases flits, both
+  requests are served, so one flit is replayed twice before the full replay goes on.
+  Nothing is lost or reordered, and the partner discards the extra copy as a duplicate.
 
 Release history
 ---------------
@@ -1055,8 +1060,8 @@ and runs record "Release 3.0"). The clean ``make signoff`` of 2c194cc stopped in
 check-clocks`` with the ``pclk`` capture insertion at 353.6 ps, where the ``pclk`` tree
 had a seventh level. The tree stage now aims the trees at a slew of 48 ps, which took that
 insertion to 343.5 ps. Its views are written by ``make views``. The clean ``make signoff``
-of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own check passing. Its
-release run is to follow.
+of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own check passing, and the
+release run at 57f96b5 gave SIGNOFF PASS with 30.
 
 The figures of release 1.0 in the table below come from the clean ``make signoff`` of
 3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make

@@ -221,3 +221,77 @@ gap errors, and ``make survivor-mutants`` now lists it (4 of 4 caught, 3 of 3 pr
 
 A CI trial of 8bf7b9a (``.ci/run`` with an empty HOME, in a fresh clone) passed its 8 steps
 in 9 min 42 s.
+
+Release run
+-----------
+
+After the figures were committed (57f96b5), ``signoff run signoff/flit_dll.toml --release``
+ran on the build of the clean run, at that commit, with 8 threads, and took 45 minutes. It
+ends:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 2699 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS flit_dll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock (3 of 3) and the pending list, which is empty, are among the passed checks.
+Release 3.0 is signed off.
+
+Random seeds
+------------
+
+The bench's random run is committed with seeds 1 to 3. Seeds 1 to 400 were run on the RTL
+of 8bf7b9a with the project's simulator, outside sign-off: 348 passed and 52 failed. None
+failed on the TLP stream. Each failure was traced to one of six causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Cause
+     - Fault of
+     - Seeds of 1 to 200, first line
+   * - A sequence fault XORs one legal sequence number into another, and the model refuses
+       the flit's two readings
+     - bench
+     - 9, 31, 57, 99, 115, 152 ("has two readings")
+   * - An FEC fault on the Ack/Nak bytes, which the model judges by its corrupted value
+     - bench
+     - 10, 22, 75, 98, 182, 195, 200 ("is no legal choice")
+   * - The Ack/Nak field judged against the receiver at the flit's end, not at the edge at
+       which the transmitter samples it
+     - bench
+     - 39, 41, 45, 51, 95, 102, 105, 113, 156 ("sent Ack(N), which the receiver never
+       offered")
+   * - A receive action left for a partner whose payload budget has run out
+     - bench
+     - 63, 149 ("line did not settle")
+   * - The quiet-line check applies only deliveries whose latest time has passed
+     - bench
+     - 139 ("transmitter quiet with a replay due")
+   * - The replay timer expires in the cycle of a selective NAK that releases flits, and
+       both requests are served
+     - RTL
+     - none; seed 314 ("is no legal choice")
+
+With copies of the testbench and model that fix the first five causes, seeds 1 to 1,000
+passed but for seed 309 (the third cause, in the RX_STATUS check, which the copy did not
+fix) and seed 314. The same seeds fail alike on the RTL of e9793b6, 3203982 and 3a18483,
+so none of them comes from the packer mend.
+
+In seed 314, ``REPLAY_TIMEOUT`` is 1,487 and flits 11 to 38 are outstanding. In one cycle
+the timer reaches the timeout and SNAK(12) arrives, releasing flit 11. The next-flit
+choice replays flit 12 for the selective NAK, and at the same edge the timer's restart
+sets the full replay from the oldest, which replays flit 12 again and goes on with 13. The
+Replay model has a full and a selective request replace each other, so one of the two
+replays of flit 12 is redundant. Nothing is lost or reordered. The fault is present in
+release 1.1 and later (``rtl/replay_seq.sv``, the ``expire`` and ``restart`` terms). The
+specification does not say whether an expiry or a release in the same cycle comes first,
+and a mend that lets the release hold the timer off cleared the seed in a trial on a copy.
+The mend was not applied: it changes the replay sequencer's choice path, which has the
+least slack of the block, and it needs a new layout and sign-off. The testbench and its
+model are under sign-off's lock, so the five bench causes stay as they are.

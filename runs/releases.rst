@@ -179,6 +179,7 @@ at a slew of 48 ps, four fifths of sign-off's clock-pin limit, which took it to 
 (runs record "Release 3.0").
 
 A clean ``make signoff`` of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own
-check passing. Its figures were committed to ``runs/signoff.csv``, and the release run
-(``signoff run signoff/flit_dll.toml --release``) follows on the build of that run.
-``make views`` writes its views.
+check passing. Its figures were committed to ``runs/signoff.csv`` at 57f96b5, and at that
+commit the release run (``signoff run signoff/flit_dll.toml --release``) on the build of
+that run gave SIGNOFF PASS with 30 checks passed, the lock and the record (18 of 18) among
+them, with nothing pending. Release 3.0 is signed off. ``make views`` writes its views.

@@ -22,8 +22,8 @@ sources and mends the packer, so that a TLP held while the FIFO is full keeps it
 burst's length and template lines and a source's gap holds across that wait
 (Specification, Script engine and flit packing). It is laid out afresh, with the clock
 trees aimed at a slew of 48 ps. The clean `make signoff` of 8bf7b9a gave SIGNOFF PASS with
-every own check passing (runs record "Release 3.0"); its release run is recorded in the
-release table below. The [Integration notes](doc/integration.rst) describe release 3.0,
+every own check passing, and its release run at 57f96b5 gave SIGNOFF PASS with 30 checks
+passed (runs record "Release 3.0"). Release 3.0 is the release handed over. The [Integration notes](doc/integration.rst) describe release 3.0,
 and the runs record [Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
@@ -83,6 +83,19 @@ Open:
   changes no register. The top-level testbench is under sign-off's lock, so the gap check
   cannot be added to it.
 - The logic power is 0.74 mW under its goal in release 3.0 (0.11 mW in 2.1 and 2.2).
+- When the replay timer expires in the cycle in which a selective NAK releases flits, the
+  replay sequencer serves both requests, so one flit is replayed twice before the full
+  replay goes on (present since release 1.1). The Replay model has a full and a selective
+  request replace each other. Nothing is lost or reordered. It was found with random bench
+  seeds beyond the committed ones (seed 314 of 1 to 400) and is not mended. The
+  specification does not say whether an expiry or a release in the same cycle comes first.
+- Random bench seeds beyond 1 to 3 fail in about one run in eight (51 of seeds 1 to 400,
+  besides seed 314) on faults of the top-level testbench and its model, not of the design: a sequence fault that
+  turns one legal number into another, an FEC fault on the Ack/Nak bytes judged by its
+  corrupted value, the Ack/Nak field judged at the flit's end instead of its sampling
+  edge, a receive action left for a partner that sends no more, and a quiet-line check
+  that skips open delivery windows. Both files are under sign-off's lock and stay as they
+  are.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
 - A core reset with pclk stopped leaves the host stream closed until pclk runs.
@@ -104,7 +117,7 @@ release run passed.
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
 | 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
-| 3.0 | 8bf7b9a | `make signoff` | clean run of 8bf7b9a (PASS, 29, own checks passing), release run (see runs record "Release 3.0") |
+| 3.0 | 57f96b5 | `make signoff` | clean run of 8bf7b9a (PASS, 29, own checks passing), release run at 57f96b5 on its build (PASS, 30) |
 
 ## Building and testing
 
