@@ -23,8 +23,9 @@ burst's length and template lines and a source's gap holds across that wait
 (Specification, Script engine and flit packing). It is laid out afresh, with the clock
 trees aimed at a slew of 48 ps. The clean `make signoff` of 8bf7b9a gave SIGNOFF PASS with
 every own check passing, and its release run at 57f96b5 gave SIGNOFF PASS with 30 checks
-passed (runs record "Release 3.0"). Release 3.0 is the release handed over. The [Integration notes](doc/integration.rst) describe release 3.0,
-and the runs record [Releases](runs/releases.rst) gives each release's history.
+passed (runs record "Release 3.0"). Release 3.0 is the release handed over. The
+[Integration notes](doc/integration.rst) describe release 3.0, and the runs record
+[Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
 
@@ -90,12 +91,12 @@ Open:
   seeds beyond the committed ones (seed 314 of 1 to 400) and is not mended. The
   specification does not say whether an expiry or a release in the same cycle comes first.
 - Random bench seeds beyond 1 to 3 fail in about one run in eight (51 of seeds 1 to 400,
-  besides seed 314) on faults of the top-level testbench and its model, not of the design: a sequence fault that
-  turns one legal number into another, an FEC fault on the Ack/Nak bytes judged by its
-  corrupted value, the Ack/Nak field judged at the flit's end instead of its sampling
-  edge, a receive action left for a partner that sends no more, and a quiet-line check
-  that skips open delivery windows. Both files are under sign-off's lock and stay as they
-  are.
+  besides seed 314) on faults of the top-level testbench and its model, not of the design:
+  a sequence fault that turns one legal number into another, an FEC fault on the Ack/Nak
+  bytes judged by its corrupted value, the Ack/Nak field judged at the flit's end instead
+  of its sampling edge, a receive action left for a partner that sends no more, and a
+  quiet-line check that skips open delivery windows (runs record "Release 3.0"). Both
+  files are under sign-off's lock and stay as they are.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
 - A core reset with pclk stopped leaves the host stream closed until pclk runs.
