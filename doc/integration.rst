@@ -124,9 +124,11 @@ banks, 41 in the ``pclk`` domain and 8 in the ``core_clk`` domain. Each is an IC
 placed at the centroid of its bank, and it drives its bank's leaf buffers directly, so a
 gated branch is the gate and one leaf buffer. The tree brings gated and ungated registers
 to the same insertion delay, so each gate's clock pin is reached earlier than its
-registers by the delay of the gate and its leaf buffer (61 ps for the script engine's
-counter gate at the slow corner in sign-off). The trees hold 598 clock buffers, and no
-spare cell is a sink.
+registers by the delay of the gate and its leaf buffer (61 ps on the worst setup path of
+func at the slow corner in sign-off, into a register below the script engine's counter
+gate). The trees hold 598 clock buffers, counted as the buffers that the tree stage adds
+(named ``clkbuf_`` in the final DEF, without the three clock pins' port buffers and the OCC
+cells), and no spare cell is a sink.
 
 .. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in the clean run of 8bf7b9a
    :header-rows: 1
@@ -197,7 +199,8 @@ had 169.4 ps of setup slack at the slow corner in func, at the script engine's c
 gate (``u_script_engine.u_count_gate``) from the core reset synchronizer, and 177.4 ps in
 capture, at the same gate from ``u_script_engine.state[2]``. The worst hold slack was 96.3
 ps at the fast corner in both modes, at the gate of trace stage 4
-(``u_rx_line.u_trace.g_stage[4]``), as sign-off's timer reported them.
+(``u_rx_line.u_trace.g_stage[4]``). These figures are the slacks at the gates' enable
+pins in the per-endpoint timing tables of sign-off (``build/signoff/full/timing``).
 
 .. list-table:: Port budgets, the specification's
    :header-rows: 1
@@ -1006,7 +1009,9 @@ Known limitations
   margin for any change to that tree.
 * When the replay timer expires in the cycle in which a selective NAK releases flits, both
   requests are served, so one flit is replayed twice before the full replay goes on.
-  Nothing is lost or reordered, and the partner discards the extra copy as a duplicate.
+  Nothing is lost or reordered. By the Replay model's receiver rules the extra copy is
+  behind the expected number and is taken as a duplicate, while the testbench's model
+  refuses it, so the test fails where it occurs (runs record "Release 3.0").
 
 Release history
 ---------------
@@ -1167,3 +1172,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 2.69% (16.9 mV)
      - 2.69% (16.9 mV)
      - 2.68% (16.9 mV)
+
+The clock buffers of release 3.0 are counted as stated under `Clocks`_. The counts of the
+earlier releases come from their own notes, which do not say how they were counted, so
+that row may not compare like with like.
