@@ -130,7 +130,16 @@ and index mutants. Two own checks were mended on the way:
   the packer mend are now applied to 1.1's RTL as a patch before its synthesis, and the
   proof is EQUIVALENT (3118c73).
 
-The sign-off report ends:
+On a new machine, a clean ``make signoff`` of 8e79079 (the layout and scripts of 8bf7b9a,
+with later commits that change only records and documents), in a fresh clone with an
+empty build folder and 8 threads, ran from 19:16 to 21:02. Every own check passed, it gave
+SIGNOFF PASS with 29 checks passed, and ``runs/signoff.csv`` came out unchanged, so every
+figure of 8bf7b9a was made again. Its build served to check the integration notes' figures
+of clock buffers, gate enable slacks and the gated register lead. A CI trial
+(``.ci/run`` in a fresh clone of 8e79079 with an empty home folder) passed 8 of 8 in 12 min
+38 s beside it.
+
+The sign-off report of 8bf7b9a ends:
 
 .. code-block:: text
 

@@ -182,4 +182,5 @@ A clean ``make signoff`` of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and 
 check passing. Its figures were committed to ``runs/signoff.csv`` at 57f96b5, and at that
 commit the release run (``signoff run signoff/flit_dll.toml --release``) on the build of
 that run gave SIGNOFF PASS with 30 checks passed, the lock and the record (18 of 18) among
-them, with nothing pending. Release 3.0 is signed off. ``make views`` writes its views.
+them, with nothing pending. A clean ``make signoff`` of 8e79079 on a new machine gave
+SIGNOFF PASS again with the same figures. Release 3.0 is signed off. ``make views`` writes its views.
