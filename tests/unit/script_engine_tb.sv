@@ -654,13 +654,13 @@ module script_engine_tb;
 
   initial begin
     logic [255:0] read_data;
-    int lengths [11];
+    int lengths [62];
     longint spacing;
     int count;
     int length;
     int gap;
     int pause_length;
-    lengths = '{3, 4, 5, 7, 8, 9, 16, 17, 33, 63, 64};
+    for (int l = 3; l <= 64; l++) lengths[l - 3] = l;
 
     cycle = 0;
     errors = 0;
@@ -687,7 +687,7 @@ module script_engine_tb;
     wait_cycles(2);
 
     // rate with every source saturated
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < 62; index++) begin
       saturated($sformatf("length %0d", lengths[index]), lengths[index], lengths[index], lengths[index], lengths[index]);
     end
     saturated("mix 3/9/17/64", 3, 9, 17, 64);
