@@ -27,6 +27,12 @@ After the mend it passes (1,463,434 dwords checked, 0 errors), with the other un
 and the twelve bench runs (TX and RX 8.0 pclk per flit), in a working tree equal to
 2c194cc.
 
+The saturated-rate case of the same test first ran 11 TLP lengths and three mixes. From
+0a0232b it runs every length from 3 to 64 and the three mixes; each length gives 256 flits
+in 2,048 cycles with no NOP dword, and the test passes (2,394,538 dwords checked, 0
+errors). A copy of the packer that holds its advance low at beat 0 one cycle in 16 makes
+it fail.
+
 Layout
 ------
 
