@@ -16,7 +16,9 @@ handed over once it signs off in the func, shift and capture modes.
        fix and the packer mend of release 3.0 (Specification, Script engine and flit
        packing)
    * - Commit
-     - 57f96b5 (the sources and build scripts of 8bf7b9a, with the run records)
+     - 8886868 (the sources and build scripts of 8bf7b9a, with the run records, the
+       integration notes as they stand and the script engine's unit test over every TLP
+       length)
    * - Sign-off run
      - Clean ``make signoff`` of 8bf7b9a in a fresh clone with an empty build folder and 8
        threads (``make FLOW_THREADS=8 signoff``). It built the layout to GDS and the
@@ -26,7 +28,10 @@ handed over once it signs off in the func, shift and capture modes.
    * - Release run
      - ``signoff run signoff/flit_dll.toml --release`` on the build of the clean run, at
        57f96b5 where its figures are committed: SIGNOFF PASS with 30 checks passed, the
-       lock and the record (18 of 18) among them.
+       lock and the record (18 of 18) among them. On a new machine, a clean ``make
+       signoff`` of 8e79079 gave the same figures (SIGNOFF PASS, 29 passed, own checks
+       passing), and the release run on its build at 8886868 gave SIGNOFF PASS with 30
+       checks passed, the lock and the record (18 of 18) among them.
    * - Views
      - ``make views``, from the final database of the layout
 
@@ -1066,7 +1071,8 @@ check-clocks`` with the ``pclk`` capture insertion at 353.6 ps, where the ``pclk
 had a seventh level. The tree stage now aims the trees at a slew of 48 ps, which took that
 insertion to 343.5 ps. Its views are written by ``make views``. The clean ``make signoff``
 of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own check passing, and the
-release run at 57f96b5 gave SIGNOFF PASS with 30.
+release run at 57f96b5 gave SIGNOFF PASS with 30. A clean ``make signoff`` of 8e79079 gave
+the same figures, and the release run at 8886868 on its build SIGNOFF PASS with 30.
 
 The figures of release 1.0 in the table below come from the clean ``make signoff`` of
 3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make

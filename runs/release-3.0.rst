@@ -256,6 +256,13 @@ ends:
 The lock (3 of 3) and the pending list, which is empty, are among the passed checks.
 Release 3.0 is signed off.
 
+On the new machine, after the clean run of 8e79079, the same release run at 8886868 (which
+adds only records, the integration notes' wording and the unit test over every length) on
+that run's build, with 8 threads, took 79 minutes and gave SIGNOFF PASS with 30 checks
+passed, the lock (3 of 3) and the record (18 of 18) among them, with the pending list
+empty. A CI trial of 8886868 (``.ci/run`` in a fresh clone with an empty home folder)
+passed 8 of 8 in 13 min 42 s.
+
 Random seeds
 ------------
 

@@ -183,4 +183,5 @@ check passing. Its figures were committed to ``runs/signoff.csv`` at 57f96b5, an
 commit the release run (``signoff run signoff/flit_dll.toml --release``) on the build of
 that run gave SIGNOFF PASS with 30 checks passed, the lock and the record (18 of 18) among
 them, with nothing pending. A clean ``make signoff`` of 8e79079 on a new machine gave
-SIGNOFF PASS again with the same figures. Release 3.0 is signed off. ``make views`` writes its views.
+SIGNOFF PASS again with the same figures, and the release run at 8886868 on its build
+SIGNOFF PASS with 30 checks passed. Release 3.0 is signed off. ``make views`` writes its views.

@@ -36,3 +36,4 @@ tree trial: slew aim 48 ps and clock wires on M6 and M7,2026-12-22,2c194cc with 
 release 3.0 sign-off,2026-12-22,8bf7b9a,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0
 release 3.0 release run,2026-12-22,57f96b5,signoff --release on the build of 8bf7b9a: SIGNOFF PASS (30 passed),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0
 release 3.0 repeat on a new machine,2026-12-22,8e79079,clean make signoff: SIGNOFF PASS (29 passed; own checks all passed; runs/signoff.csv unchanged),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0
+release 3.0 release run,2026-12-22,8886868,signoff --release on the build of 8e79079: SIGNOFF PASS (30 passed),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0

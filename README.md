@@ -24,7 +24,8 @@ burst's length and template lines and a source's gap holds across that wait
 trees aimed at a slew of 48 ps. The clean `make signoff` of 8bf7b9a gave SIGNOFF PASS with
 every own check passing, and its release run at 57f96b5 gave SIGNOFF PASS with 30 checks
 passed (runs record "Release 3.0"). A clean `make signoff` of 8e79079 on a new machine
-gave SIGNOFF PASS with the same figures. Release 3.0 is the release handed over. The
+gave SIGNOFF PASS with the same figures, and the release run at 8886868 on its build gave
+SIGNOFF PASS with 30 checks passed. Release 3.0 is the release handed over. The
 [Integration notes](doc/integration.rst) describe release 3.0, and the runs record
 [Releases](runs/releases.rst) gives each release's history.
 
@@ -119,7 +120,7 @@ release run passed.
 | 2.0 | 3203982 | `make signoff` | clean runs of f55ea54 and 3203982 (PASS, 29), release run (PASS, 30) |
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
 | 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
-| 3.0 | 57f96b5 | `make signoff` | clean runs of 8bf7b9a and 8e79079 (PASS, 29, own checks passing), release run at 57f96b5 on the build of 8bf7b9a (PASS, 30) |
+| 3.0 | 8886868 | `make signoff` | clean runs of 8bf7b9a and 8e79079 (PASS, 29, own checks passing), release runs at 57f96b5 on the build of 8bf7b9a and at 8886868 on the build of 8e79079 (PASS, 30) |
 
 ## Building and testing
 
