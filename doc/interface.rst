@@ -160,7 +160,8 @@ counter), and starts a new one. Beats received without a preceding flit start ar
 ignored. While ``pipe_phy_ready`` is low or the line domain is in reset, received beats
 are ignored, and a flit during which ``pipe_phy_ready`` is low in any cycle, between beats
 too, is dropped. Beats sampled at the first two pclk edges after ``pclk_rst_n`` rises are
-ignored, and beats from the third edge on are received. A flit type other than payload
+ignored, and the third as well when the synchronizer takes the rise an edge late. Beats
+from the fourth edge on are received. A flit type other than payload
 (0x01) is handled as an idle flit.
 
 Receive trace
@@ -319,8 +320,9 @@ Spaces and their rules
      - 0 to 20 (7 reads 0)
      - `Line registers`_, reached through the clock-domain bridge. LINE_DOWN while the
        line side is in reset, and after a reset of either domain until the bridge has
-       restarted, at most 24 pclk cycles after ``core_rst_n`` rises or 14 after
-       ``pclk_rst_n`` rises.
+       restarted, at most 29 pclk cycles after ``core_rst_n`` rises or 18 after
+       ``pclk_rst_n`` rises. These bounds hold when every synchronizer on the way takes
+       its input an edge late, and assume the nominal clock periods.
    * - fault slots
      - 0 to 2 x FAULT_SLOTS - 1
      - `Fault slots`_, through the bridge. LINE_DOWN as above.
