@@ -207,6 +207,7 @@ module replay_seq_tb;
   int           seen_replays;
   int           seen_selective_dropped;
   int           seen_restart_crossed;
+  int           seen_fast_restart;
 
   // flits as the descriptor shows them, for the directed cases
   typedef struct {
@@ -216,11 +217,17 @@ module replay_seq_tb;
     int count;
   } sent_record_t;
 
+  // stamped like sent, so an expiry lies REPLAY_TIMEOUT cycles after the first beat of the
+  // flit that started the count
   sent_record_t sent [$];
+  longint       timeouts [$];
 
   always @(posedge clk) begin
     if (!rst && tx_beat_valid && tx_beat_index == 3'd0) begin
       sent.push_back('{cycle: cycle, source: tx_source, seq: tx_seq, count: tx_count});
+    end
+    if (!rst && event_replay_timeout) begin
+      timeouts.push_back(cycle);
     end
   end
 
@@ -412,10 +419,15 @@ module replay_seq_tb;
       ref_full = 0;
     end
 
-    // next-flit choice
+    // A timer expiry or force_replay holds back any replay of this cycle, so that its full
+    // replay alone starts at the next cycle from the oldest flit.
     kind = -1;
     chosen = '{default: 0};
-    if (boundary && can_start) begin
+    if (boundary && can_start && restart && (ref_full || ref_selective)) begin
+      if (fast && acks_on) begin
+        seen_fast_restart++;
+      end
+    end else if (boundary && can_start) begin
       if (ref_full) begin
         int position;
         position = ref_from_oldest ? 0 : position_of(ref_pointer);
@@ -576,7 +588,7 @@ module replay_seq_tb;
         seen_force++;
       end
     end
-    ref_timer = (!timer_run || expire || released != 0) ? 0 : ref_timer + 1;
+    ref_timer = (!timer_run || expire || fast || released != 0) ? 0 : ref_timer + 1;
     if (cfg_index_clear) begin
       foreach (window[i]) begin
         if (window[i].segment != ref_segment) begin
@@ -758,6 +770,121 @@ module replay_seq_tb;
     run_cycles(8 * count + 12);
   endtask
 
+  task automatic expect_timeouts(string what, longint expected[$]);
+    bit    same;
+    string seen_text;
+    string expected_text;
+
+    same = timeouts.size() == expected.size();
+    seen_text = "";
+    expected_text = "";
+    foreach (timeouts[i]) begin
+      seen_text = {seen_text, $sformatf(" %0d", timeouts[i])};
+    end
+    foreach (expected[i]) begin
+      expected_text = {expected_text, $sformatf(" %0d", expected[i])};
+      if (same && timeouts[i] != expected[i]) begin
+        same = 0;
+      end
+    end
+    checks++;
+    if (!same) begin
+      fail($sformatf("%s: timer expiries at%s, expected at%s", what, seen_text, expected_text));
+    end
+    timeouts.delete();
+  endtask
+
+  task automatic expect_start(string what, int position, longint expected);
+    checks++;
+    if (sent.size() <= position) begin
+      fail($sformatf("%s: no sent flit %0d", what, position));
+    end else if (sent[position].cycle != expected) begin
+      fail($sformatf("%s: sent flit %0d at %0d, expected at %0d", what, position, sent[position].cycle, expected));
+    end
+  endtask
+
+  // flits 1 to 3 outstanding on a quiet line, then a field arrival cycles after the choice
+  // of flit 1; start is the choice of the first replay, counted the same way
+  task automatic field_after_flits(string what, logic [1:0] kind, int seq, int arrival, bit with_force,
+                                   int replays[$], int counts[$], int start, bit expires);
+    longint first;
+    longint origin;
+    longint expiries[$];
+    int     sources[$];
+    int     seqs[$];
+    int     all_counts[$];
+
+    line_reset();
+    sent.delete();
+    timeouts.delete();
+    first = cycle;
+    send_flits(3);
+    run_cycles(int'(first + arrival - cycle));
+    cfg_force_replay = with_force;
+    send_field(kind, seq);
+    cfg_force_replay = 1'b0;
+    run_cycles(40);
+
+    origin = sent.size() > 0 ? sent[0].cycle : 0;
+    expect_start(what, 3, origin + start);
+    if (expires) begin
+      expiries.push_back(origin + longint'(cfg_replay_timeout));
+    end
+    expect_timeouts(what, expiries);
+
+    for (int flit = 1; flit <= 3; flit++) begin
+      sources.push_back(SRC_FIFO);
+      seqs.push_back(flit);
+      all_counts.push_back(0);
+    end
+    foreach (replays[i]) begin
+      sources.push_back(SRC_REPLAY);
+      seqs.push_back(replays[i]);
+      all_counts.push_back(counts[i]);
+    end
+    expect_sent(what, sources, seqs, all_counts);
+  endtask
+
+  // a replay of the oldest flit chosen in its own cycle, early cycles before the expiry; the
+  // timer then counts again from that replay
+  task automatic replay_before_expiry(string what, logic [1:0] kind, int seq, int flits, int early);
+    longint first;
+    longint replay_start;
+    int     sources[$];
+    int     seqs[$];
+    int     counts[$];
+
+    line_reset();
+    sent.delete();
+    timeouts.delete();
+    first = cycle;
+    send_flits(flits);
+    run_cycles(int'(first + 1 + cfg_replay_timeout - early - cycle));
+    send_field(kind, seq);
+    run_cycles(int'(cfg_replay_timeout) + 40);
+
+    // the full replay is chosen in the cycle after the expiry, whose event is a cycle late
+    replay_start = sent.size() > 0 ? sent[0].cycle + longint'(cfg_replay_timeout) + 1 - early : 0;
+    expect_start(what, flits, replay_start);
+    expect_timeouts(what, '{replay_start + longint'(cfg_replay_timeout)});
+    expect_start(what, flits + 1, replay_start + longint'(cfg_replay_timeout) + 2);
+
+    for (int flit = 1; flit <= flits; flit++) begin
+      sources.push_back(SRC_FIFO);
+      seqs.push_back(flit);
+      counts.push_back(0);
+    end
+    sources.push_back(SRC_REPLAY);
+    seqs.push_back(1);
+    counts.push_back(1);
+    for (int flit = 1; flit <= flits; flit++) begin
+      sources.push_back(SRC_REPLAY);
+      seqs.push_back(flit);
+      counts.push_back(flit == 1 ? 2 : 1);
+    end
+    expect_sent(what, sources, seqs, counts);
+  endtask
+
   initial begin
     rst = 1'b1;
     cfg_tx_enable = 1'b1;
@@ -864,6 +991,83 @@ module replay_seq_tb;
     run_cycles(20);
     sent.delete();
 
+    // selective NAK(2) across the cycle of the expiry
+    // The timer's full replay of flit 1 is chosen at offset 1 and of flit 2 at offset 9.
+    cfg_replay_timeout = 16'd100;
+    for (int offset = -12; offset <= 12; offset++) begin
+      int replays[$];
+      int counts[$];
+      int expiry;
+      int start;
+
+      expiry = int'(cfg_replay_timeout) + 1;
+      if (offset < 0 || offset == 1) begin
+        replays = '{2};
+        counts = '{1};
+        start = expiry + offset;
+      end else if (offset == 0) begin
+        replays = '{2, 3};
+        counts = '{1, 1};
+        start = expiry + 1;
+      end else if (offset <= 9) begin
+        replays = '{1, 2};
+        counts = '{1, 1};
+        start = expiry + 1;
+      end else begin
+        replays = '{1, 2, 2};
+        counts = '{1, 1, 2};
+        start = expiry + 1;
+      end
+      field_after_flits($sformatf("selective NAK(2) %0d cycles from the expiry", offset), ACK_SELECTIVE_NAK, 2,
+                        expiry + offset, 1'b0, replays, counts, start, offset >= 0);
+    end
+
+    // NAK(1) across the cycle of the expiry
+    for (int offset = -12; offset <= 12; offset++) begin
+      int replays[$];
+      int counts[$];
+      int expiry;
+      int start;
+
+      expiry = int'(cfg_replay_timeout) + 1;
+      if (offset <= 1) begin
+        replays = '{2, 3};
+        counts = '{1, 1};
+        start = (offset == 0) ? expiry + 1 : expiry + offset;
+      end else if (offset <= 9) begin
+        replays = '{1, 2, 3};
+        counts = '{1, 1, 1};
+        start = expiry + 1;
+      end else begin
+        replays = '{1, 2, 2, 3};
+        counts = '{1, 1, 2, 1};
+        start = expiry + 1;
+      end
+      field_after_flits($sformatf("NAK(1) %0d cycles from the expiry", offset), ACK_NAK, 1,
+                        expiry + offset, 1'b0, replays, counts, start, offset >= 0);
+    end
+
+    // force_replay with a selective NAK or a NAK, timer off
+    cfg_replay_timeout = 16'd0;
+    field_after_flits("force_replay with selective NAK(2)", ACK_SELECTIVE_NAK, 2, 60, 1'b1,
+                      '{2, 3}, '{1, 1}, 61, 1'b0);
+    field_after_flits("force_replay with selective NAK(1)", ACK_SELECTIVE_NAK, 1, 60, 1'b1,
+                      '{1, 2, 3}, '{1, 1, 1}, 61, 1'b0);
+    field_after_flits("force_replay with NAK(1)", ACK_NAK, 1, 60, 1'b1, '{2, 3}, '{1, 1}, 61, 1'b0);
+    field_after_flits("force_replay with NAK(1023)", ACK_NAK, 1023, 60, 1'b1,
+                      '{1, 2, 3}, '{1, 1, 1}, 61, 1'b0);
+
+    // a replay chosen at once just before the expiry restarts the count
+    cfg_replay_timeout = 16'd100;
+    for (int early = 1; early <= 8; early++) begin
+      replay_before_expiry($sformatf("selective NAK(1) %0d cycles before the expiry", early),
+                           ACK_SELECTIVE_NAK, 1, 3, early);
+      replay_before_expiry($sformatf("NAK(1023) of the one flit %0d cycles before the expiry", early),
+                           ACK_NAK, 1023, 1, early);
+    end
+    cfg_replay_timeout = 16'd0;
+    line_reset();
+
     // random traffic across many wraps
     fifo_rate = 20;
     ack_rate = 30;
@@ -879,6 +1083,18 @@ module replay_seq_tb;
       cfg_replay_timeout = (phase % 3 == 0) ? 16'd0 : 16'($urandom_range(40, 600));
       run_cycles(RANDOM_CYCLES / 6);
     end
+
+    // short timeouts and frequent forces, so that both meet NAKs at flit boundaries
+    force_rate = 500;
+    nak_weight = 35;
+    selective_weight = 35;
+    for (int phase = 0; phase < 8; phase++) begin
+      cfg_replay_timeout = 16'($urandom_range(12, 60));
+      run_cycles(5000);
+    end
+    force_rate = 3;
+    nak_weight = 15;
+    selective_weight = 15;
 
     // a full window that stays full, with the timer replaying it, then drains
     acks_on = 0;
@@ -939,11 +1155,12 @@ module replay_seq_tb;
              seen_quiet_nak_choice, seen_jump, seen_expiry, seen_force);
     $display("replay_seq: index clears %0d, restarts released %0d, full windows %0d, wraps %0d, selective dropped %0d",
              seen_clear, seen_restart_crossed, seen_full_window, seen_wrap, seen_selective_dropped);
+    $display("replay_seq: random NAKs in a cycle of an expiry or force at a flit boundary %0d", seen_fast_restart);
     $display("replay_seq: index clears with flits of an earlier clear outstanding %0d, releases of more than 60 flits with no clear among them %0d",
              seen_clear_over_clear, seen_long_release);
     if (seen_quiet_nak_choice == 0 || seen_jump == 0 || seen_expiry < 3 || seen_wrap < 2
         || seen_full_window == 0 || seen_restart_crossed == 0 || seen_selective_dropped == 0
-        || seen_long_release == 0) begin
+        || seen_long_release == 0 || seen_fast_restart == 0) begin
       fail("a case was not reached");
     end
     $display("replay_seq: %0d passed, %0d failed", checks - errors, errors);
