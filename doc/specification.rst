@@ -172,7 +172,10 @@ replay stands. The flit on the line is completed in every case.
 
 A NAK, and a selective NAK whose flit is outstanding, act in the choice of their own
 cycle, so that a replay can start in that cycle. Every other field, an Ack or a selective
-NAK whose flit is not outstanding, acts at the edge after the choice.
+NAK whose flit is not outstanding, acts at the edge after the choice. A timer expiry or a
+``force_replay`` also acts at the edge after the choice, and its cycle chooses no replay,
+so a NAK of the same cycle gives way and the full replay alone starts in the next cycle,
+from the oldest outstanding flit.
 
 Every flit carries the receiver's current Ack/Nak field, so a payload flit repeats the
 standing Ack until the field changes. An idle flit is sent only for a field that has not
@@ -247,7 +250,9 @@ edges from the cycle in which the last beat is at the pin:
    * - total, against 14
      - 13
 
-When a flit is on the line, the replay starts at its end, up to seven cycles later. No
+When a flit is on the line, the replay starts at its end, up to seven cycles later. When
+the timer expires or ``force_replay`` arrives in the NAK's cycle, the full replay starts
+a cycle later, at 14. No
 stage is added on this path without taking it from another row.
 
 Scripted flit index

@@ -245,8 +245,10 @@ module replay_seq
   assign can_start = cfg_tx_enable && phy_ready_held;
   assign choose = !busy && can_start;
   assign room = !window_count[7];
-  assign go_full = choose && choice_full;
-  assign go_selective = choose && !choice_full && choice_selective;
+  // A cycle that requests a full replay by the timer or force_replay chooses no replay, so
+  // the full replay alone starts in the next cycle, from the oldest flit.
+  assign go_full = choose && choice_full && !restart;
+  assign go_selective = choose && !choice_full && choice_selective && !restart;
   assign go_replay = go_full || go_selective;
   assign go_scripted = choose && !choice_full && !choice_selective && fifo_flit_available && room;
   assign go_idle = choose && !choice_full && !choice_selective && !(fifo_flit_available && room)
@@ -349,7 +351,7 @@ module replay_seq
         selective_pending <= choice_selective;
       end
 
-      if (!timer_run || expire || (ack_valid && (ack_released != 8'd0))) begin
+      if (!timer_run || expire || fast || (ack_valid && (ack_released != 8'd0))) begin
         timer <= '0;
       end else begin
         timer <= timer + 16'd1;
