@@ -468,8 +468,9 @@ Line registers
        while flits are outstanding and no replay is requested or under way, and is held at
        0 otherwise. It restarts from 0 when an Ack/Nak field releases flits or requests a
        replay, and expires when the count reaches ``REPLAY_TIMEOUT``, at once if
-       ``REPLAY_TIMEOUT`` is lowered below the count. 0 turns the timer off, and a lost NAK is then recovered only by
-       ``force_replay``, because the receiver sends no second NAK.
+       ``REPLAY_TIMEOUT`` is lowered below the count. An expiry stands even when a field of
+       the same cycle releases flits. 0 turns the timer off, and a lost NAK is then
+       recovered only by ``force_replay``, because the receiver sends no second NAK.
    * - 2
      - ``TX_STATUS``
      - RO
