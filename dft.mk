@@ -246,7 +246,7 @@ dft-cases: dft-netlist dft-capture-core-zero dft-capture-pclk-zero $(DFT_SDF_slo
 	@grep -q 'MASK FAIL .* no group masks it' $(DFT)/case_masks.log || { cat $(DFT)/case_masks.log; exit 1; }
 	@echo "case_masks failed as expected: $$(grep -m 1 'no group masks it' $(DFT)/case_masks.log)"
 	python3 tests/cases/dft/sdf_late_gate.py $(DFT_SDF_slow) $(DFT)/capture_pclk_zero.log $(DFT)/netlist/capture_banks.txt 1000 \
-		$(DFT)/case_late/flit_dll_slow.sdf
+		$(DFT)/case_late/flit_dll_slow.sdf $(DFT_DESCRIPTION) $(DFT)/capture_pclk_zero.txt $(DFT)/capture_pclk_masked.txt
 	$(SIMULATE) capture_tb $(DFT)/netlist/capture.files +occ=pclk +timed $$(cat $(DFT)/netlist/chains.plusargs) \
 		+captured=$(DFT)/case_late.txt $(call simulate_sdf,$(DFT_DELAYS_slow),capture_tb.dut,$(DFT)/case_late/flit_dll_slow.sdf) \
 		> $(DFT)/case_late.log 2>&1 || { tail -5 $(DFT)/case_late.log; exit 1; }
