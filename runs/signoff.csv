@@ -1,20 +1,20 @@
 name,figure,value
 flit_dll,bench_rx_pclk_per_flit,8
 flit_dll,bench_tx_pclk_per_flit,8
-flit_dll,cell_area_um2,12519.5
+flit_dll,cell_area_um2,12620.5
 flit_dll,core_area_um2,54020.9
 flit_dll,die_area_um2,55184.9
-flit_dll,excepted_endpoints,25004
+flit_dll,excepted_endpoints,25002
 flit_dll,exceptions,58
-flit_dll,hold_slack_ns,0.011143
-flit_dll,logic_power_mw,27.4785
+flit_dll,hold_slack_ns,0.012158
+flit_dll,logic_power_mw,27.3025
 flit_dll,max_delays_ns,7.8889
 flit_dll,period_ns,0.8889
-flit_dll,power_mw,99.1191
-flit_dll,setup_slack_ns,0.072098
-flit_dll,synth_cells,70053
-flit_dll,timed_endpoints,89070
-flit_dll,wire_length_um,701278
+flit_dll,power_mw,98.9428
+flit_dll,setup_slack_ns,0.069305
+flit_dll,synth_cells,70258
+flit_dll,timed_endpoints,89069
+flit_dll,wire_length_um,675510
 flit_dll_eco,bench_rx_pclk_per_flit,8
 flit_dll_eco,bench_tx_pclk_per_flit,8
 flit_dll_eco,cell_area_um2,12213.6
