@@ -3,7 +3,7 @@ Integration notes
 
 flit_dll is delivered to chip integration as one hard ASAP7 block with a die of 404.73 x
 136.35 um, ten SRAM macros, two functional clocks (``core_clk`` at 1.125 GHz and ``pclk``
-at 1.0 GHz) and a scan clock. 49 clock gates clock 7,128 of its 13,685 registers, and 162
+at 1.0 GHz) and a scan clock. 49 clock gates clock 7,128 of its 13,685 registers, and 157
 clusters of spare cells are placed in the base layers for fixes in metal. The block is
 handed over once it signs off in the func, shift and capture modes.
 
@@ -12,40 +12,36 @@ handed over once it signs off in the func, shift and capture modes.
    :widths: 25 75
 
    * - Release
-     - 3.0, a new layout from synthesis of RTL that carries release 2.2's ``script_done``
-       fix and the packer mend of release 3.0 (Specification, Script engine and flit
-       packing)
+     - 3.1, a new layout from synthesis of release 3.0's RTL with the replay sequencer
+       mended, on release 3.0's outline, pins and pin order (Specification, Next-flit
+       choice, and Interface, ``REPLAY_TIMEOUT``)
    * - Commit
-     - 8886868 (the sources and build scripts of 8bf7b9a, with the run records, the
-       integration notes as they stand and the script engine's unit test over every TLP
-       length)
+     - 192bb86 (the sources and build scripts of 0865539 with the figures of the sign-off run)
    * - Sign-off run
-     - Clean ``make signoff`` of 8bf7b9a in a fresh clone with an empty build folder and 8
-       threads (``make FLOW_THREADS=8 signoff``). It built the layout to GDS and the
-       views, passed every own check and then ran ``signoff run signoff/flit_dll.toml -j 8
-       --record``, which gave SIGNOFF PASS with 29 checks passed (not applicable: frozen,
-       antenna, levels, faults and record).
+     - Clean ``make signoff`` of f950713 in a fresh clone with an empty build folder and 8
+       threads. It built the layout to GDS and the views and stopped in ``make
+       dft-cases`` on a bad case that no longer failed. It was resumed in the same clone
+       and build at 6ebf932 and 0865539, which mend that case and the gating proof's
+       reference and leave the layout as built. Every own check passed, and ``signoff run
+       signoff/flit_dll.toml -j 8 --record`` gave SIGNOFF PASS with 29 checks passed (not
+       applicable: frozen, antenna, levels, faults and record).
    * - Release run
-     - ``signoff run signoff/flit_dll.toml --release`` on the build of the clean run, at
-       57f96b5 where its figures are committed: SIGNOFF PASS with 30 checks passed, the
-       lock and the record (18 of 18) among them. On a new machine, a clean ``make
-       signoff`` of 8e79079 gave the same figures (SIGNOFF PASS, 29 passed, own checks
-       passing), and the release run on its build at 8886868 gave SIGNOFF PASS with 30
-       checks passed, the lock and the record (18 of 18) among them.
+     - ``signoff run signoff/flit_dll.toml --release`` on the build of the sign-off run, at
+       192bb86, has not yet given a verdict.
    * - Views
      - ``make views``, from the final database of the layout
 
-Every figure below comes from the clean ``make signoff`` of 8bf7b9a. The figures of the
+Every figure below comes from the clean ``make signoff`` of f950713. The figures of the
 layout, the views and the project's own checks are read from its log and build folder, and
 those of timing, power and static drop from its sign-off (``build/signoff/full``). Release
-3.0 is laid out afresh, so none of them carries over from releases 2.1 and 2.2.
+3.1 is laid out afresh, so none of them carries over from release 3.0.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views to ``build/flow/views`` from the final database of the
 layout. They are built again with each layout and are not committed. In the clean run of
-8bf7b9a every view in the table was written, each stand-alone SDC was read back, and the
+f950713 every view in the table was written, each stand-alone SDC was read back, and the
 fast timing model of each mode was checked to be faster than its slow one. The folder also
 holds the logs and intermediate constraint files of these steps, which are not views.
 
@@ -86,7 +82,7 @@ model. The SRAM layouts must be merged into the chip's GDS separately.
 
 The outline, every pin's shape, layer and place, and the pin order are fixed. ``make
 check-pins`` holds the LEF and ``flit_dll.pins`` to the committed pin placement, and all
-2,859 items passed in the clean run of 8bf7b9a. ``flit_dll.pins`` is equal byte for byte
+2,859 items passed in the clean run of f950713. ``flit_dll.pins`` is equal byte for byte
 to the file from which that placement was generated (``flow/release-1.1/flit_dll.pins``).
 
 ``flit_dll.pins`` begins with a header line. Each further line holds the pin, its edge, its
@@ -98,9 +94,9 @@ mode. Every port budget that the constraints count from the clock tree is writte
 number in ps, taken from the clock arrival at the slow corner of the register whose
 arrival lies nearest the mean of its domain. Each file is read back into a session of the
 final netlist alone, where it must give the clocks and port delays of the session that
-wrote it (336 input and 609 output ports in every mode in the clean run of 8bf7b9a).
+wrote it (336 input and 609 output ports in every mode in the clean run of f950713).
 Because the numbers follow the tree, the files must be written again whenever the tree
-changes. Release 3.0 has trees of its own, so its SDCs and timing models must be used
+changes. Release 3.1 has trees of its own, so its SDCs and timing models must be used
 together and not mixed with those of an earlier release.
 
 Each SDF entry gives the early and the late delay as the minimum and maximum of its triple,
@@ -129,13 +125,14 @@ banks, 41 in the ``pclk`` domain and 8 in the ``core_clk`` domain. Each is an IC
 placed at the centroid of its bank, and it drives its bank's leaf buffers directly, so a
 gated branch is the gate and one leaf buffer. The tree brings gated and ungated registers
 to the same insertion delay, so each gate's clock pin is reached earlier than its
-registers by the delay of the gate and its leaf buffer (61 ps on the worst setup path of
-func at the slow corner in sign-off, into a register below the script engine's counter
-gate). The trees hold 598 clock buffers, counted as the buffers that the tree stage adds
-(named ``clkbuf_`` in the final DEF, without the three clock pins' port buffers and the OCC
-cells), and no spare cell is a sink.
+registers by the delay of the gate and its leaf buffer (60 ps at the slow corner in
+sign-off on the worst setup path into a gated register, which ends below the script
+engine's counter gate in func and capture alike). The trees hold 576 clock buffers,
+counted as the buffers that the tree stage adds (named ``clkbuf_`` in the final DEF,
+without the three clock pins' port buffers and the OCC cells), and no spare cell is a
+sink.
 
-.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in the clean run of 8bf7b9a
+.. list-table:: Insertion delay and skew, slow corner, extracted, from ``make check-clocks`` in the clean run of f950713
    :header-rows: 1
    :widths: 11 17 10 13 11 13 25
 
@@ -149,30 +146,30 @@ cells), and no spare cell is a sink.
    * - func
      - ``core_clk``
      - 4,337
-     - 260.4
-     - 26.0
-     - 26.0
-     - ``u_script_engine.u_flit_packer.first_line[840]``
+     - 270.2
+     - 34.0
+     - 34.0
+     - ``u_script_engine.tlp_counts[86]``
    * - func
      - ``pclk``
      - 9,348
-     - 304.5
-     - 29.1
-     - 24.9
-     - ``u_tx_fifo.u_bank0.u_macro``, read clock
+     - 302.0
+     - 26.8
+     - 23.4
+     - ``u_line_regs.counter[90]``
    * - capture
      - ``core_clk_occ``
      - 4,337
-     - 299.9
-     - 26.0
-     - 26.0
+     - 310.2
+     - 34.0
+     - 34.0
      - as in func
    * - capture
      - ``pclk_occ``
      - 9,348
-     - 343.5
-     - 29.1
-     - 24.9
+     - 342.2
+     - 26.8
+     - 23.4
      - as in func
    * - shift
      - ``scan_clk``
@@ -187,25 +184,25 @@ and any clock gate included. The skew is the spread of the midpoints between ear
 late arrival over the registers and the SRAM clock pins, gated and ungated alike. The
 specification's limits are 350 ps and 80 ps per domain in func and capture. Capture takes
 the longer way through the OCC (gate and test mux), so it sets the insertion, and
-``pclk_occ`` has 6.5 ps left. The tree stage aims the trees at a slew of 48 ps
+``pclk_occ`` has 7.8 ps left. The tree stage aims the trees at a slew of 48 ps
 (``clock_slew_aim`` in ``flow/settings.tcl``, four fifths of sign-off's limit at the clock
 pins), which keeps the ``pclk`` tree to six levels.
 
 The OCC controller registers (the ``scan_en`` synchronizer, ``scan_en_last`` and
 ``pulse_state`` of ``u_occ_core`` and ``u_occ_pclk``) are left out of the skew figure.
 They run on the port clock ahead of the OCC, because they open and close its gate, and
-they feed only that gate. The skew figure of sign-off counts them and read 238.3 ps in
+they feed only that gate. The skew figure of sign-off counts them and read 236.0 ps in
 the clean run, where its clocks check passed. In the same sign-off the clock slew at the
-register pins was 34.7 ps at the typical corner, against a limit of 60 ps.
+register pins was 33.4 ps at the typical corner, against a limit of 60 ps.
 
 Each gate's enable is launched on the ungated clock and captured by the gate's latch, so
 the gate's setup check loses the lead of its clock pin. In sign-off the worst gate enable
-had 169.4 ps of setup slack at the slow corner in func, at the script engine's counter
-gate (``u_script_engine.u_count_gate``) from the core reset synchronizer, and 177.4 ps in
-capture, at the same gate from ``u_script_engine.state[2]``. The worst hold slack was 96.3
-ps at the fast corner in both modes, at the gate of trace stage 4
-(``u_rx_line.u_trace.g_stage[4]``). These figures are the slacks at the gates' enable
-pins in the per-endpoint timing tables of sign-off (``build/signoff/full/timing``).
+had 189.1 ps of setup slack at the slow corner in both func and capture, at the script
+engine's counter gate (``u_script_engine.u_count_gate``) from
+``u_script_engine.state[2]``. The worst hold slack was 103.5 ps at the fast corner in both
+modes, at the gate of line counter 9 (``u_line_regs.g_counter[9].u_counter_gate``). These
+figures are the slacks at the gates' enable pins in the per-endpoint timing tables of
+sign-off (``build/signoff/full/timing``).
 
 .. list-table:: Port budgets, the specification's
    :header-rows: 1
@@ -321,7 +318,7 @@ Scan enable timing
 against the bounds that the Specification derives from the capture protocol under Scan
 enable timing.
 
-.. list-table:: ``scan_en`` slack against its bounds in the clean run of 8bf7b9a (ps)
+.. list-table:: ``scan_en`` slack against its bounds in the clean run of f950713 (ps)
    :header-rows: 1
    :widths: 26 12 16 16 16
 
@@ -332,44 +329,44 @@ enable timing.
      - Earliest, fast
    * - ``core_clk`` SE pins
      - 4,317
-     - 1,292.5
-     - 2,264.7
-     - 50.8
+     - 1,420.1
+     - 2,387.4
+     - 62.5
    * - ``core_clk`` gates' test enables
      - 8
-     - 1,619.3
-     - 2,557.2
-     - 206.4
+     - 1,469.7
+     - 2,517.0
+     - 334.1
    * - ``core_clk`` OCC test mux
      - 2
-     - 2,176.0
-     - 3,193.9
-     - 126.4
+     - 1,846.0
+     - 2,907.1
+     - 302.2
    * - ``core_clk`` OCC synchronizer
      - 1
-     - 10,167.7
+     - 9,918.4
      - no bound
-     - 182.6
+     - 291.4
    * - ``pclk`` SE pins
      - 9,324
      - 1,330.4
-     - 1,942.1
-     - 131.9
+     - 1,943.2
+     - 139.1
    * - ``pclk`` gates' test enables
      - 41
-     - 1,512.2
-     - 2,084.5
-     - 274.2
+     - 1,524.7
+     - 2,113.3
+     - 298.9
    * - ``pclk`` OCC test mux
      - 2
-     - 2,393.0
-     - 3,081.8
-     - 207.6
+     - 1,807.5
+     - 2,437.4
+     - 270.9
    * - ``pclk`` OCC synchronizer
      - 1
-     - 9,385.1
+     - 9,235.6
      - no bound
-     - 242.2
+     - 304.9
 
 Every latest slack is smaller at the slow corner and every earliest slack at the fast
 one, so the table gives the worse corner of each.
@@ -394,16 +391,18 @@ domain captures. A run passes only when all of the following hold:
 * Every timing-check violation falls on one of the 19 synchronizer first stages, which are
   listed by instance.
 
-In the clean run of 8bf7b9a all four runs passed, with two pulses for each of the 12
-requests. The fast runs reported no timing-check violation. The slow runs reported hold
-violations on listed first stages alone, ``u_link_reset.u_core_ack_sync.stage1`` in both
-and ``u_occ_core.u_scan_en_sync.stage1`` in the run of ``u_occ_core``. Both SDFs were
-annotated in full, with 82,690 of 82,690 cells matched and every cell delay applied. The
-609 wire delays left out of 249,603 are those into the block's output pins. At the
-simulator's 1 ps resolution the ``core_clk`` period of 0.8889 ns gives rising edges 0.888
-ns apart.
+In the clean run of f950713 all four runs passed, with two pulses for each of the 12
+requests. Every timing-check violation fell on a listed first stage. Both slow runs
+reported a hold violation on ``u_link_reset.u_core_ack_sync.stage1``, and both fast runs
+one on ``u_cfg_bridge.u_acknowledge_sync.stage1``. The first stage of the OCC's own
+synchronizer (``u_scan_en_sync.stage1``) reported two setup violations in the slow run of
+``u_occ_core`` and two hold violations in each of the fast run of ``u_occ_core`` and the
+slow run of ``u_occ_pclk``. Both SDFs were annotated in full, with 84,091 of 84,091 cells
+matched and every cell delay applied. The 609 wire delays left out of 250,942 are those
+into the block's output pins. At the simulator's 1 ps resolution the ``core_clk`` period
+of 0.8889 ns gives rising edges 0.888 ns apart.
 
-.. list-table:: OCC simulations in the clean run of 8bf7b9a, from ``build/dft/occ_<occ>_<corner>.log`` (ns)
+.. list-table:: OCC simulations in the clean run of f950713, from ``build/dft/occ_<occ>_<corner>.log`` (ns)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -413,12 +412,12 @@ ns apart.
      - pclk, slow
      - pclk, fast
    * - narrowest high, capture
-     - 0.445
+     - 0.446
      - 0.443
      - 0.503
      - 0.499
    * - narrowest low between the pulses
-     - 0.443
+     - 0.442
      - 0.445
      - 0.497
      - 0.501
@@ -429,29 +428,29 @@ ns apart.
      - 1.000
    * - narrowest high / low, entering shift
      - 0.444 / 0.444
-     - 0.444 / 0.444
+     - 0.445 / 0.443
      - 0.501 / 0.499
      - 0.500 / 0.500
    * - narrowest high / low, leaving shift
      - 0.444 / 0.444
-     - 0.444 / 0.444
+     - 0.445 / 0.443
      - 0.501 / 0.499
      - 0.500 / 0.500
    * - clock edge to OCC output, functional
-     - 0.076
+     - 0.075
      - 0.042
-     - 0.080
-     - 0.045
+     - 0.076
+     - 0.043
    * - ``scan_clk`` edge to OCC output, shift
-     - 0.174
-     - 0.103
-     - 0.180
-     - 0.108
+     - 0.187
+     - 0.114
+     - 0.184
+     - 0.113
    * - clock edge to OCC output, capture
      - 0.114
-     - 0.062
-     - 0.117
-     - 0.066
+     - 0.063
+     - 0.114
+     - 0.063
 
 The 19 bad inputs of ``make dft-cases`` failed as they should in the same run. They
 include an SDF that leaves cells of the OCC untimed, an OCC whose gate has no latch (at
@@ -471,10 +470,13 @@ same sequence at zero delay, once with each SDF and the timing checks on (runs r
 "Timed capture through each OCC"). The other domain's fast clock stays low. Bits that the
 other domain, the SRAM read data or the synchronizers between the domains can reach within
 the two pulses are masked, because the pattern does not set them. On the netlist of
-release 3.0 every masked bit can be reached from the other domain, and the bits that the
-SRAMs or the synchronizers reach are among them.
+release 3.1 every masked bit of the ``pclk`` capture can be reached from the other domain,
+and the bits that the SRAMs or the synchronizers reach are among them. Of the 555 masked
+bits of the ``core_clk`` capture, 295 can be reached from the other domain, 328 from the
+SRAM read data and 263 from the synchronizers, and a bit can be reached from more than one
+of them.
 
-.. list-table:: Timed capture in the clean run of 8bf7b9a, equal at both corners
+.. list-table:: Timed capture in the clean run of f950713, equal at both corners
    :header-rows: 1
    :widths: 44 28 28
 
@@ -485,17 +487,17 @@ SRAMs or the synchronizers reach are among them.
      - 4,317
      - 9,324
    * - compared
-     - 3,792
-     - 7,491
+     - 3,762
+     - 8,621
    * - masked
-     - 525
-     - 1,833
+     - 555
+     - 703
    * - changed by the capture
-     - 454
-     - 2,578
+     - 655
+     - 2,318
    * - of them below a clock gate
-     - 21
-     - 1,192
+     - 236
+     - 793
    * - bits of the stopped domain, unloaded as loaded
      - 9,324
      - 4,317
@@ -505,15 +507,15 @@ SRAMs or the synchronizers reach are among them.
 
 Every compared bit was captured as at zero delay. With one pattern a domain, 31 of the 49
 gates passed no capture pulse, and their banks captured nothing at speed: the gates of the
-fault slots, the transmission numbers, three trace stages, five line counters, the
-packer's four first lines and both queues of the decoder. No crossing between the domains
-and no SRAM is exercised at speed, and the compare is against the zero-delay netlist, so a
-logic fault shared by both runs is not seen.
+fault slots, six trace stages, four line counters, three of the packer's four first lines
+and both queues of the decoder. No crossing between the domains and no SRAM is exercised
+at speed, and the compare is against the zero-delay netlist, so a logic fault shared by
+both runs is not seen.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Chains, from ``flit_dll_scan_chains.txt`` of the clean run of 8bf7b9a
+.. list-table:: Chains, from ``flit_dll_scan_chains.txt`` of the clean run of f950713
    :header-rows: 1
    :widths: 10 36 16 14 24
 
@@ -545,7 +547,7 @@ synchronizer flops and the spare registers are not in the chains, and the SRAMs 
 neither in the chains nor tested by logic of the block. ``scan_out[i]`` follows the last
 flop of chain i in each mode, func included.
 
-In the clean run of 8bf7b9a the scan shift simulation of ``make dft`` passed all eight
+In the clean run of f950713 the scan shift simulation of ``make dft`` passed all eight
 chains at zero delay and with each SDF, timing checks on, with no violation. Every flop of
 the description held its expected bit at each of the last 64 shifts. The description has
 not been read by an ATPG tool. The capture path from D into the scan flops is simulated
@@ -559,7 +561,7 @@ capture.
 Pins
 ----
 
-.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of the clean run of 8bf7b9a (equal to release 1.1's)
+.. list-table:: Signal pins by edge, region from the floorplan settings, place from ``flit_dll.pins`` of the clean run of f950713 (equal to release 1.1's)
    :header-rows: 1
    :widths: 9 8 17 22 44
 
@@ -602,7 +604,7 @@ Pins
 
 Signal pins are spaced at least 0.096 um apart. Each clock pin keeps its fixed place on
 its edge. Its OCC is placed at the centroid of the sinks that it clocks, each clock gate
-counted once, which in release 3.0 is about 56 um inside the north edge for ``core_clk``
+counted once, which in release 3.1 is about 58 um inside the north edge for ``core_clk``
 and 50 um inside the south edge for ``pclk``.
 
 Power
@@ -611,7 +613,7 @@ Power
 The supply pins are the top straps of the block's grid on M8 and M9, which carry the
 supply alone. Signals are routed up to M7.
 
-.. list-table:: Supply straps on M8 and M9 in the final DEF of the clean run of 8bf7b9a, 1.6 um wide, 21.6 um pitch per net
+.. list-table:: Supply straps on M8 and M9 in the final DEF of the clean run of f950713, 1.6 um wide, 21.6 um pitch per net
    :header-rows: 1
    :widths: 10 18 10 10 26 26
 
@@ -649,32 +651,32 @@ supply alone. Signals are routed up to M7.
 Below the top straps the grid has rails on M1 and M2, straps on M5 and M6 at 5.4 um and
 on M7 at 10.8 um, and M5 straps at 2.7 um over the macros.
 
-.. list-table:: Power at the workload, slow corner, in the sign-off of the clean run of 8bf7b9a (mW)
+.. list-table:: Power at the workload, slow corner, in the sign-off of the clean run of f950713 (mW)
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - Power
    * - Total
-     - 99.12
+     - 98.94
    * - Logic (total less SRAMs)
-     - 27.48
+     - 27.30
    * - Clock cells
-     - 4.80
+     - 4.63
    * - Sequential
-     - 12.66
+     - 12.65
    * - Combinational
-     - 10.02
+     - 10.03
    * - SRAMs (Liberty and stated macro power)
      - 71.64
    * - Leakage
      - 1.53
 
-The spare cells only leak, 2.96 uW in all by the instance power of sign-off (Specification,
+The spare cells only leak, 2.87 uW in all by the instance power of sign-off (Specification,
 Spare cells, Cost).
 
 In the sign-off of the clean run the static drop at the workload's power was 2.68%
-(16.9 mV) on VDD and 2.44% (15.3 mV) on VSS, against the specification's 3% per rail, both
+(16.9 mV) on VDD and 2.45% (15.4 mV) on VSS, against the specification's 3% per rail, both
 worst at a transmit FIFO macro. Sign-off feeds each net at its pins on the highest layer,
 so this figure holds with each M9 strap of both nets at the supply. The chip's grid
 therefore has 0.32% (about 2.0 mV at 0.63 V) from its supply to the block's M9 straps.
@@ -725,7 +727,7 @@ the fakeram_256x64 and 1.0 mW for each fakeregfile_64x64), which sign-off adds t
 instance on top of its Liberty power. Both parts estimate the same power, so the SRAM
 figure counts the SRAM power about twice, and the static drop rests on it as well.
 
-.. list-table:: SRAM power in the sign-off of the clean run of 8bf7b9a, from the instance power of its power check (mW)
+.. list-table:: SRAM power in the sign-off of the clean run of f950713, from the instance power of its power check (mW)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -738,17 +740,17 @@ figure counts the SRAM power about twice, and the static drop rests on it as wel
      - 20.00
      - 31.29
    * - fakeram7_256x256, template store (``core_clk``)
-     - 3.25
+     - 3.24
      - 5.00
-     - 8.25
+     - 8.24
    * - fakeram_256x64, command list (``core_clk``)
      - 3.16
      - 1.50
      - 4.66
    * - fakeregfile_64x64, transmit FIFO (4, both clocks)
-     - 23.43
+     - 23.45
      - 4.00
-     - 27.43
+     - 27.45
    * - All ten
      - 41.14
      - 30.50
@@ -886,7 +888,7 @@ quotes are error messages of the ``link_reset`` unit testbench.
      - The test protocol
 
 ``make unit-tests`` runs the ``link_reset`` unit testbench with the ten others. It is part
-of CI and of ``make signoff``, and in the clean run of 8bf7b9a all eleven passed. The
+of CI and of ``make signoff``, and in the clean run of f950713 all eleven passed. The
 crossings check of sign-off, which holds each crossing to its listed scheme, passed in that
 run (13 of 13 items), and the bench runs ``core_reset`` and ``pclk_reset`` also passed on
 the final netlist in gate simulation.
@@ -907,10 +909,10 @@ Spare cells
 
 Clusters of spare cells are placed in the base layers, so that a later logic fix can be
 made by changing metal alone (Specification, Spare cells). A cluster is 14 cells of the
-kit's RVT library side by side in one row, and the block holds 162 of them. Release 3.0
+kit's RVT library side by side in one row, and the block holds 157 of them. Release 3.1
 uses none of them.
 
-.. list-table:: Spare cells in the final DEF of the clean run of 8bf7b9a
+.. list-table:: Spare cells in the final DEF of the clean run of f950713
    :header-rows: 1
    :widths: 50 25 25
 
@@ -919,53 +921,53 @@ uses none of them.
      - In the block
    * - INVx2_ASAP7_75t_R
      - 2
-     - 324
+     - 314
    * - BUFx2_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - NAND2x1_ASAP7_75t_R
      - 2
-     - 324
+     - 314
    * - NOR2x1_ASAP7_75t_R
      - 2
-     - 324
+     - 314
    * - AO21x1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - OA21x2_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - AO22x1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - XOR2x1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - DFFASRHQNx1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - TIEHIx1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - TIELOx1_ASAP7_75t_R
      - 1
-     - 162
+     - 157
    * - All
      - 14
-     - 2,268
+     - 2,198
 
 A coarse grid of 13 x 5 boxes over the core placed 51 clusters at the centroids of the
-cells and ports of its boxes and 7 on free rows of boxes that held no cell at global
-placement. A finer grid of 26 x 10 boxes placed 104 over the registers of the script
+cells and ports of its boxes and 6 on free rows of boxes that held no cell at global
+placement. A finer grid of 26 x 10 boxes placed 100 over the registers of the script
 engine, the configuration decoder, the replay sequencer, the fault slots and the receive
-status. On the placed layout a free spare of every kind lies within 32.5 um of every
-standard cell and within 15.8 um of every register of those units, against the
+status. On the placed layout a free spare of every kind lies within 33.2 um of every
+standard cell and within 16.7 um of every register of those units, against the
 specification's 40 um and 20 um (``make check-floorplan``). The flow writes
 ``reports/spares.txt`` beside its stages (``build/flow/reports/spares.txt``), one line per
 cluster with its name, the centre of its row in um as placed before legalization, its cell
 count and the grid box that placed it.
 
-The cluster ``spare_NN`` (``spare_00`` to ``spare_161``) holds the cells
+The cluster ``spare_NN`` (``spare_00`` to ``spare_156``) holds the cells
 ``spare_NN_<cell>_<index>``, such as ``spare_141_nor2x1_0``, and the ties
 ``spare_NN_tie_low`` and ``spare_NN_tie_high`` on the nets ``spare_NN_low`` and
 ``spare_NN_high``. Every logic input of a cluster is on its low tie. The register's D,
@@ -975,10 +977,10 @@ register's clock pin is constant, so it is a sink of no tree and is in no scan c
 
 The spares are ordinary instances of the kit's cells. They are in ``flit_dll.v``,
 ``flit_dll.spef``, both SDFs and the GDS like any other cell, and the routed count of
-89,610 cells includes them. The abstract LEF shows none of them, since it obstructs every
-layer over the outline. Chip-level lint and timing can list their open outputs and the 162
-spare registers without a clock, which is expected. The spares take 243 um2, 0.45 points
-of utilization, and only leak (2.96 uW in all).
+91,001 cells includes them. The abstract LEF shows none of them, since it obstructs every
+layer over the outline. Chip-level lint and timing can list their open outputs and the 157
+spare registers without a clock, which is expected. The spares take 236 um2, 0.44 points
+of utilization, and only leak (2.87 uW in all).
 
 A fix on the spares leaves the base layers as they are, but changes the mask of every
 metal and via layer that its wires touch. The spares' pins are on M1, so the lowest layers
@@ -1008,15 +1010,10 @@ Known limitations
 * At speed, one pseudo-random pattern a domain has been captured in simulation (see
   `Timed capture`_). No ATPG tool has read the scan chain description, and fault coverage
   is not measured.
-* The logic power at the workload is 27.48 mW, 0.74 mW under its goal of at most
+* The logic power at the workload is 27.30 mW, 0.92 mW under its goal of at most
   28.218 mW, so a fix that adds switching logic has little room.
-* The ``pclk`` capture insertion is 343.5 ps against the specification's 350 ps, 6.5 ps of
+* The ``pclk`` capture insertion is 342.2 ps against the specification's 350 ps, 7.8 ps of
   margin for any change to that tree.
-* When the replay timer expires in the cycle in which a selective NAK releases flits, both
-  requests are served, so one flit is replayed twice before the full replay goes on.
-  Nothing is lost or reordered. By the Replay model's receiver rules the extra copy is
-  behind the expected number and is taken as a duplicate, while the testbench's model
-  refuses it, so the test fails where it occurs (runs record "Release 3.0").
 
 Release history
 ---------------
@@ -1072,7 +1069,19 @@ had a seventh level. The tree stage now aims the trees at a slew of 48 ps, which
 insertion to 343.5 ps. Its views are written by ``make views``. The clean ``make signoff``
 of 8bf7b9a gave SIGNOFF PASS with 29 checks passed and every own check passing, and the
 release run at 57f96b5 gave SIGNOFF PASS with 30. A clean ``make signoff`` of 8e79079 gave
-the same figures, and the release run at 8886868 on its build SIGNOFF PASS with 30.
+the same figures, and the release run at 8886868 on its build gave SIGNOFF PASS with 30.
+
+Release 3.1 is release 3.0's RTL with the replay sequencer mended (``rtl/replay_seq.sv``).
+The replay timer restarts from 0 on every replay request, a replay chosen in the cycle of
+its own request included. A full replay that the timer or ``force_replay`` requests in the
+cycle of a NAK or selective NAK stands over it, so that cycle chooses no replay and the
+full replay alone starts in the next cycle from the oldest outstanding flit
+(Specification, Next-flit choice). Release 3.1 is a new layout from synthesis on release
+3.0's outline, pins and pin order, made with release 3.0's flow, constraints and scripts,
+and it carries 157 spare clusters in the base layers. Its views are written by ``make
+views``. It passed the clean ``make signoff`` of f950713, completed at 6ebf932 and 0865539
+on the same build, which gave SIGNOFF PASS with 29 checks passed and every own check
+passing (runs record "Release 3.1").
 
 The figures of release 1.0 in the table below come from the clean ``make signoff`` of
 3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make
@@ -1080,12 +1089,13 @@ signoff-eco`` of cd50803 and the ECO build before it (runs records "Release 1.1 
 and "ECO 1"), those of release 2.0 from the clean ``make signoff`` of f55ea54 and its
 repetition at 3203982 (runs record "Release 2.0"), those of releases 2.1 and 2.2 from the
 clean ``make signoff`` of db1702b and, for release 2.2's sign-off figures, its sign-off on
-that build after 66874b0 (runs records "Release 2.1" and "Release 2.2"), and those of
-release 3.0 from the clean ``make signoff`` of 8bf7b9a.
+that build after 66874b0 (runs records "Release 2.1" and "Release 2.2"), those of
+release 3.0 from the clean ``make signoff`` of 8bf7b9a, and those of release 3.1 from the
+clean ``make signoff`` of f950713.
 
 .. list-table:: Figures that differ between releases
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Figure
      - Release 1.0
@@ -1094,6 +1104,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - Release 2.1
      - Release 2.2
      - Release 3.0
+     - Release 3.1
    * - Setup / hold slack, every mode and corner (ps)
      - +46.8 / +15.1
      - +43.7 / +15.1
@@ -1101,6 +1112,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - +65.9 / +9.7
      - +65.9 / +9.7
      - +72.1 / +11.1
+     - +69.3 / +12.2
    * - ``pclk`` insertion, func / capture (ps)
      - 285.9 / 325.2
      - 286.2 / 325.5
@@ -1108,6 +1120,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 303.6 / 344.0
      - 303.6 / 344.0
      - 304.5 / 343.5
+     - 302.0 / 342.2
    * - ``core_clk`` insertion, func / capture (ps)
      - 221.7 / 262.2
      - 221.7 / 262.2
@@ -1115,6 +1128,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 250.8 / 290.1
      - 250.8 / 290.1
      - 260.4 / 299.9
+     - 270.2 / 310.2
    * - Skew, ``pclk`` / ``core_clk`` (ps)
      - 24.0 / 11.2
      - 22.9 / 11.2
@@ -1122,8 +1136,10 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 17.9 / 10.6
      - 17.9 / 10.6
      - 29.1 / 26.0
+     - 26.8 / 34.0
    * - ``pclk`` sinks
      - 9,232
+     - 9,348
      - 9,348
      - 9,348
      - 9,348
@@ -1136,9 +1152,11 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 49, 632
      - 49, 632
      - 49, 598
+     - 49, 576
    * - ``pclk`` scan chains (flops)
      - 1,842, 1,842, 1,842, 1,842, 1,840
      - 1,842, 1,897, 1,897, 1,848, 1,840
+     - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
      - 1,865, 1,865, 1,865, 1,865, 1,864
@@ -1150,6 +1168,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 1,335.8 (``pclk`` SE)
      - 1,335.8 (``pclk`` SE)
      - 1,292.5 (``core_clk`` SE)
+     - 1,330.4 (``pclk`` SE)
    * - Spare cells, free
      - none
      - none
@@ -1157,6 +1176,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 2,268
      - 2,266
      - 2,268
+     - 2,198
    * - Power at the workload, slow corner (mW)
      - 104.6
      - 104.8
@@ -1164,6 +1184,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 99.7
      - 99.7
      - 99.1
+     - 98.9
    * - Logic power, total less SRAMs (mW)
      - 33.0
      - 33.2
@@ -1171,6 +1192,7 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 28.10
      - 28.10
      - 27.48
+     - 27.30
    * - Static drop, worst rail
      - 2.71% (17.1 mV)
      - 2.71% (17.1 mV)
@@ -1178,7 +1200,8 @@ release 3.0 from the clean ``make signoff`` of 8bf7b9a.
      - 2.69% (16.9 mV)
      - 2.69% (16.9 mV)
      - 2.68% (16.9 mV)
+     - 2.68% (16.9 mV)
 
-The clock buffers of release 3.0 are counted as stated under `Clocks`_. The counts of the
-earlier releases come from their own notes, which do not say how they were counted, so
-that row may not compare like with like.
+The clock buffers of releases 3.0 and 3.1 are counted as stated under `Clocks`_. The
+counts of the earlier releases come from their own notes, which do not say how they were
+counted, so that row may not compare like with like.

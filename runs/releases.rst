@@ -185,3 +185,18 @@ that run gave SIGNOFF PASS with 30 checks passed, the lock and the record (18 of
 them, with nothing pending. A clean ``make signoff`` of 8e79079 on a new machine gave
 SIGNOFF PASS again with the same figures, and the release run at 8886868 on its build
 SIGNOFF PASS with 30 checks passed. Release 3.0 is signed off. ``make views`` writes its views.
+
+Release 3.1
+-----------
+
+Release 3.1 mends the replay sequencer: a replay chosen in the cycle of its own request
+holds the replay timer at 0, and a full replay requested by the timer or ``force_replay``
+stands over a NAK of the same cycle, which before could send one flit twice
+(Specification, Next-flit choice). It is a new layout from synthesis with release 3.0's
+flow, on the same outline, pins and pin order. ``make signoff`` of f950713 in a fresh clone
+with an empty build folder stopped in ``make dft-cases`` on a bad case that the new
+netlist no longer failed. The case and the gating proof's reference were mended (6ebf932,
+0865539), and the run was resumed in the same clone and build, where every own check
+passed and sign-off gave SIGNOFF PASS with 29 checks passed (runs record "Release 3.1").
+Its figures were committed to ``runs/signoff.csv`` at 192bb86. The release run at that commit had not given a verdict
+when this was written.

@@ -10,56 +10,56 @@ the clocks of 7,128 of its 13,685 registers in the cycles in which they hold.
 
 ![Placed cells of flit_dll coloured by unit, with the ten SRAM macros, the pin groups and the main units labelled](runs/flit_dll-placed.png)
 
-The picture shows the release 3.0 layout, drawn by `make unit-picture` from its final DEF.
+The picture shows the release 3.1 layout, drawn by `make unit-picture` from its final DEF.
 Logic cells take the unit of the registers and macros they connect to, so the borders
-between small units are approximate. The 162 spare-cell clusters are the short grey rows
+between small units are approximate. The 157 spare-cell clusters are the short grey rows
 ([runs/spare-clusters.png](runs/spare-clusters.png) shows them by the grid that placed them).
 
 ## Status
 
-Releases 1.0 to 3.0 are signed off. Release 3.0 carries 2.2's `script_done` fix in the
-sources and mends the packer, so that a TLP held while the FIFO is full keeps its own
-burst's length and template lines and a source's gap holds across that wait
-(Specification, Script engine and flit packing). It is laid out afresh, with the clock
-trees aimed at a slew of 48 ps. The clean `make signoff` of 8bf7b9a gave SIGNOFF PASS with
-every own check passing, and its release run at 57f96b5 gave SIGNOFF PASS with 30 checks
-passed (runs record "Release 3.0"). A clean `make signoff` of 8e79079 on a new machine
-gave SIGNOFF PASS with the same figures, and the release run at 8886868 on its build gave
-SIGNOFF PASS with 30 checks passed. Release 3.0 is the release handed over. The
-[Integration notes](doc/integration.rst) describe release 3.0, and the runs record
+Releases 1.0 to 3.0 are signed off, and release 3.1 has passed sign-off. Release 3.1 mends the replay sequencer, so that a
+replay chosen in the cycle of its own request holds the replay timer at 0 and a full replay
+requested by the timer or `force_replay` stands over a NAK of the same cycle
+(Specification, Next-flit choice; Interface, REPLAY_TIMEOUT). It is laid out afresh on
+release 3.0's outline, pins and flow. A `make signoff` of f950713 in a fresh clone stopped on
+an own bad case that the new netlist no longer failed. Once that case and the gating
+proof's reference were mended (6ebf932, 0865539) it was resumed in the same build, where
+every own check passed and sign-off gave SIGNOFF PASS with 29 checks passed (runs record
+"Release 3.1"). Its figures are committed at 192bb86, and its release run at that commit
+has not yet given a verdict, so release 3.0 (8886868) stays the release handed over. The
+[Integration notes](doc/integration.rst) describe release 3.1, and the runs record
 [Releases](runs/releases.rst) gives each release's history.
 
 ## Targets and results
 
-Figures of 2.0 come from the clean `make signoff` of f55ea54 (runs record "Release 2.0"),
-and those of 2.1 and 2.2 from the clean `make signoff` of db1702b (runs records "Release
-2.1" and "Release 2.2") and, for 2.2's sign-off figures, from its sign-off on that build
-after 66874b0, which the clean `make signoff` of ad59be0 repeated. Figures of 3.0 come from
-the clean `make signoff` of 8bf7b9a (runs record "Release 3.0"). Figures of releases 1.0 and
-1.1 are in the runs record "Releases". Times are in ps. Figures that rest on the SRAM views
-or the stated macro power are estimates.
+Figures of 3.1 come from the `make signoff` of f950713 (runs record "Release 3.1"), those of
+3.0 from the clean `make signoff` of 8bf7b9a (runs record "Release 3.0"), and those of 2.2
+from the clean `make signoff` of db1702b and its sign-off after 66874b0 (runs record
+"Release 2.2"). Figures of releases 1.0 to 2.1 are in the runs records "Releases",
+"Release 2.0" and "Release 2.1". Times are in ps. Figures that rest on the SRAM views or the
+stated macro power are estimates.
 
-| Target | Limit | 2.0 | 2.1 | 2.2 | 3.0 |
-|---|---|---|---|---|---|
-| Setup / hold slack, every mode and corner | 0 | +66.8 / +14.8 | +65.9 / +9.7 | +65.9 / +9.7 | +72.1 / +11.1 |
-| pclk insertion, func / capture | 350 | 298.2 / 338.4 | 303.6 / 344.0 | same as 2.1 | 304.5 / 343.5 |
-| core_clk insertion, func / capture | 350 | 255.0 / 294.6 | 250.8 / 290.1 | same as 2.1 | 260.4 / 299.9 |
-| Skew, pclk / core_clk | 80 | 31.3 / 9.5 | 17.9 / 10.6 | same as 2.1 | 29.1 / 26.0 |
-| scan_en slack, falling edge, slow | 0 | 910.3 | 1,335.8 | 1,335.8 | 1,292.5 |
-| SLVT share of cells | 25% | 0% | 0% | 0% | 0% |
-| Static IR drop, worst rail | 3% | 2.68% | 2.69% | 2.69% | 2.68% |
-| Utilization, placed / routed | 50% | 50.9% / 52.2% | 51.3% / 52.5% | 51.3% / 52.5% | 51.3% / 52.4% |
-| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same | same, 2,859 pin items equal |
-| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean | clean |
-| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
-| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13 | 13 (path unchanged; bench bound met) |
-| Logic power (mW), power less SRAMs | 28.218 | 27.82 | 28.10 | 28.10 | 27.48 |
-| Spare cells, reach to any cell / control register (um) | 40 / 20 | none | 2,268; 34.6 / 15.7 | 2 in use; 2,266 left | 2,268; 32.5 / 15.8 |
-| Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | | | 0; 5 (masks M1 to M3, V1, V2) | none (new layout) |
-| Synthesized cells (estimate about 49,000 instances before scan; FAULT_SLOTS 8 of 8 to 24) | 98,000 | 69,814 | 69,814 | 69,816 (2.1 synthesis with the fix) | 70,053 |
-| Line and branch coverage | 90% | 94.0%, 95.2% | 94.0%, 95.2% | 93.9%, 95.0% | 93.9%, 95.1% |
-| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 20/20 | 29/30, 20/20 | 29/30, 18/20 |
-| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | | met | met | met |
+| Target | Limit | 2.2 | 3.0 | 3.1 |
+|---|---|---|---|---|
+| Setup / hold slack, every mode and corner | 0 | +65.9 / +9.7 | +72.1 / +11.1 | +69.3 / +12.2 |
+| pclk insertion, func / capture | 350 | 303.6 / 344.0 | 304.5 / 343.5 | 302.0 / 342.2 |
+| core_clk insertion, func / capture | 350 | 250.8 / 290.1 | 260.4 / 299.9 | 270.2 / 310.2 |
+| Skew, pclk / core_clk | 80 | 17.9 / 10.6 | 29.1 / 26.0 | 26.8 / 34.0 |
+| scan_en slack, falling edge, slow | 0 | 1,335.8 | 1,292.5 | 1,330.4 |
+| SLVT share of cells | 25% | 0% | 0% | 0% |
+| Static IR drop, worst rail | 3% | 2.69% | 2.68% | 2.68% |
+| Utilization, placed / routed | 50% | 51.3% / 52.5% | 51.3% / 52.4% | 51.3% / 52.6% |
+| Die area (um²), outline and pins of 1.1 | 55,185 | 55,184.9 | same, 2,859 pin items equal | same, 2,859 pin items equal |
+| DRC beyond a stock block, LVS, routing | clean | clean | clean | clean |
+| pclk cycles per flit, TX and RX | 8.0 | 8.0 | 8.0 | 8.0 |
+| NAK to the first replayed beat (pclk) | 14 | 13 | 13 | 13, 14 when a timer expiry or `force_replay` meets the NAK |
+| Logic power (mW), power less SRAMs | 28.218 | 28.10 | 27.48 | 27.30 |
+| Spare cells, reach to any cell / control register (um) | 40 / 20 | 2 in use; 2,266 left | 2,268; 32.5 / 15.8 | 2,198; 33.2 / 16.7 |
+| Metal ECO: cells added, removed, moved, resized; nets rerouted | 0; 5 | 0; 5 (masks M1 to M3, V1, V2) | none (new layout) | none (new layout) |
+| Synthesized cells (estimate about 49,000 instances before scan; FAULT_SLOTS 8 of 8 to 24) | 98,000 | 69,816 | 70,053 | 70,258 |
+| Line and branch coverage | 90% | 93.9%, 95.0% | 93.9%, 95.1% | 93.9%, 95.1% |
+| Mutants caught, all and control | 85%, 70% | 29/30, 20/20 | 29/30, 18/20 | 29/30, 19/20 |
+| Timed capture of a pseudo-random pattern, both OCCs and corners | every compared bit as at zero delay | met | met | met |
 
 ## Closed and open
 
@@ -74,31 +74,31 @@ Closed:
   sources of release 3.0
 - the packer faults behind a full FIFO (release 3.0 RTL, unit test and bench), and CI on
   the RTL that carries the fix
-- release 3.0's layout, with the `pclk` capture insertion 6.5 ps under its limit
+- the replay timer after a replay chosen in the cycle of its own request, and a full replay
+  of the timer or `force_replay` meeting a NAK in one cycle (release 3.1 RTL and the replay
+  sequencer's unit test)
+- the reset bounds of the interface when a synchronizer takes its input an edge late
+- release 3.1's layout, with the `pclk` capture insertion 7.8 ps under its limit
 
 Open:
 
-- The `pclk` capture insertion of release 3.0 is 6.5 ps under its limit. Placements of the
+- The `pclk` capture insertion of release 3.1 is 7.8 ps under its limit. Placements of the
   same tree differed by up to 8 ps in trials, so a new layout can miss it.
-- The top-level testbench does not check a source's gap. Sign-off's mutant draw leaves two
-  control mutants alive: the gap term inverted in source 3, which the script engine's unit
-  test catches (`make survivor-mutants`), and a stop in the idle state, which a proof shows
-  changes no register. The top-level testbench is under sign-off's lock, so the gap check
-  cannot be added to it.
-- The logic power is 0.74 mW under its goal in release 3.0 (0.11 mW in 2.1 and 2.2).
-- When the replay timer expires in the cycle in which a selective NAK releases flits, the
-  replay sequencer serves both requests, so one flit is replayed twice before the full
-  replay goes on (present since release 1.1). The Replay model has a full and a selective
-  request replace each other. Nothing is lost or reordered. It was found with random bench
-  seeds beyond the committed ones (seed 314 of 1 to 400) and is not mended. The
-  specification does not say whether an expiry or a release in the same cycle comes first.
-- Random bench seeds beyond 1 to 3 fail in about one run in eight (51 of seeds 1 to 400,
-  besides seed 314) on faults of the top-level testbench and its model, not of the design:
-  a sequence fault that turns one legal number into another, an FEC fault on the Ack/Nak
-  bytes judged by its corrupted value, the Ack/Nak field judged at the flit's end instead
-  of its sampling edge, a receive action left for a partner that sends no more, and a
-  quiet-line check that skips open delivery windows (runs record "Release 3.0"). Both
+- The top-level testbench does not check a source's gap, and the gap term inverted in
+  source 3 is caught by the script engine's unit test alone (`make survivor-mutants`). The
+  top-level testbench is under sign-off's lock, so the gap check cannot be added to it.
+- The logic power is 0.92 mW under its goal in release 3.1.
+- Random bench seeds beyond 1 to 3 fail in about one run in eight (52 of seeds 1 to 400) on
+  faults of the top-level testbench and its model, not of the design: a sequence fault that
+  turns one legal number into another, an FEC fault on the Ack/Nak bytes judged by its
+  corrupted value, the Ack/Nak field judged at the flit's end instead of its sampling
+  edge, a receive action left for a partner that sends no more, a quiet-line check that
+  skips open delivery windows (runs record "Release 3.0"), and a release that the model
+  lets restart the replay timer before an expiry of the same cycle, so that it refuses the
+  full replay that the specification lets stand (seed 299, runs record "Release 3.1"). Both
   files are under sign-off's lock and stay as they are.
+- The interface's bounds on LINE_DOWN after a reset come from a random simulation of the
+  reset synchronizers and the link reset at the nominal clock periods, not from a proof.
 - Interoperability with a real PCIe 6.0 link partner is not verified, because the CRC and
   FEC codes are the project's own.
 - A core reset with pclk stopped leaves the host stream closed until pclk runs.
@@ -121,6 +121,7 @@ release run passed.
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
 | 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
 | 3.0 | 8886868 | `make signoff` | clean runs of 8bf7b9a and 8e79079 (PASS, 29, own checks passing), release runs at 57f96b5 on the build of 8bf7b9a and at 8886868 on the build of 8e79079 (PASS, 30) |
+| 3.1 | 192bb86 | `make signoff` | run of f950713 in a fresh clone, resumed at 6ebf932 and 0865539 (PASS, 29, own checks passing); release run not yet finished |
 
 ## Building and testing
 
