@@ -27,7 +27,8 @@ handed over once it signs off in the func, shift and capture modes.
        applicable: frozen, antenna, levels, faults and record).
    * - Release run
      - ``signoff run signoff/flit_dll.toml --release`` on the build of the sign-off run, at
-       192bb86, has not yet given a verdict.
+       192bb86 where its figures are committed: SIGNOFF PASS with 30 checks passed, the
+       lock and the record (18 of 18) among them.
    * - Views
      - ``make views``, from the final database of the layout
 
@@ -1079,9 +1080,10 @@ full replay alone starts in the next cycle from the oldest outstanding flit
 (Specification, Next-flit choice). Release 3.1 is a new layout from synthesis on release
 3.0's outline, pins and pin order, made with release 3.0's flow, constraints and scripts,
 and it carries 157 spare clusters in the base layers. Its views are written by ``make
-views``. It passed the clean ``make signoff`` of f950713, completed at 6ebf932 and 0865539
-on the same build, which gave SIGNOFF PASS with 29 checks passed and every own check
-passing (runs record "Release 3.1").
+views``. The clean ``make signoff`` of f950713, completed at 6ebf932 and 0865539 on the
+same build, gave SIGNOFF PASS with 29 checks passed and every own check passing, and the
+release run at 192bb86 on that build gave SIGNOFF PASS with 30 (runs record "Release
+3.1").
 
 The figures of release 1.0 in the table below come from the clean ``make signoff`` of
 3d09bb8 (runs record "real-5 sign-off"), those of release 1.1 from the clean ``make

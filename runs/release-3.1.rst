@@ -255,5 +255,18 @@ the sign-off, passed 8 of 8 in 908 s.
 Release run
 -----------
 
-``signoff run signoff/flit_dll.toml --release`` started at 03:09 on the build of the
-sign-off run, at 192bb86, with 8 threads.
+After the figures were committed (192bb86), ``signoff run signoff/flit_dll.toml
+--release`` ran on the build of the sign-off run, at that commit, with 8 threads, from
+03:09 to 04:26. It ends:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 4598 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS flit_dll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock (3 of 3) and the pending list, which is empty, are among the passed checks.
+Release 3.1 is signed off.

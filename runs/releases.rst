@@ -198,5 +198,7 @@ with an empty build folder stopped in ``make dft-cases`` on a bad case that the 
 netlist no longer failed. The case and the gating proof's reference were mended (6ebf932,
 0865539), and the run was resumed in the same clone and build, where every own check
 passed and sign-off gave SIGNOFF PASS with 29 checks passed (runs record "Release 3.1").
-Its figures were committed to ``runs/signoff.csv`` at 192bb86. The release run at that commit had not given a verdict
-when this was written.
+Its figures were committed to ``runs/signoff.csv`` at 192bb86, and at that commit the
+release run (``signoff run signoff/flit_dll.toml --release``) on the same build gave SIGNOFF
+PASS with 30 checks passed, the lock and the record (18 of 18) among them, with nothing
+pending. Release 3.1 is signed off. ``make views`` writes its views.

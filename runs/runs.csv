@@ -39,3 +39,4 @@ release 3.0 repeat on a new machine,2026-12-22,8e79079,clean make signoff: SIGNO
 release 3.0 release run,2026-12-22,8886868,signoff --release on the build of 8e79079: SIGNOFF PASS (30 passed),72.1,0.0,11.1,0 (82 gcell edges over the adjusted capacity with free tracks),0,28123.0
 release 3.1 trial,2026-12-23,working tree equal to f950713,GDS; signoff-quick slack and electrical PASS; check-clocks pclk capture 342.2 ps,69.3,0.0,12.2,0 (17 gcell edges over the adjusted capacity with free tracks),not run,28224.1
 release 3.1 sign-off,2026-12-23,f950713 (own checks and sign-off resumed at 6ebf932 and 0865539),make signoff in a fresh clone: SIGNOFF PASS (29 passed; own checks all passed),69.3,0.0,12.2,0 (17 gcell edges over the adjusted capacity with free tracks),0,28224.1
+release 3.1 release run,2026-12-23,192bb86,signoff --release on the build of the make signoff of f950713: SIGNOFF PASS (30 passed),69.3,0.0,12.2,0 (17 gcell edges over the adjusted capacity with free tracks),0,28224.1

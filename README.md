@@ -17,16 +17,17 @@ between small units are approximate. The 157 spare-cell clusters are the short g
 
 ## Status
 
-Releases 1.0 to 3.0 are signed off, and release 3.1 has passed sign-off. Release 3.1 mends the replay sequencer, so that a
+Releases 1.0 to 3.1 are signed off. Release 3.1 mends the replay sequencer, so that a
 replay chosen in the cycle of its own request holds the replay timer at 0 and a full replay
 requested by the timer or `force_replay` stands over a NAK of the same cycle
 (Specification, Next-flit choice; Interface, REPLAY_TIMEOUT). It is laid out afresh on
 release 3.0's outline, pins and flow. A `make signoff` of f950713 in a fresh clone stopped on
 an own bad case that the new netlist no longer failed. Once that case and the gating
 proof's reference were mended (6ebf932, 0865539) it was resumed in the same build, where
-every own check passed and sign-off gave SIGNOFF PASS with 29 checks passed (runs record
-"Release 3.1"). Its figures are committed at 192bb86, and its release run at that commit
-has not yet given a verdict, so release 3.0 (8886868) stays the release handed over. The
+every own check passed and sign-off gave SIGNOFF PASS with 29 checks passed. Its figures
+are committed at 192bb86, and the release run at that commit on its build gave SIGNOFF PASS
+with 30 checks passed, the lock and the record (18 of 18) among them (runs record "Release
+3.1"). Release 3.1 is the release handed over. The
 [Integration notes](doc/integration.rst) describe release 3.1, and the runs record
 [Releases](runs/releases.rst) gives each release's history.
 
@@ -121,7 +122,7 @@ release run passed.
 | 2.1 | 1e3e0c2 | `make signoff-base` | clean run of db1702b (PASS, 29), release run at 1e3e0c2 (PASS, 30) |
 | 2.2 | ad59be0 (ECO scripts and patches run at 8bf5552) | `make signoff` | clean run of ad59be0 (PASS, 29 for 2.1 and 30 for 2.2, own checks passing); on the build of db1702b, sign-off after 66874b0 (PASS, 30) and release run at ad59be0 (PASS, 31) |
 | 3.0 | 8886868 | `make signoff` | clean runs of 8bf7b9a and 8e79079 (PASS, 29, own checks passing), release runs at 57f96b5 on the build of 8bf7b9a and at 8886868 on the build of 8e79079 (PASS, 30) |
-| 3.1 | 192bb86 | `make signoff` | run of f950713 in a fresh clone, resumed at 6ebf932 and 0865539 (PASS, 29, own checks passing); release run not yet finished |
+| 3.1 | 192bb86 | `make signoff` | run of f950713 in a fresh clone, resumed at 6ebf932 and 0865539 (PASS, 29, own checks passing), release run at 192bb86 on its build (PASS, 30) |
 
 ## Building and testing
 
